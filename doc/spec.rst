@@ -1,0 +1,758 @@
+Sloop-PTE specification
+=======================
+
+Sloop-PTE is the protocol trigger engine of an eight-channel oscilloscope ASIC. Each channel's
+clock and data recovery delivers a 20-bit word on its own forwarded clock. The engine aligns,
+decodes and descrambles every lane, marks ordered sets and user patterns, deskews the lanes of
+each link against each other and walks a link-state table that raises a trigger with a
+timestamp. It handles USB 3 and DisplayPort.
+
+The process is ASAP7 and the core clock runs at 1.125 GHz. The block holds about 192,000 placed
+cells and 9 SRAMs. It is built as eight hardened lane partitions under one top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - module
+     - kind
+     - planned cells
+     - instances
+   * - ``pte_lane``
+     - hardened partition
+     - 22,000
+     - 8, ``u_lane0`` at the west end to ``u_lane7`` at the east end
+   * - ``pte_top``
+     - top, instantiates the partitions as hard blocks
+     - 16,000 of its own
+     - 1
+
+The ports, the record, the registers, the state table, the events and the reset lengths are
+fixed in the Sloop-PTE interface note. We do not repeat them here and cite that note by
+section where they matter.
+
+Data flow
+---------
+
+A symbol passes these steps, in this order:
+
+- Each lane captures its word on ``lane_clk``, finds the comma, decodes two symbols and writes
+  the word into its elastic buffer.
+- The elastic buffer carries the word into ``core_clk``. Its read side delivers one kept symbol
+  per core cycle.
+- Still in the partition, the symbol is descrambled, checked for ordered sets, markers and
+  pattern hits, and leaves as a 52-bit record at the partition's south edge.
+- In the top, each lane's records go into that lane's deskew memory in the south band. The
+  lanes of one deskew group are read in lockstep, one column at a time.
+- Columns travel along the band to the centre, where they are decoded into events and drive the
+  matcher. A matching row with its trigger flag set pulses ``trig_out`` and sets ``trig_state``
+  and ``trig_time``.
+
+Software reaches the registers through a 32-bit AHB-Lite slave in ``hclk``. The top's own
+registers sit in ``core_clk``. Lane registers are reached over a request and acknowledge bus
+that runs along the band to the eight partitions.
+
+Every step accepts one symbol per lane per core cycle, and nothing in the path needs flow
+control.
+
+Lane partition
+--------------
+
+The partition has two clock domains. The ``lane_clk`` side takes one word per cycle and the
+``core_clk`` side one symbol per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - unit
+     - clock
+     - content
+   * - word capture
+     - ``lane_clk``
+     - input register for ``lane_word``, placed on the first level of the lane clock tree
+       (see Clock plan)
+   * - comma aligner
+     - ``lane_clk``
+     - window of the previous and current word, one comparator per bit offset, a priority
+       encoder that takes the lowest offset, the lock flag and the code error counter
+   * - decoders
+     - ``lane_clk``
+     - two 8b/10b decoders with the running disparity passed from symbol 0 to symbol 1 and on
+       to the next word, and the code and disparity error flags
+   * - SKP marking
+     - ``lane_clk``
+     - clears the keep bit of both symbols of a USB 3 SKP ordered set, also where the set spans
+       two words
+   * - training detector
+     - ``lane_clk``
+     - looks for the D10.2 bit pattern in the raw word at either bit phase, without lock, and
+       drives ``rec_train`` through a synchronizer
+   * - elastic buffer
+     - both
+     - entries of one word each, a Gray write pointer in ``lane_clk`` and a Gray read pointer in
+       ``core_clk``, each passed to the other side through a two-flop synchronizer
+   * - read side
+     - ``core_clk``
+     - delivers the next kept symbol each cycle and flags the first kept symbol after a removed
+       SKP set
+   * - descrambler
+     - ``core_clk``
+     - the LFSR of the Sloop-PTE interface, section Descrambling
+   * - ordered sets and markers
+     - ``core_clk``
+     - set recognition on the undescrambled symbols, and the marker rules of the Sloop-PTE
+       interface, section Markers, with a saturating counter of marker-free symbols for
+       DisplayPort
+   * - pattern compare
+     - ``core_clk``
+     - an 8-symbol history and ``NUM_PATTERNS`` slots of value and mask, in two stages
+   * - record
+     - ``core_clk``
+     - ``rec_valid``, ``rec_data``, ``rec_reset`` and ``rec_train`` registered at the south
+       edge, with the time taken from ``core_time``
+   * - configuration
+     - ``core_clk``
+     - the slave side of the ``cfg`` handshake and the lane registers
+
+Notes on the units:
+
+- The elastic buffer holds whole words. The write pointer moves by one entry per written
+  word, and only one Gray bit changes at a time. A symbol-indexed pointer would step by
+  two and could be sampled half-changed.
+- The read side is faster than the write side at every lane rate. The buffer runs nearly
+  empty, and its depth is not a throughput limit. A word whose two symbols are both removed
+  takes one read cycle with nothing delivered.
+- Each pattern slot compares against the last eight symbols in every cycle that a symbol
+  arrives. Because the history moves by one symbol at a time, every offset is tried. The first
+  stage forms one match bit per slot and symbol, and the second combines the eight with the
+  slot's enable.
+- The training detector exists for DisplayPort TPS1, which carries neither commas nor markers.
+  An unlocked lane would otherwise never show the first training state. ``rec_train`` goes to
+  the matcher as event 25 without passing the deskew memory.
+- ``LANE_CTRL`` is used in the ``lane_clk`` domain without a synchronizer, which is safe
+  because it may only be written while the lane is disabled.
+
+Top
+---
+
+Deskew
+~~~~~~
+
+- Each lane's valid records are written into its own ``pte_rf64x64`` (1R1W, 64 words of 64
+  bits, 52 used), which sits in the band under that lane. The write side and the lane's read
+  and write pointers hang on that lane's regional gate.
+- A group's column is read when every present member has a record waiting. The decision is an
+  AND over the members' not-empty flags, made once per group at the centre and returned to the
+  lanes in the same cycle.
+- Lanes of different groups never wait for each other. Two DisplayPort links, or the two
+  directions of a USB 3 link, run at independent rates, and lockstep across them would overflow
+  or stall.
+- A lane leaves its group when it is disabled, in reset, unlocked or silent for the programmed
+  timeout. It then shows as absent in the column.
+- A full memory stops the group, flushes every member, sets the sticky overflow bit and event
+  26, and starts an alignment among the lanes still present. Flushing only the full lane would
+  leave the others misaligned.
+
+The memory depth follows from the skew it must hold. At one record per cycle a lane needs room
+for these records:
+
+- 48 records of skew, the most that the markers can resolve.
+- 4 records that arrive while a write is seen and the read is decided (edges 5 to 8 of the
+  latency table).
+- 2 records of elastic buffer crossing jitter (see Latency).
+
+That is 54 of the 64 entries, and the other 10 are kept in reserve.
+
+Markers
+~~~~~~~
+
+Alignment needs a symbol that all lanes of a link carry at the same position and that recurs
+no more often than every 97 symbols, so that an offset of 48 symbols either way cannot alias.
+
+- In USB 3 the marker is the first kept symbol after a removed SKP set. TS1 and TS2 repeat
+  every 16 symbols and cannot serve.
+- In DisplayPort the marker is BS or SR after 96 marker-free symbols. TPS2 and TPS3 repeat
+  K28.5 every 10 symbols or less and give no markers.
+- Only the first symbol of a marker set counts.
+
+The group controller drops each member's records up to its next marker and starts the column
+when every present member holds a marker at its head. While aligned, it compares markers at
+every later marker, and a column in which they differ starts a new alignment. A lane enabled
+in the middle of TPS2 is therefore aligned on a true marker, never on a repeated BS. The
+alignment rules and the offsets that software sees are in the Sloop-PTE interface, section
+Deskew.
+
+Matcher
+~~~~~~~
+
+The state table lives in one ``pte_ram256x128``. The matcher can advance on consecutive
+columns, so its whole step closes in one cycle:
+
+- the SRAM captures the state as its read address on the clock edge,
+- the row appears 218 ps later at the SRAM's pin edge,
+- the row's event field selects one of the registered event bits of each lane, the lane mask
+  and the combine rule form the match, and the count is compared with the limit in parallel,
+- the next state is selected and goes straight back to the SRAM's address pins and to a copy
+  of the state register.
+
+The events of each column are decoded one cycle earlier and registered beside the SRAM's pin
+edge, and the loop itself only selects and combines. Clock skew does not enter the loop,
+because launch and capture are the same SRAM clock pin.
+
+.. list-table:: Matcher loop budget at SS (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - ps
+   * - SRAM read, 218 ps with the 10% derate of a typical-only model
+     - 240
+   * - read data wire from the bottom of the pin edge
+     - 30
+   * - event select, lane mask and combine
+     - 150
+   * - next-state select
+     - 60
+   * - wire up the pin edge to the address pins (about 80 um)
+     - 40
+   * - address setup, 50 ps with the derate
+     - 55
+   * - setup uncertainty
+     - 27
+   * - total, against 888
+     - 602
+
+Eight record streams converge on the matcher from both ends of the band. They reach it through
+the two transport stages and the decode stage, which keep long wires out of the loop.
+
+AHB-Lite accesses to the table are accepted only while the matcher is stopped, because the
+SRAM is single-port and a read while running would delay a column or return the wrong row.
+
+Trigger and timestamp
+~~~~~~~~~~~~~~~~~~~~~
+
+- A 64-bit counter in ``core_clk`` counts cycles from reset or from ``TIME_CTRL.clear``. It
+  is ungated.
+- The top sends ``core_time`` to each partition advanced by the register stages between the
+  counter and the partition, so that a record's time is its EB read cycle exactly.
+- ``trig_out``, ``trig_state`` and ``trig_time`` are registered at the south-edge centre
+  within 30 ps of their mean clock arrival.
+- ``trig_time`` is rebuilt from the completing record's 10-bit time. The trigger stage takes the
+  current count, subtracts the low-bit difference modulo 1024 and adds 16.
+- The completing record is the youngest record, the last read from its elastic buffer, among
+  the lanes of the row's lane mask that have a record in the column. Where no masked lane has
+  one, as for a condition met by absence, ``trig_time`` is what a record read without deskew
+  wait in that column would give.
+
+The rebuild is exact while the completing record is less than 1024 cycles old at the trigger
+register. A record waits at most until its own memory fills (64 records, about 445 cycles at
+the slowest rate) or until the timeout drops the member it waits for. ``trig_time`` is
+therefore exact for a ``DESKEW_CTRL.timeout`` below 1000 cycles, and software must keep it
+there.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+- The slave runs in ``hclk`` and decodes a 64 KiB window. Transfers other than word size get
+  the two-cycle ERROR response.
+- Each access crosses to ``core_clk`` as a four-phase request and acknowledge handshake.
+  ``ahb_hreadyout`` stays low until the acknowledge returns.
+- Address, write data and direction are held in ``hclk`` registers while the request is
+  outstanding. Only the core reset clears them, not ``hresetn``, so an access that the core has
+  started sees stable values.
+- ``core_rst_n`` reaches the ``hclk`` domain with asynchronous assertion. It ends an
+  outstanding access with ERROR and drops the request, and an access while the core is in reset
+  gets ERROR.
+- After its own reset the core acts only on a request that it has first seen low. The slave
+  starts no access until the previous acknowledge has fallen.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+- Each lane has its own ``cfg_req`` and ``cfg_ack``. Address and write data are shared along
+  the band.
+- The bus and the column transport share the band's two register stages, which every lane
+  passes so that all lanes see the same depth.
+- The master raises the lane's regional gate enable before the request leaves the centre and
+  drops it after the acknowledge has fallen. A disabled lane can therefore be configured at any
+  distance, and the nearest lane cannot capture a write before its gate opens.
+- The handshake itself is in the Sloop-PTE interface, section Configuration handshake.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - clock
+     - source and pin
+     - period in the constraints
+     - logic
+   * - ``core_clk``
+     - acquisition PLL, middle of the south edge
+     - 0.888 ns
+     - elastic buffer read side onward, deskew, matcher, timestamp, top registers
+   * - ``lane_clk0`` .. ``lane_clk7``
+     - CDR, north edge above each lane
+     - 2.469 ns
+     - word capture, alignment, decoders, elastic buffer write side
+   * - ``hclk``
+     - fabric, south edge west of centre
+     - 4.0 ns
+     - AHB-Lite slave
+   * - ``scan_clk``
+     - tester, south edge beside ``core_clk``
+     - 10.0 ns, shift mode only
+     - ``core_clk`` and ``hclk`` flops in shift mode
+
+- The functional clocks are asynchronous to each other. Every crossing goes through
+  ``pte_sync``, ``pte_reset_sync``, a Gray pointer or a four-phase handshake.
+- The lane clocks run from 81 to 405 MHz with 0.5% down-spread. The constraints use the
+  fastest rate.
+- Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
+
+There are two modes, functional and shift.
+
+- In shift mode ``test_mode`` selects ``scan_clk`` at the ``core_clk`` and ``hclk`` roots
+  through ``pte_clock_mux``. Because ``scan_clk`` enters beside ``core_clk``, the trunk is the
+  same in both modes, and each partition sees the shift clock on its ``core_clk`` pin.
+- The ``lane_clk`` pins carry the tester's shift clock in shift mode, forwarded by the front
+  end. ``lane_clk`` therefore has no scan mux and keeps its own tree in both modes.
+- The shift constraints name these clocks ``scan_clk`` and ``lane_clk*``, both at 10 ns.
+
+Resets
+------
+
+There are ten resets: ``core_rst_n``, ``hresetn`` and one ``lane_rst_n`` per lane. A cleared
+lane enable acts like that lane's reset. The Sloop-PTE interface, section Resets, gives what
+each clears and its minimum length. Here we give how each acts and why that length is enough.
+
+Every reset is asserted asynchronously into a ``pte_reset_sync`` of each domain it reaches,
+and released synchronously. The synchronizer's output then passes two more flops of the
+receiving domain before it reaches any logic that stays live. Without those flops an
+asynchronous assertion could land in the middle of a live AHB-Lite transfer or a running
+handshake. Every other flop has a synchronous reset, because the kit's only flop with an
+asynchronous reset has no scan twin.
+
+Assertion in one domain takes these edges of that domain's clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 0
+     - the pin falls and the synchronizer's output falls with it
+   * - 1
+     - first added flop, within one cycle of the pin
+   * - 2
+     - second added flop. The logic and the gate enable register see the reset.
+   * - 3
+     - the gate enable register holds the gate open. Logic behind an open gate is cleared.
+   * - 4
+     - first edge through a gate that was closed. All logic of the domain is cleared.
+
+Release takes four edges as well, two in the synchronizer and two in the added flops. Logic
+behind a gate may be held in reset for further cycles with its gate open, so that it leaves
+reset on a running clock.
+
+What each reset does alone:
+
+- ``lane_rst_n`` clears lane N's datapath in both of its domains and its band registers in the
+  top. The lane leaves its group, and its records in flight are dropped. Its configuration is
+  kept. The elastic buffer pointers and both pointer synchronizers are cleared on both sides, so
+  the two sides may leave reset in either order.
+- ``core_rst_n`` clears the whole ``core_clk`` domain, every lane's configuration and, through
+  each partition, every lane's ``lane_clk`` domain. Because it clears ``LANE_ENABLE``, every
+  lane stays in reset after it ends until software enables it. In ``hclk`` it ends an outstanding
+  access with ERROR.
+- ``hresetn`` clears the AHB-Lite slave only. The core finishes an access that it has started.
+
+Minimum lengths:
+
+- For ``lane_rst_n`` the ``lane_clk`` side needs the four edges above. The core side needs up
+  to eight core cycles, four until the lane's regional gate passes an edge, two for the
+  partition's added flops and two for ``rec_reset`` to clear the band registers. At 405 MHz
+  that is under three lane cycles. Both sides must be in reset together for at least one edge,
+  which takes five of the lane's own cycles.
+- For ``core_rst_n`` the reset reaches a partition's ``core_rst_n`` pin through the top's
+  synchronizer and one register on the lane's regional clock, within five core cycles with the
+  gate opening. The partition's ``lane_clk`` side then needs four edges. At 81 MHz the core
+  part is less than one lane cycle, and five cycles of the slowest running ``lane_clk`` are
+  needed. The ``hclk`` side needs two edges to see the reset and two for the ERROR response,
+  which is shorter. A lane whose clock is stopped does not count, because its cleared enable
+  holds its synchronizer asserted until its clock runs and software enables it.
+- For ``hresetn`` the slave needs at most the four edges above. The handshake with the core
+  does not add to the length, because after release the slave waits for the acknowledge to
+  fall before it starts an access.
+
+Each length in the interface note is longer than the need derived here, and the difference is
+margin.
+
+No port accepts a transfer while the logic behind it is in reset, as the interface note
+states.
+
+Clock gating
+------------
+
+- Each partition tap has a regional gate just below the partition's ``core_clk`` pin. The
+  lane's band logic (regfile write side and deskew pointers) hangs on the same gate.
+- The matcher region has one gate near the root. The shared band stages (column transport and
+  ``cfg`` stages), the deskew controllers and the matcher hang on it.
+- Each partition has a root gate on ``lane_clk``, just behind the pin.
+- Local gates stop register banks that change rarely, such as pattern values and table holding
+  registers.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+   :widths: 25 75
+
+   * - gate
+     - open while
+   * - lane N regional
+     - lane N is enabled, a reset of lane N or of the core is active, or a ``cfg`` access to
+       lane N is under way
+   * - matcher region
+     - any lane is enabled, an AHB-Lite access is under way, or the core reset is active
+   * - lane N ``lane_clk`` root
+     - the lane enable, synchronized into ``lane_clk``, is set, or a reset of that lane's
+       ``lane_clk`` side is active
+
+Each regional enable comes from a register clocked by the ungated trunk at that tap and placed
+beside the gate. The enable thus keeps the gate's early clock. The ``lane_clk`` root gate's
+enable register sits on the ungated ``lane_clk`` beside the gate. Every regional and local
+gate enable meets setup and hold at SS and FF with no exception.
+
+Gates and synchronous resets are sequenced so that a reset always sees a clock:
+
+- While a reset is active, every gate of the logic it clears is held open.
+- When a lane enable is cleared, the lane's reset asserts first, and its gates stay open for at
+  least 4 more cycles of their clock after the reset has reached the logic. Only then do they
+  close.
+- When a lane enable is set, each of the lane's gates opens at least 2 cycles of its clock
+  before that domain's reset ends.
+- These rules apply to the regional ``core_clk`` gate and to the ``lane_clk`` root gate.
+
+The ungated ``core_clk`` flops are the gate enable registers, the reset synchronizers, the
+timestamp counter and the core side of the AHB-Lite handshake. That is well under 2% of the
+``core_clk`` flops, against the 15% that the standby budget allows.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the south edge. One trunk runs east and west from there
+along the top of the band, on M6, as a placed chain of large buffers (BUFx12f). Each partition
+tap has its regional gate just below the partition's ``core_clk`` pin, and the matcher region
+gate sits near the root.
+
+The far legs, to lanes 0 and 7, take about 330 um of trunk and set the insertion delay. The
+planned leg latencies, written before CTS, are these:
+
+.. list-table:: ``core_clk`` far leg at SS (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - segment
+     - ps
+   * - root, port buffer and scan mux
+     - 80
+   * - trunk on M6, about 330 um
+     - 170
+   * - regional gate
+     - 45
+   * - partition tree, at most
+     - 200
+   * - total, against 600
+     - 495
+
+- The near legs are padded to the far legs' delay with the trunk's own buffers and wire, not
+  with small delay cells. Padding of the same kind keeps its FF to SS ratio close to the
+  trunk's, which limits hold at FF between the centre and the far lanes. Small delay cells lose
+  more of their delay at FF, and would leave the near regions 45 to 105 ps early there.
+- The tree builder is given M6's resistance and capacitance for clock wires. With the
+  platform's stock clock-wire values the same trunk estimates about 325 ps, and the far leg
+  about 650 ps, which would miss the limit. The stock setting must not be used.
+- Targets are insertion of 600 ps or less, skew within 100 ps block-wide and within 80 ps in a
+  partition or in the band.
+
+``lane_clk`` enters each partition from the north edge directly above it.
+
+.. list-table:: ``lane_clk`` at SS (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - segment
+     - ps
+   * - top port buffer and stub to the partition pin
+     - 30
+   * - root gate
+     - 45
+   * - partition tree, at most
+     - 200
+   * - total, against 350
+     - 275
+
+The ``lane_word`` capture register hangs on the first level of this tree, close to the root
+gate. The front end launches the word against the ``lane_clk`` pin edge, while the port budget
+counts from the mean arrival at the capture registers (see the Sloop-PTE integration notes,
+section Port budgets). We therefore also time ``lane_word`` from the ``lane_clk`` pin edge
+with propagated insertion, at SS and FF, in ``scripts/lane_word_pin_timing.tcl``. The hold
+delay that this needs goes on the data inputs.
+
+Insertion delay and skew are reported per region and per mode on the routed database by our
+own scripts, together with the share of gated ``core_clk`` flops.
+
+Floorplan
+---------
+
+The die is a strip of about 6:1 between the analog front-end interface to the north and the
+trigger and timebase block to the south. Its width is set by the channel pitch.
+
+- The eight partitions sit in one row along the north edge in channel order, lane 0 at the
+  west end.
+- The top's logic and the regfiles form a band along the south edge.
+- The matcher region is a column at the centre, between lanes 3 and 4, running from the band
+  up toward the north edge.
+
+Sizes are derived as follows:
+
+- A partition has about 3,100 flops among its 22,000 cells. After scan insertion the flops take
+  about 1,120 um² and the other cells, averaging 0.125 um², about 2,360 um². With taps that is
+  about 3,520 um², which at 58% utilization needs about 6,070 um². We use 80 x 76 um
+  (6,080 um²). The width fits the channel pitch, and the height follows from the area.
+- The band is 36 um high. It is set by the regfile, 8.36 x 28 um, which stands upright with 4 um
+  above and below it for its halo and a row of cells.
+- The matcher column is 36 um wide. The 256x128 (16.72 x 84 um, pins on its west edge) takes
+  17 um of it, and the matcher logic fills the rest along its pin edge.
+- Channels between neighbours are 8.5 um, within the 10 um limit. Eight partitions, the column
+  and eight channels make 744 um.
+- A 6 um channel separates the partitions from the band, and a 2 um strip at the north edge
+  holds the top's lane pins. The die is 744 x 120 um.
+
+.. list-table:: Placement (um, origin at the south-west corner)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - object
+     - west edge
+     - width
+     - south to north
+   * - lane N, N from 0 to 3
+     - 88.5 N
+     - 80
+     - 42 to 118
+   * - matcher column
+     - 354
+     - 36
+     - 0 to 120
+   * - lane N, N from 4 to 7
+     - 398.5 + 88.5 (N - 4)
+     - 80
+     - 42 to 118
+   * - band
+     - 0
+     - 744
+     - 0 to 36
+
+Macros:
+
+- Each regfile sits in the band under its own lane, with its pin edge facing the die centre.
+  Lanes 0 to 3 use orientation MY and lanes 4 to 7 use R0.
+- The 256x128 is too tall for the band. It stands upright in the matcher column in R0, with
+  its pin edge to the west and its lower edge at the band's south halo. Its read data leaves at
+  the bottom of the pin edge and its address enters near the top. The matcher loop therefore
+  spans about 80 um of that edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 15 15 55 15
+
+   * - level
+     - edge
+     - pins
+     - count
+   * - partition
+     - north
+     - ``lane_word``, ``lane_clk`` and ``lane_rst_n``, in the front end's order
+     - 22
+   * - partition
+     - south
+     - ``core_clk`` at the centre, then ``core_*``, ``rec_*``, ``cfg_*`` and scan pins along
+       the edge
+     - 151
+   * - top
+     - north
+     - lane words, lane clocks and lane resets above their partitions
+     - 176
+   * - top
+     - south
+     - ``core_clk`` and ``core_rst_n`` at the middle, ``trig_*`` beside them, ``scan_clk``
+       just east of ``core_clk``, ``ahb_*`` and ``hclk`` west of centre, the other scan pins
+       east of centre
+     - 224
+
+At 151 pins on 80 um the partition's south edge has a pin every 0.5 um, which the vertical M3
+and M5 tracks allow easily.
+
+Partitions route on M1 to M6 and the top on M1 to M7.
+
+Power and IR
+------------
+
+- The partition's grid is M1 and M2 rails with M5 and M6 straps. Its M6 straps are its supply
+  pins.
+- The top's band has M1 and M2 rails with M5 and M6 straps, leaving the track of the clock
+  trunk at the top of the band free of M6 straps. M7 straps across the whole die join the band
+  and the partitions' M6 supply pins.
+- Static IR drop is shared between the levels, since their drops add. The partition may drop
+  1.0% and the top 2.0%, which keeps each rail within 3% in total.
+- For the top's analysis we add 2.5 mW for each 64x64 regfile and 6 mW for the 256x128 to the
+  macros' own Liberty power, 26 mW in all. The macros' Liberty power is already counted, which
+  makes the drop figure conservative, and we keep it that way.
+- The SRAM Liberty is typical-only. Its paths carry a 10% derate, and any figure that rests on
+  it is marked as an estimate.
+
+Scan
+----
+
+The block has full scan with mux-D flops (SDFH, output QN). The chains therefore invert.
+
+- Chains are per clock domain and per level. Each partition has one ``lane_clk`` chain,
+  shifted by its ``lane_clk`` pin, and two ``core_clk`` chains. The top has two ``core_clk``
+  chains and one ``hclk`` chain, shifted by ``scan_clk``. Chain numbering is in the Sloop-PTE
+  interface, section Top-level ports.
+- Lockup latches go wherever a chain crosses from one clock root or regional gate to another.
+- Every ICG has its test enable on ``scan_en``, and all gates are open during shift.
+- The reset synchronizers are kept off the chains and are held inactive by ``test_mode``. A 0
+  shifted through one would clear its domain in the middle of a shift.
+- No chain ends on the first stage of a synchronizer, since that stage can go metastable on
+  capture.
+- Chains within a domain are balanced. Their lengths come from scan insertion.
+
+Latency
+-------
+
+The limit is at most 16 core cycles from the elastic buffer read to the trigger output, plus
+the lane's deskew wait. We number core edges from the edge that registers the symbol read from
+the elastic buffer (edge 0) on the last-arriving lane of the column.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 0
+     - elastic buffer read register
+   * - 1
+     - descrambler
+   * - 2, 3
+     - ordered sets, markers and pattern compare (two stages)
+   * - 4
+     - record register at the partition's south edge
+   * - 5
+     - regfile write
+   * - 6
+     - lockstep read decision
+   * - 7
+     - regfile read (218 ps)
+   * - 8
+     - read register
+   * - 9, 10
+     - transport to the matcher (two stages)
+   * - 11
+     - event decode beside the SRAM's pin edge
+   * - 12
+     - matcher state, the SRAM read address
+   * - 13
+     - trigger, state and time registers
+   * - 14
+     - output register at the south edge
+   * - 15, 16
+     - margin for the crossing jitter between aligned lanes
+
+The nominal depth is therefore 14 cycles. The two cycles left over cover the crossing jitter
+between aligned lanes, which we derive here:
+
+- A word's write moves the Gray write pointer. The first synchronizer flop samples it within
+  one core cycle, the second flop one cycle later, and the read register takes the symbol one
+  cycle after that. A first stage that goes metastable and settles to the old value adds one
+  more cycle. The crossing thus takes more than 2 and at most 4 core cycles after the write.
+- The lane clocks of a link have the same rate but independent phase, and each lane's
+  synchronizer settles on its own. The crossings of two aligned lanes therefore differ by less
+  than 2 cycles, a cycle or two in whole edges.
+- At 405 MHz a symbol lasts 1.39 core cycles. The position of a symbol within its word then
+  shifts its read by less than one further cycle. For aligned lanes with equal offsets the
+  reads of one column land at most 2 edges apart, and the pulse comes at most 16 cycles after
+  the earlier read. At lower rates the position within the word can shift a read by more. That
+  part is deskew wait, since the record waits in its regfile for it.
+- A lane that leads by a programmed offset waits in its regfile for the others, and that wait
+  adds to its latency cycle for cycle.
+
+For verification, the deskew wait of the completing lane is the number of cycles between the EB
+read of its record and the EB read of the column's last record. Both are the records' time
+fields at the partition ports. Every trigger must come within 16 cycles plus that wait of its
+completing record's EB read. The completing record is chosen as in Trigger and timestamp.
+
+Because ``trig_time`` is rebuilt from the completing record's time field (see Trigger and
+timestamp), the timebase's constant is exact whatever the wait or the jitter.
+
+Throughput
+----------
+
+- At 8.1 Gb/s a lane carries 810 Msymbol/s. The core takes one symbol per lane per cycle, 1125
+  M per second, which leaves 39% headroom.
+- Every stage from the elastic buffer read to the matcher accepts one symbol or one column per
+  cycle, with no stall. The read side only idles when its buffer is empty.
+- The workload run offers all eight lanes at 405 MHz and prints ``FIGURE lane_rate_mbps``
+  (20 times the lane clock in MHz times delivered over offered symbols, for the worst lane). It
+  must reach 8100, which means that no symbol is lost.
+
+Area
+----
+
+.. list-table:: Estimates
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - partition
+     - top
+     - block
+   * - cells
+     - 22,000
+     - 16,000
+     - 192,000 placed, 38,000 unique
+   * - SRAMs
+     - none
+     - 8 regfiles, 1 RAM
+     - 9
+   * - outline
+     - 80 x 76 um
+     - 744 x 120 um
+     -
+
+- Pattern slots set the partition's size most. ``NUM_PATTERNS`` is planned at 12 and may be
+  set from 8 to 12. It changes the area, not the throughput.
+- A scan flop (SDFHx1, 0.36 um²) is a quarter larger than a plain one. At about 3,100 flops
+  per partition scan adds about 3.6 points of utilization. The outline is sized from the
+  netlist after scan insertion with taps, never from the first synthesis.
+- The band is far from full. Its height is set by the regfiles, not by the top's cells.
+
+Figures from runs
+-----------------
+
+These places are filled from runs as the runs are made. None of these runs has been made yet.
+
+- The first synthesis cell counts of ``pte_lane`` and ``pte_top`` go here.
+- ``NUM_PATTERNS`` is set from that count. It stands at the planned 12 until then.
+- The scan chain lengths per domain go here.
+- The routed insertion delay and skew per region and mode go here.
+
+RTL freeze
+----------
+
+RTL freeze is not yet declared.
