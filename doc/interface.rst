@@ -387,7 +387,7 @@ Top registers
    * - 0x000C
      - ``DESKEW_CTRL``
      - RW
-     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1, reads 0), [23:8] ``timeout`` in core cycles (reset 256)
+     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1, reads 0), [23:8] ``timeout`` in core cycles (reset 256; 0 counts every lane as timed out; keep it below 1000, see Trigger latency)
    * - 0x0010
      - ``DESKEW_STATUS``
      - RO / W1C
@@ -403,7 +403,7 @@ Top registers
    * - 0x0044
      - ``MATCH_STATUS``
      - RO / W1C
-     - [7:0] state, [8] running, [16] triggered (sticky, write 1 to clear), [31:24] trigger count (wraps)
+     - [7:0] state, [8] running, [16] triggered (sticky, write 1 to clear; a trigger in the same cycle as the clearing write wins), [31:24] trigger count (wraps)
    * - 0x0048
      - ``TIME_CTRL``
      - RW
@@ -468,7 +468,8 @@ State table
      - stored and read back, no function
 
 Table writes of words 0 to 2 go to a holding register. A write of word 3 writes the whole row. A read
-of any word reads the row. A table access while ``MATCH_CTRL.run`` is 1 gets ERROR and changes nothing.
+of any word reads the row. A table access of any word while ``MATCH_CTRL.run`` is 1 gets ERROR and
+changes nothing.
 
 Matcher
 ~~~~~~~
@@ -517,13 +518,13 @@ only events 0 and 24 to 27 as they are.
    * - 23
      - first symbol after a removed SKP set
    * - 24
-     - lane absent (enabled but not present in its group)
+     - lane absent: enabled but not delivering in its group's columns, aligning included
    * - 25
      - ``rec_train`` (D10.2 bit pattern, delivered without deskew or lock)
    * - 26
-     - the lane's group overflowed since the last alignment
+     - a member of the lane's group overflowed; cleared when the lane's next alignment completes
    * - 27
-     - lane not locked
+     - lane not running: disabled or in reset, its last record was not locked, or it timed out
    * - 28 to 31
      - never true
 
@@ -537,24 +538,34 @@ Deskew
   absent. It rejoins only through an alignment.
 - Each lane's records go to its own ``pte_rf64x64``. A group's column is read when every present member
   has a record waiting. The column holds one record from each present member.
-- Alignment (``auto`` = 1) starts when a lane becomes present, on ``realign``, on an overflow, and when
-  markers disagree. Each member drops records up to its next marker, and the group's column starts when
-  every present member holds a marker at the head. ``DESKEW_OFFSET`` then gives each lane's records
-  dropped beyond the group's least, which is at most 48.
+- Alignment (``auto`` = 1) starts when a lane becomes present, on ``realign``, on a ``DESKEW_GROUP``
+  write (every group), on an overflow, and when markers disagree. Every alignment first flushes all
+  members' memories. Each member then drops records up to its next marker, and the group's column
+  starts when every present member holds a marker at the head. A member that holds its marker with more
+  than 57 records behind it drops that marker and seeks the next. When the column starts,
+  ``DESKEW_OFFSET`` of each lane is the group's largest buffered level less the lane's own (at most 48
+  for skew within the specification, saturating at 63).
 - While aligned, a marker in one member's record of a column must be matched by markers in every
   member's record of that column. Otherwise the group realigns.
-- With ``auto`` = 0 each lane drops ``DESKEW_OFFSET`` records after it becomes present and the column
-  starts once all present members have done so.
+- With ``auto`` = 0 each lane drops ``DESKEW_OFFSET`` records counted from the alignment's flush, and
+  the column starts once all present members have done so. Disagreeing markers start no alignment.
 - A full deskew memory (64 records) in any member stops the group's columns, flushes every member's
   memory, sets that lane's overflow bit and event 26, and starts an alignment among the lanes still
-  present.
+  present. The record that meets the full memory is lost.
 
 Trigger latency
 ---------------
 
 The trigger pulse follows the EB read of the symbol that completed the condition by at most 16 core
-cycles plus that lane's deskew wait. ``trig_time`` is that EB read cycle plus 16, rebuilt from the
-record's 10-bit ``time``, so the timebase's constant is exact whatever the wait.
+cycles plus that lane's deskew wait. The deskew wait is the number of cycles between that record's EB
+read and the EB read of the last record of its column, both as the records' ``time`` fields give them.
+The completing record is the youngest record among the masked lanes that have one in the column. With
+none (combine rule 2 or 3 on an empty column), the time is that of a record read without waiting.
+
+``trig_time`` is the completing record's EB read cycle plus 16, rebuilt from its 10-bit ``time``, so the
+timebase's constant is exact whatever the wait. The rebuild is exact while the record is under 1024
+cycles old at the trigger, which holds while ``DESKEW_CTRL.timeout`` is below 1000. A ``TIME_CTRL.clear``
+within 1024 cycles before a trigger can give a wrapped ``trig_time``.
 
 Resets
 ------
@@ -586,9 +597,12 @@ that it clears are held open. On release, the clocks run before the reset ends.
      - as ``lane_rst_n`` of that lane, held while the bit is 0
      - not applicable
 
-No port accepts a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is 1 while
-``hresetn`` is low, and transfers presented then are ignored. Lane words are ignored while the lane's
-datapath is in reset.
+No port accepts a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is 1 from the third
+``hclk`` edge after ``hresetn`` falls until it rises, and transfers presented then are ignored. A write
+whose request has reached the core before ``hresetn`` falls is done, and one still in its address phase
+is dropped. Every access gets ERROR until ``core_rst_n`` has passed the ``hclk`` synchronizer and its two
+further stages, four ``hclk`` edges after release, so the first access after a core reset can get
+ERROR. Lane words are ignored while the lane's datapath is in reset.
 
 Contention
 ----------
