@@ -174,7 +174,8 @@ Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition samples ``cfg_req``. On a rising request it performs the access once and raises
-``cfg_ack``, holding ``cfg_rdata``. It lowers ``cfg_ack`` after it sees ``cfg_req`` low. The master
+``cfg_ack``, holding ``cfg_rdata``, four cycles after the request. After reset a request is served only
+once it has been seen low. It lowers ``cfg_ack`` after it sees ``cfg_req`` low. The master
 raises a new request only after it has seen ``cfg_ack`` low. A write takes effect in the cycle that
 ``cfg_ack`` rises. The configuration registers are reset only by ``core_rst_n``, so a disabled lane
 answers and keeps its settings.
@@ -192,14 +193,22 @@ Lane word alignment and decoding
   symbol 1 and from symbol 1 to the next word's symbol 0. A code that is not in the 8b/10b table is a
   code error. A valid code of the wrong disparity is a disparity error, and the running disparity is then
   taken from the code received. The running disparity starts negative at lock.
-- Only words received while locked are written to the elastic buffer.
+- Only words received while locked are written to the elastic buffer, so the record's ``locked`` bit
+  is always 1. The word that holds the comma is the first locked word, with the comma as symbol 0.
+  ``LANE_STATUS`` gives the window offset (0 to 19).
+- A code error decodes as byte 00 with K clear. It is not descrambled and never counts as a training
+  or marker symbol. The running disparity after it follows each sub-block's count of ones.
+- The valid K codes are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
+- When lock drops, the word that reached the limit is still written, and the three words behind it in
+  the aligner are discarded. The error counter saturates at 255, and one word can add 2.
 
 Elastic buffer and SKP removal
 ------------------------------
 
 - 32 entries, one per word. Each holds two decoded symbols with their code, flags and a keep bit.
 - USB 3 (``LANE_CTRL.proto`` = 0): a SKP ordered set is two consecutive SKP symbols (K28.1). Both are
-  written with keep clear. A single K28.1 is kept.
+  written with keep clear. A single K28.1 is kept. Pairs are formed in arrival order and never span a
+  gap in locked words. A K28.1 with a disparity error still counts, one with a code error does not.
 - DisplayPort (``proto`` = 1): nothing is removed.
 - The read side delivers the next kept symbol in each core cycle in which one is available. The first
   kept symbol after a removed SKP set carries ``skp_removed``.
@@ -209,7 +218,7 @@ Descrambling
 
 The descrambler is the LFSR ``x^16 + x^5 + x^4 + x^3 + 1``, seeded with ``FFFF``. It is reset by COM
 (K28.5) in USB 3 and by SR (K28.0) in DisplayPort, and advances once for every delivered symbol except
-the symbol that reset it. When ``LANE_CTRL.descramble`` is 1, a D symbol's byte is XORed with the
+the symbol that reset it. It reseeds on COM or SR whether or not descrambling is enabled. When ``LANE_CTRL.descramble`` is 1, a D symbol's byte is XORed with the
 LFSR's eight output bits. Training sets (TS1, TS2, TPS1 to TPS3) are recognised on the undescrambled
 byte. The record carries the descrambled byte, and the pattern compare uses it.
 
@@ -258,7 +267,8 @@ Markers
 
 - USB 3: the first kept symbol after a removed SKP set.
 - DisplayPort: BS (K28.5) or SR (K28.0) that follows at least 96 symbols that held no BS or SR.
-- The marker flag is set on the first symbol of a marker set only. In DisplayPort the 96-symbol rule
+- The marker flag is set on the first symbol of a marker set only. The DisplayPort gap count starts at
+  0 after reset, so no marker is flagged in a lane's first 96 symbols. In DisplayPort the 96-symbol rule
   keeps TPS2 and TPS3, which repeat K28.5 every 10 symbols or less, from giving markers.
 
 Pattern compare
@@ -347,7 +357,7 @@ Reached through the top at ``0x1000 + 0x400*N + 4*cfg_addr`` for lane N.
    * - 0x02
      - ``PATTERN_ENABLE``
      - RW
-     - [11:0] one bit per slot
+     - [11:0] one bit per slot; bits at or above ``NUM_PATTERNS`` read 0
    * - 0x03
      - ``LANE_INFO``
      - RO
@@ -357,9 +367,11 @@ Reached through the top at ``0x1000 + 0x400*N + 4*cfg_addr`` for lane N.
      - RW
      - [8:0] value, [24:16] mask, for symbol s (0 oldest) of slot p
 
-``LANE_CTRL`` is used in the lane_clk domain and must be written only while the lane is disabled. A
-write to a pattern register while the lane runs takes effect from the next delivered symbol, and a
-slot changed one symbol register at a time may hit on a mix of old and new symbols in between. To
+``LANE_CTRL`` is used in the lane_clk domain. It is passed there only while the lane datapath is in
+reset, so a write while the lane runs applies at its next reset or enable. A write to a pattern
+register while the lane runs takes effect from the next delivered symbol, and may also apply to up to
+two symbols delivered just before it. A slot changed one symbol register at a time may hit on a mix of
+old and new symbols in between. To
 change a pattern without that, clear its ``PATTERN_ENABLE`` bit first.
 
 Top registers
@@ -602,7 +614,8 @@ No port accepts a transfer while the logic behind it is in reset. ``ahb_hreadyou
 whose request has reached the core before ``hresetn`` falls is done, and one still in its address phase
 is dropped. Every access gets ERROR until ``core_rst_n`` has passed the ``hclk`` synchronizer and its two
 further stages, four ``hclk`` edges after release, so the first access after a core reset can get
-ERROR. Lane words are ignored while the lane's datapath is in reset.
+ERROR. Lane words are ignored while the lane's datapath is in reset. A lane whose ``lane_clk`` is not running
+stays in reset with ``rec_reset`` at 1.
 
 Contention
 ----------
