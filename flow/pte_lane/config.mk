@@ -1,0 +1,42 @@
+PTE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = pte_lane
+export DESIGN_NICKNAME = pte_lane
+
+# LIBRARIES
+# RVT first, so taps, ties and fill are RVT. SLVT is there for repair only, and the
+# floorplan check holds it to a quarter of the cells.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+export VERILOG_FILES = $(sort $(wildcard $(PTE_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PTE_ROOT)/constraints/pte_lane.func.sdc
+
+# FLOORPLAN
+# The outline comes from flow/outline.py, at 58% of the netlist with scan flops and taps.
+# The width is one channel pitch, so the eight copies line up along the top's north edge.
+export PARTITION_WIDTH = 80
+export TARGET_UTILIZATION = 0.58
+export CORE_MARGIN_UM = 1.08
+export FOOTPRINT_TCL = $(PTE_ROOT)/flow/pte_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(PTE_ROOT)/flow/scan_swap.tcl
+export TAPCELL_TCL = $(PTE_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PTE_ROOT)/flow/pte_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
+
+# SCAN
+# Chain 0 shifts on lane_clk, chains 1 and 2 on core_clk. A synchronizer's first stage is
+# the register named meta inside pte_sync.
+export SCAN_CHAINS = 0:lane_clk 1:core_clk 2:core_clk
+export SCAN_CLOCK_PORTS = lane_clk core_clk
+export SCAN_SYNC_FIRST = *.meta*
