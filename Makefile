@@ -1,0 +1,74 @@
+# Sloop-PTE: RTL to placed layout, the landing checks and sign-off.
+SHELL := /bin/bash
+export TMPDIR := /tmp
+PYTHON ?= python3
+LEVEL ?= pte_lane
+SO := signoff run
+
+.PHONY: help ci ci-steps cases model-test bench synth floorplan place abstract picture \
+	early signoff views clean
+.PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
+	ci-eqcheck ci-early-lane ci-early-top ci-floorplan
+
+help:
+	@echo "make ci                 the landing checks (what CI runs)"
+	@echo "make bench              sign-off's bench check on the RTL of both levels"
+	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
+	@echo "make signoff            every level from a clean checkout to GDS, then sign-off"
+
+# LANDING CHECKS
+ci:
+	scripts/ci_steps.sh
+
+ci-steps:
+	@echo ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place ci-eqcheck \
+		ci-floorplan ci-early-lane ci-early-top
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+ci-cases:
+	rm -rf build/ci/cases
+	$(PYTHON) model/gen_cases.py --out build/ci/cases
+	diff -r -x README.rst build/ci/cases tests/cases
+
+ci-function-top:
+	$(SO) signoff/pte_top.toml --only lock,design,bench --out build/ci/top_function
+
+ci-function-lane:
+	$(SO) signoff/pte_lane.toml --only lock,design,bench --out build/ci/lane_function
+
+ci-mutants:
+	$(SO) signoff/pte_top.toml --only mutants --out build/ci/top_mutants
+
+ci-place:
+	$(MAKE) -f flow/flow.mk place LEVEL=pte_lane
+
+ci-eqcheck:
+	$(MAKE) -f tools/eqcheck.mk eqcheck LEVEL=pte_lane
+
+ci-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level pte_lane
+
+ci-early-lane:
+	$(SO) signoff/pte_lane.toml --early build/pte_lane/results/3_place.def --out build/ci/lane_early
+
+ci-early-top:
+	$(MAKE) -f flow/flow.mk synth LEVEL=pte_top
+	$(SO) signoff/pte_top.toml --early build/pte_top/synth.v --out build/ci/top_early
+
+# MODEL AND BENCH
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test: ci-model
+
+bench:
+	$(SO) signoff/pte_top.toml --only design,bench --out build/bench/pte_top
+
+# LAYOUT
+synth floorplan place abstract:
+	$(MAKE) -f flow/flow.mk $@ LEVEL=$(LEVEL)
+
+clean:
+	rm -rf build/*

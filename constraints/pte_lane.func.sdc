@@ -1,0 +1,81 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name lane_clk -period 2469 [get_ports lane_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+# Functional mode runs on the functional clocks with every reset synchronizer armed.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off, and every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Block views are written without port drivers, because the timing model would count the
+# driver into every arc.
+if {![info exists ::block_views] || !$::block_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# LANE INTERFACE
+# The top gives lane_word 0 to 1100 ps after lane_clk at its pins. The top's port buffer and
+# short wire on the word and on its clock may differ by 30 ps at SS and 20 ps at FF, so the
+# partition takes -20 to 1130 ps.
+set lane_outside [at_mean_arrival lane_clk]
+set_input_delay {*}$lane_outside -max 1130 [get_ports {lane_word[*]}]
+set_input_delay {*}$lane_outside -min -20 [get_ports {lane_word[*]}]
+
+# lane_rst_n comes straight from the top's pin and is asserted at any time. It is held to
+# 700 ps into the synchronizers of both domains, leaving the top 188 ps of its 888 ps bound.
+set_max_delay -ignore_clock_latency 700 -from [get_ports lane_rst_n]
+set_false_path -hold -from [get_ports lane_rst_n]
+
+# CORE INTERFACE
+# Every core_clk port meets a register of the band on the lane's own regional gate, up to
+# 100 ps of skew away. The top spends 350 ps driving an input and 450 ps taking an output, so
+# an input arrives 450 ps after the mean edge and an output is due 550 ps before the next.
+# That leaves the partition 411 and 311 ps of the cycle less uncertainty.
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {core_rst_n core_lane_en core_time[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set core_outputs [get_ports {rec_valid rec_data[*] rec_reset rec_train cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$core_outside -max 450 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 550 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# SCAN PORTS
+# Scan inputs reach scan pins that are timed whatever scan_en holds, so they keep half of
+# their chain's period here. Chain 0 runs on lane_clk, chains 1 and 2 on core_clk.
+set_input_delay {*}$lane_outside -max 1234 [get_ports {scan_in[0]}]
+set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$lane_outside -max 1234 [get_ports {scan_out[0]}]
+set_output_delay {*}$lane_outside -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$core_outside -max 444 [get_ports {scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[1] scan_in[2]}]
+set_output_delay {*}$core_outside -max 444 [get_ports {scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[1] scan_out[2]}]
+
+# LANE_CLK TO CORE_CLK
+# The EB write pointer (Gray, one step a word), rec_train and the acknowledges of the reset and
+# status handshakes enter core_clk through synchronizers, and the EB words and status snapshot
+# they qualify are held meanwhile. One core cycle keeps the pointer bits within a capture edge
+# of each other and the held data settled before its qualifier is seen.
+set_max_delay -ignore_clock_latency 888 -from [get_clocks lane_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
+
+# CORE_CLK TO LANE_CLK
+# The reset request (lane disabled, core or lane reset) and the status request enter lane_clk
+# through synchronizers, and LANE_CTRL changes only while the lane is disabled. One core cycle
+# bounds them all.
+set_max_delay -ignore_clock_latency 888 -from [get_clocks core_clk] -to [get_clocks lane_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]

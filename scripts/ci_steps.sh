@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# Runs the landing checks one after another and counts them.
+set -u
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+for target in $(make -s ci-steps); do
+  step "$target" make -s "$target"
+done
+
+echo
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
