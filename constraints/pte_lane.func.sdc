@@ -47,7 +47,7 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # That leaves the partition 411 and 311 ps of the cycle less uncertainty.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {core_rst_n core_lane_en core_time[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set core_outputs [get_ports {rec_valid rec_data[*] rec_reset rec_train cfg_ack cfg_rdata[*]}]
+set core_outputs [get_ports {rec_valid rec_data[*] rec_reset rec_train rec_locked cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$core_outside -max 450 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 550 $core_outputs

@@ -48,7 +48,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[1] scan_out[2]}]
 set_input_delay {*}$lane_outside -max 5000 [get_ports {lane_word[*]}]
 set_input_delay {*}$lane_outside -min 0 [get_ports {lane_word[*]}]
 set core_inputs [get_ports {core_rst_n core_lane_en core_time[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set core_outputs [get_ports {rec_valid rec_data[*] rec_reset rec_train cfg_ack cfg_rdata[*]}]
+set core_outputs [get_ports {rec_valid rec_data[*] rec_reset rec_train rec_locked cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$scan_outside -max 5000 $core_inputs
 set_input_delay {*}$scan_outside -min 0 $core_inputs
 set_output_delay {*}$scan_outside -max 5000 $core_outputs

@@ -157,6 +157,11 @@ of the top on the same regional clock.
      - ``core_clk``
      - The raw word has shown the D10.2 bit pattern at either bit phase for the last 8 words, whether
        or not the lane is locked.
+   * - ``rec_locked``
+     - out
+     - ``core_clk``
+     - The aligner is locked, synchronized into ``core_clk``. It is 0 from the second cycle after
+       ``rec_reset`` rises until after ``rec_reset`` falls.
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
      - in
      - ``core_clk``
@@ -536,7 +541,7 @@ only events 0 and 24 to 27 as they are.
    * - 26
      - a member of the lane's group overflowed; cleared when the lane's next alignment completes
    * - 27
-     - lane not running: disabled or in reset, its last record was not locked, or it timed out
+     - lane not running: disabled or in reset, not locked (``rec_locked`` is 0), or timed out
    * - 28 to 31
      - never true
 
@@ -545,9 +550,11 @@ Deskew
 
 - Each enabled lane belongs to the group in ``DESKEW_GROUP``. Lanes of different groups never wait for
   each other.
-- A lane is present in its group when it is enabled, out of reset, locked, and has delivered a record
-  within the last ``timeout`` cycles. A lane that is not present is dropped from its group and shows as
-  absent. It rejoins only through an alignment.
+- A lane is present in its group when it is enabled, out of reset, locked (``rec_locked`` is 1), and
+  has delivered a record within the last ``timeout`` cycles. A lane that is not present is dropped from
+  its group and shows as absent. It rejoins only through an alignment.
+- A lane that has timed out stays timed out until its next record, so raising ``timeout`` never brings
+  back an absent lane.
 - Each lane's records go to its own ``pte_rf64x64``. A group's column is read when every present member
   has a record waiting. The column holds one record from each present member.
 - Alignment (``auto`` = 1) starts when a lane becomes present, on ``realign``, on a ``DESKEW_GROUP``
@@ -614,7 +621,9 @@ No port accepts a transfer while the logic behind it is in reset. ``ahb_hreadyou
 whose request has reached the core before ``hresetn`` falls is done, and one still in its address phase
 is dropped. Every access gets ERROR until ``core_rst_n`` has passed the ``hclk`` synchronizer and its two
 further stages, four ``hclk`` edges after release, so the first access after a core reset can get
-ERROR. Lane words are ignored while the lane's datapath is in reset. A lane whose ``lane_clk`` is not running
+ERROR. After ``hresetn`` alone, a transfer whose address phase is sampled on the second ``hclk`` edge
+after ``hresetn`` rises, or later, is served: ``ahb_hreadyout`` stays low in its data phase until the
+slave has left reset. One sampled earlier completes at once and is ignored. Lane words are ignored while the lane's datapath is in reset. A lane whose ``lane_clk`` is not running
 stays in reset with ``rec_reset`` at 1.
 
 Contention

@@ -95,6 +95,12 @@ reason = "EB words, written a word ahead of the Gray pointer that selects them f
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_align.locked"]
+gated_by = ["unit_reset"]
+reason = "aligner lock state into core_clk for rec_locked"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_train.train_lane"]
 gated_by = ["unit_reset"]
 reason = "rec_train level from the raw lane_clk word"
