@@ -8,7 +8,7 @@ SO := signoff run
 .PHONY: help ci ci-steps cases model-test bench synth floorplan place abstract picture \
 	early signoff views clean
 .PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
-	ci-eqcheck ci-early-lane ci-early-top ci-floorplan
+	ci-equivalence ci-early-lane ci-early-top ci-floorplan
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -21,7 +21,7 @@ ci:
 	scripts/ci_steps.sh
 
 ci-steps:
-	@echo ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place ci-eqcheck \
+	@echo ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place ci-equivalence \
 		ci-floorplan ci-early-lane ci-early-top
 
 ci-model:
@@ -44,8 +44,8 @@ ci-mutants:
 ci-place:
 	$(MAKE) -f flow/flow.mk place LEVEL=pte_lane
 
-ci-eqcheck:
-	$(MAKE) -f tools/eqcheck.mk eqcheck LEVEL=pte_lane
+ci-equivalence:
+	$(MAKE) -f tools/equivalence.mk equivalence LEVEL=pte_lane
 
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level pte_lane

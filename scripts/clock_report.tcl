@@ -1,0 +1,669 @@
+# Run as: LEVEL=pte_lane DESIGN=FILE.def openroad -exit -no_init -no_splash scripts/clock_report.tcl
+# A top run also needs LANE_FIGURES, the OUT folder of the partition's own run.
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set root [file normalize [file dirname [info script]]/..]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/asap7
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report/$level"}]
+set lane_abstract [expr {[info exists ::env(LANE_ABSTRACT)] ? $::env(LANE_ABSTRACT) : "$root/build/pte_lane/abstract"}]
+set lanes {0 1 2 3 4 5 6 7}
+set sessions {func:slow func:fast shift:slow shift:fast}
+
+# TARGETS (ps, %, um)
+set core_insertion_limit 600.0
+set core_region_skew_limit 80.0
+set core_block_skew_limit 100.0
+set lane_insertion_limit 350.0
+set lane_skew_limit 80.0
+set gated_share_limit 85.0
+set slvt_share_limit 25.0
+set utilization_target 58.0
+set utilization_tolerance 0.5
+set channel_limit 10.0
+
+# A clock net with more sinks than this has no tree yet, and its arrivals say nothing.
+set tree_fanout_limit 64
+
+if {[info exists ::env(CLOCK_SESSION)]} {
+  lassign [split $::env(CLOCK_SESSION) :] mode corner
+  set figures [open $::env(FIGURES) w]
+
+  proc figure {key value} {
+    puts $::figures "$key $value"
+  }
+
+  # LIBRARIES
+  set kit_corner [dict get {slow SS fast FF} $corner]
+  foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${kit_corner}_nldm_2*.lib*]] {
+    if {![string match *_250407* $file]} {
+      read_liberty $file
+    }
+  }
+  if {$level eq "pte_top"} {
+    read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty $lane_abstract/pte_lane_$corner.lib
+  }
+
+  # LAYOUT
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level eq "pte_top"} {
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $lane_abstract/pte_lane.lef
+  }
+  read_def $design
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # CONSTRAINTS
+  set ::clock_tree_built 1
+  read_sdc $root/constraints/$level.$mode.sdc
+
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which would
+  # leave every gated register without a clock in shift mode. The case on scan_en is
+  # taken off, so the clock reaches them through the same cells.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # PARASITICS
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  source $platform/setRC.tcl
+  if {[info exists ::env(SPEF_[string toupper $corner])]} {
+    read_spef $::env(SPEF_[string toupper $corner])
+    figure parasitics spef
+  } elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    figure parasitics extracted
+  } else {
+    estimate_parasitics -placement
+    figure parasitics placement
+  }
+
+  # CLOCK NETWORK
+  # Sinks are found from the clock port through buffers, inverters, the scan clock select
+  # and the CLK pins of clock gates. A flop's clock pin or any pin of a macro ends a branch.
+  proc clock_pin {iterm} {
+    return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+  }
+
+  proc has_clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[clock_pin $iterm]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+  }
+
+  proc clock_sinks {block port} {
+    set sinks {}
+    set widest 0
+    set widest_net ""
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      return [list {} 0 ""]
+    }
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          lappend sinks $iterm
+        } elseif {[is_gate $inst]} {
+          if {[clock_pin $iterm]} {
+            set gclk [[$inst findITerm GCLK] getNet]
+            if {$gclk ne "NULL"} {
+              lappend pending $gclk
+            }
+          }
+        } elseif {[has_clock_pin $inst]} {
+          if {[clock_pin $iterm]} {
+            lappend sinks $iterm
+          }
+        } else {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        }
+      }
+      if {$loads > $widest} {
+        set widest $loads
+        set widest_net [$net getName]
+      }
+    }
+    return [list $sinks $widest $widest_net]
+  }
+
+  # A sink is gated when a clock gate lies between it and the clock port.
+  proc behind_gate {iterm} {
+    set pending [list [$iterm getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} {
+          return 1
+        }
+        if {[has_clock_pin $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # Latest arrival of the clock edge at a sink, or an empty string where no clock arrives.
+  proc arrival {iterm} {
+    set pin [sta::find_pin [pin_name $iterm]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      return ""
+    }
+    if {[catch {get_property $pin arrival_max_rise} value] || ![string is double -strict $value]
+        || abs($value) > 1e20} {
+      return ""
+    }
+    return $value
+  }
+
+  # Arrivals of a group of sinks as min and max, with the count of sinks without a clock.
+  proc spread {key iterms} {
+    set values {}
+    set missing 0
+    foreach iterm $iterms {
+      set value [arrival $iterm]
+      if {$value eq ""} {
+        incr missing
+      } else {
+        lappend values $value
+      }
+    }
+    figure ${key}_sinks [llength $iterms]
+    figure ${key}_unclocked $missing
+    if {[llength $values] > 0} {
+      figure ${key}_min [tcl::mathfunc::min {*}$values]
+      figure ${key}_max [tcl::mathfunc::max {*}$values]
+    }
+  }
+
+  if {$level eq "pte_lane"} {
+    set ports {core core_clk lane lane_clk}
+  } else {
+    set ports {core core_clk}
+    foreach lane $lanes {
+      lappend ports lane$lane lane_clk$lane
+    }
+  }
+  set widest 0
+  foreach {domain port} $ports {
+    lassign [clock_sinks $block $port] sinks fanout net
+    set sinks_of($domain) $sinks
+    if {$fanout > $widest} {
+      set widest $fanout
+      set widest_net $net
+    }
+  }
+  figure tree_fanout $widest
+  figure tree_fanout_net $widest_net
+
+  # GATE ENABLES
+  # Every clock gate's enable is an endpoint with its own setup and hold check. An enable
+  # with no check at all is a hole in the constraints, unless a tie cell drives it.
+  set gates 0
+  set setup_worst ""
+  set hold_worst ""
+  set failing {}
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    incr gates
+    set enable [$inst findITerm ENA]
+    set driver_tied 0
+    if {[$enable getNet] ne "NULL"} {
+      foreach driver [[$enable getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set driver_tied 1
+        }
+      }
+    }
+    if {$driver_tied} {
+      continue
+    }
+    set pin [sta::find_pin [pin_name $enable]]
+    if {[catch {list [get_property $pin slack_max] [get_property $pin slack_min]} slacks]
+        || ![string is double -strict [lindex $slacks 0]] || ![string is double -strict [lindex $slacks 1]]
+        || abs([lindex $slacks 0]) > 1e20 || abs([lindex $slacks 1]) > 1e20} {
+      lappend failing "[$inst getName] unconstrained"
+      continue
+    }
+    lassign $slacks setup hold
+    if {$setup_worst eq "" || $setup < $setup_worst} {
+      set setup_worst $setup
+    }
+    if {$hold_worst eq "" || $hold < $hold_worst} {
+      set hold_worst $hold
+    }
+    if {$setup < 0 || $hold < 0} {
+      lappend failing "[$inst getName] setup [format %.1f $setup] hold [format %.1f $hold]"
+    }
+  }
+  figure gates $gates
+  if {$setup_worst ne ""} {
+    figure gate_setup_worst $setup_worst
+    figure gate_hold_worst $hold_worst
+  }
+  figure gates_failing [llength $failing]
+  foreach line [lrange $failing 0 9] {
+    figure gate_failing "{$line}"
+  }
+
+  # ARRIVALS
+  # Insertion and skew are read without the SDC's derates, which belong to path timing and
+  # not to the tree's own delay.
+  unset_timing_derate
+
+  set flops {}
+  set partition_core [dict create]
+  foreach iterm $sinks_of(core) {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "pte_lane"} {
+      dict set partition_core [$inst getName] $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  spread core $flops
+  foreach lane $lanes {
+    if {$level eq "pte_top"} {
+      set name u_lane$lane
+      if {![dict exists $partition_core $name]} {
+        figure partition${lane}_core_pin_missing 1
+        continue
+      }
+      spread partition${lane}_core_pin [list [dict get $partition_core $name]]
+      figure partition${lane}_gated [behind_gate [dict get $partition_core $name]]
+      set own {}
+      set pin {}
+      foreach iterm $sinks_of(lane$lane) {
+        if {[[$iterm getInst] getName] eq $name} {
+          lappend pin $iterm
+        } else {
+          lappend own $iterm
+        }
+      }
+      spread partition${lane}_lane_pin $pin
+      spread partition${lane}_lane_own $own
+    }
+  }
+  if {$level eq "pte_lane"} {
+    spread lane $sinks_of(lane)
+  }
+
+  # GATED FLOPS
+  # Macros are not flops, and neither are the gates themselves.
+  set core_flops 0
+  set gated_flops 0
+  foreach iterm $flops {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    incr core_flops
+    incr gated_flops [behind_gate $iterm]
+  }
+  figure core_flops $core_flops
+  figure core_flops_gated $gated_flops
+
+  # CELLS AND AREA
+  # Taps count as the netlist's own cells, as in the outline. The cells that layout added
+  # (tree, repair and port buffers) are told apart by name, since synthesis names its
+  # cells with a leading underscore or after the RTL.
+  set cells 0
+  set slvt 0
+  set own_area 0.0
+  set all_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master isFiller] || [string match DECAP* $name] || [string match FILLER* $name]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    set all_area [expr {$all_area + $area}]
+    set inst_name [$inst getName]
+    if {[string match TAPCELL* $name] || [string match _* $inst_name] || [string first . $inst_name] >= 0
+        || [string first \$ $inst_name] >= 0} {
+      set own_area [expr {$own_area + $area}]
+    }
+    if {[string match TAPCELL* $name]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  figure cells $cells
+  figure slvt_cells $slvt
+  figure utilization_own [expr {100.0 * $own_area / $core_area}]
+  figure utilization_all [expr {100.0 * $all_area / $core_area}]
+
+  # CHANNELS
+  # The channel between lanes 3 and 4 holds the matcher column and is not a plain one.
+  if {$level eq "pte_top"} {
+    set edges {}
+    foreach lane $lanes {
+      set inst [$block findInst u_lane$lane]
+      if {$inst eq "NULL"} {
+        figure partition${lane}_missing 1
+        continue
+      }
+      set box [$inst getBBox]
+      lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+    if {[llength $edges] == 8} {
+      set edges [lsort -real -index 0 $edges]
+      for {set lane 0} {$lane < 7} {incr lane} {
+        if {$lane == 3} {
+          continue
+        }
+        set width [expr {[lindex $edges [expr {$lane + 1}] 0] - [lindex $edges $lane 1]}]
+        figure channel${lane} $width
+      }
+    }
+  }
+
+  close $figures
+  exit 0
+}
+
+# SESSIONS
+# One session for each mode and corner, so that no clock's latency mixes two corners. The
+# four run side by side on one thread each.
+file mkdir $out
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set running {}
+foreach session $sessions {
+  lassign [split $session :] mode corner
+  set file $out/figures_${mode}_$corner.txt
+  file delete $file
+  set ::env(CLOCK_SESSION) $session
+  set ::env(FIGURES) $file
+  set command [list $openroad -exit -no_init -no_splash -threads 1 [info script]]
+  lappend running $session [open "|$command > $out/session_${mode}_$corner.log 2>@1" w]
+}
+unset ::env(CLOCK_SESSION)
+foreach {session channel} $running {
+  if {[catch {close $channel}]} {
+    puts "clock_report: the $session session failed, see its log in $out"
+  }
+}
+
+proc read_figures {file} {
+  set figures [dict create]
+  if {![file exists $file]} {
+    return $figures
+  }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    dict lappend figures [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  return $figures
+}
+
+# RESULTS
+set rows {}
+set failures 0
+
+proc result {check region session value limit relation {unit ps}} {
+  global rows failures
+  if {$value eq ""} {
+    set verdict "FAIL not measurable"
+    set shown "-"
+    incr failures
+  } else {
+    set pass [expr {$relation eq "<=" ? $value <= $limit : $value >= $limit}]
+    set verdict [expr {$pass ? "pass" : "FAIL"}]
+    set shown [format "%.1f %s" $value $unit]
+    if {!$pass} {
+      incr failures
+    }
+  }
+  lappend rows [format "%-28s %-13s %-12s %12s %3s %-7s %s" $check $region $session $shown $relation $limit $verdict]
+}
+
+proc get {figures key} {
+  if {[dict exists $figures $key]} {
+    return [lindex [dict get $figures $key] 0]
+  }
+  return ""
+}
+
+proc get_all {figures key} {
+  if {[dict exists $figures $key]} {
+    return [dict get $figures $key]
+  }
+  return {}
+}
+
+# A figure of a group of sinks, given only where a tree exists and every sink has a clock.
+proc clocked {figures group suffix tree} {
+  if {!$tree || [get $figures ${group}_unclocked] ne "0" || [get $figures ${group}_sinks] in {"" 0}} {
+    return ""
+  }
+  return [get $figures ${group}_$suffix]
+}
+
+proc difference {high low} {
+  if {$high eq "" || $low eq ""} {
+    return ""
+  }
+  return [expr {$high - $low}]
+}
+
+proc sum {a b} {
+  if {$a eq "" || $b eq ""} {
+    return ""
+  }
+  return [expr {$a + $b}]
+}
+
+foreach session $sessions {
+  lassign [split $session :] mode corner
+  set label "$mode $corner"
+  set figures [read_figures $out/figures_${mode}_$corner.txt]
+  if {[dict size $figures] == 0} {
+    result "session" $level $label "" 0 "<="
+    continue
+  }
+
+  # A clock without a tree has nothing to measure yet.
+  set tree [expr {[get $figures tree_fanout] ne "" && [get $figures tree_fanout] <= $tree_fanout_limit}]
+  if {!$tree} {
+    lappend rows "note: $label has no clock tree ([get $figures tree_fanout] sinks on [get $figures tree_fanout_net]), so its clock figures are not measurable"
+  }
+  set core_min [clocked $figures core min $tree]
+  set core_max [clocked $figures core max $tree]
+
+  if {$level eq "pte_lane"} {
+    set lane_min [clocked $figures lane min $tree]
+    set lane_max [clocked $figures lane max $tree]
+    result "core_clk insertion" partition $label $core_max $core_insertion_limit "<="
+    result "core_clk skew" partition $label [difference $core_max $core_min] $core_region_skew_limit "<="
+    result "lane_clk insertion" partition $label $lane_max $lane_insertion_limit "<="
+    result "lane_clk skew" partition $label [difference $lane_max $lane_min] $lane_skew_limit "<="
+  } else {
+    set lane_figures [read_figures [expr {[info exists ::env(LANE_FIGURES)] ? $::env(LANE_FIGURES) : ""}]/figures_${mode}_$corner.txt]
+    set inside_core_min [get $lane_figures core_min]
+    set inside_core_max [get $lane_figures core_max]
+    set inside_lane_min [get $lane_figures lane_min]
+    set inside_lane_max [get $lane_figures lane_max]
+    if {[get $lane_figures core_unclocked] ne "0" || [get $lane_figures lane_unclocked] ne "0"
+        || [get $lane_figures tree_fanout] eq "" || [get $lane_figures tree_fanout] > $tree_fanout_limit} {
+      set inside_core_min ""
+      set inside_core_max ""
+      set inside_lane_min ""
+      set inside_lane_max ""
+    }
+    result "core_clk insertion" band $label $core_max $core_insertion_limit "<="
+    result "core_clk skew" band $label [difference $core_max $core_min] $core_region_skew_limit "<="
+    set block_min $core_min
+    set block_max $core_max
+    foreach lane $lanes {
+      set pin [clocked $figures partition${lane}_core_pin max $tree]
+      set first [sum $pin $inside_core_min]
+      set last [sum $pin $inside_core_max]
+      result "core_clk insertion" partition$lane $label $last $core_insertion_limit "<="
+      result "core_clk skew" partition$lane $label [difference $last $first] $core_region_skew_limit "<="
+      foreach {value} [list $first $last] {
+        if {$value eq "" || $block_min eq ""} {
+          set block_min ""
+          set block_max ""
+        } else {
+          set block_min [expr {min($block_min, $value)}]
+          set block_max [expr {max($block_max, $value)}]
+        }
+      }
+
+      # Top registers on a lane clock, if any, join that partition's region.
+      set pin [clocked $figures partition${lane}_lane_pin max $tree]
+      set first [sum $pin $inside_lane_min]
+      set last [sum $pin $inside_lane_max]
+      if {[get $figures partition${lane}_lane_own_sinks] ni {"" 0}} {
+        set own_min [clocked $figures partition${lane}_lane_own min $tree]
+        set own_max [clocked $figures partition${lane}_lane_own max $tree]
+        set first [expr {$first eq "" || $own_min eq "" ? "" : min($first, $own_min)}]
+        set last [expr {$last eq "" || $own_max eq "" ? "" : max($last, $own_max)}]
+      }
+      result "lane_clk insertion" partition$lane $label $last $lane_insertion_limit "<="
+      result "lane_clk skew" partition$lane $label [difference $last $first] $lane_skew_limit "<="
+    }
+    result "core_clk insertion" block $label $block_max $core_insertion_limit "<="
+    result "core_clk skew" block $label [difference $block_max $block_min] $core_block_skew_limit "<="
+  }
+
+  # GATE ENABLES
+  set gate_setup [get $figures gate_setup_worst]
+  set gate_hold [get $figures gate_hold_worst]
+  if {[get $figures gates_failing] ni {"" 0}} {
+    foreach line [get_all $figures gate_failing] {
+      lappend rows "note: $label gate $line"
+    }
+    if {[get $figures gates_failing] > 10} {
+      lappend rows "note: $label [expr {[get $figures gates_failing] - 10}] more gates failing"
+    }
+  }
+  if {[get $figures gates_failing] ni {"" 0} && $gate_setup ne "" && $gate_setup >= 0 && $gate_hold >= 0} {
+    set gate_setup ""
+  }
+  result "gate enable setup" "[get $figures gates] gates" $label $gate_setup 0 ">="
+  result "gate enable hold" "[get $figures gates] gates" $label $gate_hold 0 ">="
+}
+
+# STRUCTURE
+# Counts and areas do not depend on mode or corner, so the first session gives them.
+set figures [read_figures $out/figures_func_slow.txt]
+if {$level eq "pte_lane"} {
+  # The partition's core_clk pin carries the regional gated clock of the top, so every
+  # core_clk flop inside counts as gated.
+  set flops [get $figures core_flops]
+  set share [expr {$flops eq "" || $flops == 0 ? "" : 100.0}]
+  result "gated core_clk flops" partition - $share $gated_share_limit ">=" %
+  set cells [get $figures cells]
+  set share [expr {$cells eq "" || $cells == 0 ? "" : 100.0 * [get $figures slvt_cells] / $cells}]
+  result "SLVT cells" partition - $share $slvt_share_limit "<=" %
+  result "utilization" partition - [get $figures utilization_own] [expr {$utilization_target + $utilization_tolerance}] "<=" %
+  if {[get $figures utilization_all] ne ""} {
+    lappend rows "note: utilization with the cells that layout added is [format %.1f [get $figures utilization_all]] %"
+  }
+} else {
+  set lane_figures [read_figures [expr {[info exists ::env(LANE_FIGURES)] ? $::env(LANE_FIGURES) : ""}]/figures_func_slow.txt]
+  set lane_flops [get $lane_figures core_flops]
+  set lane_cells [get $lane_figures cells]
+  set share ""
+  if {$lane_flops ne "" && [get $figures core_flops] ne ""} {
+    set flops [expr {[get $figures core_flops] + 8 * $lane_flops}]
+    set gated [get $figures core_flops_gated]
+    foreach lane $lanes {
+      if {[get $figures partition${lane}_gated] eq "1"} {
+        incr gated $lane_flops
+      }
+    }
+    set share [expr {100.0 * $gated / $flops}]
+    lappend rows "note: $gated of $flops core_clk flops are gated, with [get $figures core_flops_gated] of the top's own [get $figures core_flops]"
+  }
+  result "gated core_clk flops" block - $share $gated_share_limit ">=" %
+  set share ""
+  if {$lane_cells ne "" && [get $figures cells] ne ""} {
+    set share [expr {100.0 * ([get $figures slvt_cells] + 8 * [get $lane_figures slvt_cells])
+                     / ([get $figures cells] + 8 * $lane_cells)}]
+  }
+  result "SLVT cells" block - $share $slvt_share_limit "<=" %
+  foreach channel {0 1 2 4 5 6} {
+    result "channel width" "lanes $channel-[expr {$channel + 1}]" - [get $figures channel$channel] $channel_limit "<=" um
+  }
+}
+
+# REPORT
+set parasitics [get [read_figures $out/figures_func_slow.txt] parasitics]
+set report [open $out/clock_report.txt w]
+foreach handle [list stdout $report] {
+  puts $handle "clock report of $level from $design, parasitics: $parasitics"
+  puts $handle [format "%-28s %-13s %-12s %12s %3s %-7s %s" check region session figure "" limit result]
+  foreach row $rows {
+    puts $handle $row
+  }
+  puts $handle [expr {$failures == 0 ? "clock_report: PASS" : "clock_report: FAIL, $failures figures missed or not measurable"}]
+}
+close $report
+exit [expr {$failures == 0 ? 0 : 1}]
