@@ -62,12 +62,16 @@ define write_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: new inputs for $(basename $(notdir $@))"; fi
 endef
 
-.PHONY: synth floorplan place abstract check clean FORCE
+.PHONY: synth floorplan place cts grt route final abstract check clean FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(B)/final.gds
 abstract: $(B)/abstract/$(DESIGN_NAME).lef
 
 # SYNTHESIS
@@ -79,6 +83,7 @@ $(RESULTS)/1_synth.odb: $(B)/keys/synth.key
 	@mkdir -p $(B)/synth $(B)/logs $(B)/reports $(RESULTS)
 	$(call run_synthesis,$(B)/reports,$(SYNTH_NETLIST),$(B)/logs/1_0_synth.log)
 	@grep -h "FLOW-040" $(B)/logs/1_0_synth.log || true
+	cp $(SYNTH_NETLIST) $(B)/synth.v
 	$(ORFS) do-yosys do-1_synth
 	$(call write_def,1_synth)
 
@@ -106,7 +111,8 @@ OUTLINE_ARGS_pte_top = --level top --lef $(LANE_ABSTRACT)/pte_lane.lef --block p
 
 # PLACEMENT
 $(B)/keys/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key,$(B)/keys/floorplan.key $(ROOT)/flow/scan_stitch.tcl,$(LAYOUT_VERSION))
+	$(call write_key,$(B)/keys/floorplan.key $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_repair.tcl \
+		$(ROOT)/flow/check_place.tcl $(SDC_MODES),$(LAYOUT_VERSION))
 
 $(RESULTS)/3_place.odb: $(B)/keys/place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
@@ -117,18 +123,79 @@ $(RESULTS)/3_place.odb: $(B)/keys/place.key
 	LIBS='$(SLOW_LIBS)' DB=$(RESULTS)/3_place.odb SDC=$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(run_layout) $(ROOT)/flow/report_place.tcl > $(B)/reports/3_place_timing.txt 2>&1
 	@grep -E "^(wns|tns|utilization|slvt)" $(B)/reports/3_place_timing.txt
+	@grep -h "Final overflow" $(B)/logs/3_3_place_gp.log
+	$(foreach sdc,$(SDC_MODES),$(call check_place,$(sdc),$(if $(filter $(SDC_FUNC),$(sdc)),1,0)))
+
+# The placed design fails on a query of the SDC that matches nothing, an endpoint without a
+# timing check, a macro out of place and a supply pin off its net.
+SDC_MODES := $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(wildcard $(ROOT)/constraints/$(LEVEL).*.sdc))
+
+define check_place
+	@LIBS='$(SLOW_LIBS)' DB=$(RESULTS)/3_place.odb SDC=$(1) CHECK_LAYOUT=$(2) OUT=$(B)/reports \
+		$(run_layout) $(ROOT)/flow/check_place.tcl > $(B)/logs/3_check_$(basename $(notdir $(1))).log 2>&1 || \
+		{ grep -h "^FAIL" $(B)/logs/3_check_$(basename $(notdir $(1))).log; rm -f $@; exit 1; }
+	@grep -h "^check:" $(B)/logs/3_check_$(basename $(notdir $(1))).log
+
+endef
+
+# CLOCK TREE
+$(B)/keys/cts.key: $(RESULTS)/3_place.odb FORCE
+	$(call write_key,$(B)/keys/place.key $(ROOT)/flow/cts_wire.tcl $(ROOT)/flow/cts_repair.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/4_cts.odb: $(B)/keys/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call write_def,4_cts)
+	@grep -hE "^(worst slack|tns) (max|min)" $(B)/logs/4_1_cts.log | tail -3
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow.
+$(B)/keys/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call write_key,$(B)/keys/cts.key,$(LAYOUT_VERSION))
+
+$(RESULTS)/5_1_grt.odb: $(B)/keys/grt.key
+	$(ORFS) do-5_1_grt
+	@echo "global route overflow $$($(grt_overflow))"
+	@$(call stage_figures,5_global_route.rpt)
+
+# The last congestion table of the log gives the overflow in its last column.
+grt_overflow = awk '/GRT-0096/ {table = 1} table && /^Total/ {overflow = $$NF; table = 0} END {print overflow}' $(B)/logs/5_1_grt.log
+
+# DETAILED ROUTE
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@overflow=$$($(grt_overflow)); [ "$$overflow" = 0 ] || \
+		{ echo "flow: global route overflow '$$overflow', so detailed routing does not start"; exit 1; }
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -hE "Total number of violations|DRT-0199" $(B)/logs/5_2_route.log | tail -2
+
+# FINAL
+# final.def and final.gds are the names that the sign-off configurations read.
+$(B)/final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(B)/final.def
+	cp $(RESULTS)/6_final.gds $(B)/final.gds
+	@$(call stage_figures,6_finish.rpt)
+	$(if $(filter pte_lane,$(LEVEL)),$(call abstract_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef))
+
+stage_figures = grep -hE "^(worst slack|tns) (max|min)|^hold violation count|^Design area" $(B)/reports/$(1) | head -8
 
 # ABSTRACT
 # One session per corner, so that each view keeps its own corner's delays. The SDC is read
-# without its port drivers, which the model would count into every arc.
+# without its port drivers, which the model would count into every arc. The placed views
+# serve the top's placement, and the final stage writes them again from the routed database
+# with its extracted wires.
 $(B)/abstract/$(DESIGN_NAME).lef: $(RESULTS)/3_place.odb
+	$(call abstract_views,$(RESULTS)/3_place.odb,)
+
+define abstract_views
 	@mkdir -p $(B)/abstract
-	$(call abstract_view,slow,$(SLOW_LIBS))
-	$(call abstract_view,fast,$(FAST_LIBS))
-	$(call abstract_view,typical,$(TYPICAL_LIBS))
+	$(call abstract_view,slow,$(SLOW_LIBS),$(1),$(2))
+	$(call abstract_view,fast,$(FAST_LIBS),$(1),$(2))
+	$(call abstract_view,typical,$(TYPICAL_LIBS),$(1),$(2))
+endef
 
 define abstract_view
-	VIEW_CORNER=$(1) LIBS='$(2)' DB=$(RESULTS)/3_place.odb SDC=$(SDC_FUNC) OUT=$(B)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_CORNER=$(1) LIBS='$(2)' DB=$(3) SPEF='$(4)' SDC=$(SDC_FUNC) OUT=$(B)/abstract \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(run_layout) $(ROOT)/flow/abstract.tcl > $(B)/logs/abstract_$(1).log 2>&1
 endef
 

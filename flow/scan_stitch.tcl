@@ -126,6 +126,26 @@ dict for {root indices} $chains_of {
   }
 }
 
+# Removes a net that drives nothing, with its tie cell or the buffer chain back to one.
+proc remove_unloaded {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    if {[llength [$input getITerms]] == 1 && [llength [$input getBTerms]] == 0} {
+      remove_unloaded $input
+    }
+  }
+}
+
 # WIRING
 # SDFH has only QN, so every stage inverts what it passes on.
 dict for {index order} $stitched {
@@ -140,15 +160,17 @@ dict for {index order} $stitched {
     }
   }
 
+  # The RTL ties each scan_out low. Its net can keep the port's name and other constant
+  # loads, so the port leaves it and the net is renamed, or a netlist written from here
+  # would join the chain end onto the tie again.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$scan_out getNet]
-  if {$tie_net ne "NULL"} {
+  if {$tie_net ne "NULL" && $tie_net ne $previous_net} {
     $scan_out disconnect
     if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
-      foreach driver [$tie_net getITerms] {
-        odb::dbInst_destroy [$driver getInst]
-      }
-      odb::dbNet_destroy $tie_net
+      remove_unloaded $tie_net
+    } elseif {[$block findBTerm [$tie_net getName]] ne "NULL"} {
+      $tie_net rename "scan_tie_$index"
     }
   }
   $scan_out connect $previous_net

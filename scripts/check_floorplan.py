@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 
@@ -374,11 +375,30 @@ def check_top_macros(check, design, sizes, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["pte_lane", "pte_top"], required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--netlist")
+    parser.add_argument("--config")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
+
+    # Without paths, the level's placed build and the kit's LEFs as the flow uses them.
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    results = os.path.join(root, "build", args.level, "results")
+    args.def_file = args.def_file or os.path.join(results, "3_place.def")
+    args.netlist = args.netlist or os.path.join(results, "1_2_yosys.v")
+    args.config = args.config or os.path.join(root, "flow", args.level, "config.mk")
+    if not args.lef:
+        lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        args.lef = [os.path.join(lef, name) for name in (
+            "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+            "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
+        if args.level == "pte_top":
+            args.lef += [os.path.join(lef, "fakeregfile_64x64.lef"), os.path.join(lef, "fakeram_256x128.lef"),
+                         os.path.join(root, "build", "pte_lane", "abstract", "pte_lane.lef")]
+    for path in [args.def_file, args.netlist, args.config] + args.lef:
+        if not os.path.isfile(path):
+            print(f"FAIL  inputs: no file {path}")
+            return 1
 
     settings = read_config(args.config)
     sizes, directions = read_lefs(args.lef)

@@ -33,6 +33,17 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+# The lane's trees run on M5. Repair waits for the SDC to be read again with the tree built.
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(PTE_ROOT)/flow/cts_wire.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
 
 # SCAN
 # Chain 0 shifts on lane_clk, chains 1 and 2 on core_clk. A synchronizer's first stage is

@@ -46,7 +46,7 @@ place_along $lane_pins $die_top [expr {$centre - $half_span}] [expr {$centre + $
 set edge_gap 2.0
 set clock_gap 1.5
 place_along core_clk 0.0 $centre $centre
-set record_pins [ordered_ports rec_valid rec_reset rec_train {rec_data[*]}]
+set record_pins [ordered_ports rec_valid rec_reset rec_train rec_locked {rec_data[*]}]
 place_along $record_pins 0.0 $edge_gap [expr {$centre - $clock_gap}]
 set control_pins [concat \
   [ordered_ports core_rst_n core_lane_en {core_time[*]}] \

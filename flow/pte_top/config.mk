@@ -34,7 +34,25 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PTE_ROOT)/flow/pte_top/matcher_region.tcl
 export POST_GLOBAL_PLACE_TCL = $(PTE_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+# The core_clk trunk is built by script along the top of the band, and the tree builder
+# takes the nets behind it with M6's wire values. Pads run out and back in 60 um steps,
+# so that a near leg carries some of a far leg's wire. Repair waits for the SDC to be read
+# again with the tree built.
+export CLOCK_WIRE_LAYER = M6
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_PAD_STEP = 60
+export CLOCK_UNGATED_EXTRA = 3
+export PRE_CTS_TCL = $(PTE_ROOT)/flow/pte_top/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 80
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_repair.tcl
+export TIMING_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
 
 # SCAN
 # scan_clk shifts both top chains' domains through the clock muxes at their roots, so

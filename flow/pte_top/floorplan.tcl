@@ -57,13 +57,17 @@ foreach inst [$block getInsts] {
 
 # MATCHER TABLE
 # The 256x128 stands upright at the east side of the column, pins west, so the matcher
-# logic gathers between it and lane 3.
+# logic gathers between it and lane 3. It blocks M1 to M4 above the middle of the south
+# edge, where core_clk, the trigger outputs and their neighbours leave the die. Its top is
+# therefore level with the partitions' top, which leaves a corridor under it for the wires
+# that run east and west to those pins.
 lassign [master_size $db fakeram_256x128] ram_width ram_height
 set ram_gap 2.0
+set ram_y [expr {$lane_y + $lane_height - $ram_height}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set x [expr {[lindex $lane_x 4] - $ram_gap - $ram_width}]
-    fix_macro $block [$inst getName] $x $edge R0
+    fix_macro $block [$inst getName] $x $ram_y R0
   }
 }
 
