@@ -6,7 +6,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from pte_model import codec, registers  # noqa: E402
-from pte_model.lane import (USB, DISPLAYPORT, LaneConfig, K28_1, K28_5, K28_0, K23_7,  # noqa: E402
+from pte_model.lane import (USB, DISPLAYPORT, LaneConfig, K28_1, K28_5, K23_7,  # noqa: E402
                             D10_2, D5_2, TPS2, TPS3, TPS4)
 from pte_model.matcher import (Row, ANY, EVERY, EV_TS1, EV_TS2, EV_TPS1, EV_MARKER, EV_CODE_ERR,  # noqa: E402
                                EV_SKP, EV_ABSENT, EV_TRAIN, EV_OVERFLOW, EV_PATTERN)
@@ -26,7 +26,6 @@ K28_2 = codec.symbol("K28.2")
 SHP = K28_2
 EPF = K23_7
 BS = K28_5
-SR = K28_0
 SLOOP = [0x53, 0x4C, 0x4F, 0x4F, 0x50, 0x2D, 0x55, 0x33]
 
 
@@ -624,14 +623,9 @@ def case_workload():
                 position += 7
             inserts.append((position, SLOOP))
         for lane, lag in zip(lanes, lags):
+            # Only the trigger's slot is programmed, to keep the register program short. No row
+            # of the table looks at the other slots.
             config = dp_config()
-            config.set_pattern(1, pattern([BS, 0, 0, 0, 0, 0, 0, 0], [0x1FF] + [0x100] * 7))
-            config.set_pattern(2, pattern([0x55, 0, 0, 0, 0, 0, 0, 0xAA], [0x1FF] + [0] * 6 + [0x1FF]))
-            config.set_pattern(3, pattern([0] * 8, [0x101] * 8))
-            config.set_pattern(4, pattern([0x1C] * 8, [0x11F] * 8))
-            config.set_pattern(5, pattern([0, 0, 0, 0, 0, 0, 0, SR], [0] * 7 + [0x1FF]))
-            config.set_pattern(6, pattern([0x80] * 8, [0x180] * 8))
-            config.set_pattern(7, pattern(SLOOP[::-1]))
             content = Stream(DISPLAYPORT)
             content.add(random_data(random.Random(100 + lane), lag))
             dp_traffic(content, random.Random(110 + lane), int(7600 * DP_RATE), gap, 8, inserts)
