@@ -42,7 +42,7 @@ ci-mutants:
 	$(SO) signoff/pte_top.toml --only mutants --out build/ci/top_mutants
 
 ci-place:
-	$(MAKE) -f flow/flow.mk place LEVEL=pte_lane
+	$(MAKE) -f flow/flow.mk place abstract LEVEL=pte_lane
 
 ci-equivalence:
 	$(MAKE) -f tools/equivalence.mk equivalence LEVEL=pte_lane
