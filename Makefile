@@ -5,7 +5,7 @@ PYTHON ?= python3
 LEVEL ?= pte_lane
 SO := signoff run
 
-.PHONY: help ci ci-steps cases model-test bench synth floorplan place abstract picture \
+.PHONY: help ci ci-steps cases model-test bench latency synth floorplan place abstract picture \
 	early signoff views clean
 .PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
@@ -29,6 +29,7 @@ ci-model:
 
 ci-cases:
 	rm -rf build/ci/cases
+	mkdir -p build/ci/cases
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
 	diff -r -x README.rst build/ci/cases tests/cases
 
@@ -65,6 +66,9 @@ model-test: ci-model
 
 bench:
 	$(SO) signoff/pte_top.toml --only design,bench --out build/bench/pte_top
+
+latency:
+	scripts/trigger_latency.sh
 
 # LAYOUT
 synth floorplan place abstract:
