@@ -26,6 +26,7 @@ MACRO_LEFS_pte_top := $(LEF)/fakeregfile_64x64.lef $(LEF)/fakeram_256x128.lef $(
 MACRO_LIBS_pte_lane :=
 MACRO_LIBS_pte_top := $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeram_256x128.lib
 LANE_VIEW_pte_top = $(LANE_ABSTRACT)/pte_lane_$(1).lib
+LAYOUT_GDS_pte_top := $(ROOT)/build/pte_lane/final.gds
 
 # Synthesis maps to RVT and LVT only. SLVT is left to repair after placement.
 SYNTH_LIBS := $(call vt_libs,RVT LVT,SS) $(MACRO_LIBS_$(LEVEL)) $(call LANE_VIEW_$(LEVEL),slow)
@@ -50,7 +51,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*' \
 	SLOW_LIB_FILES='$(SLOW_LIBS)' FAST_LIB_FILES='$(FAST_LIBS)' \
-	ADDITIONAL_LEFS='$(filter-out %_R_1x_220121a.lef,$(CELL_LEFS)) $(MACRO_LEFS_$(LEVEL))'
+	ADDITIONAL_LEFS='$(filter-out %_R_1x_220121a.lef,$(CELL_LEFS)) $(MACRO_LEFS_$(LEVEL))' \
+	ADDITIONAL_GDS='$(LAYOUT_GDS_$(LEVEL))'
 OUTLINE = DIE_AREA="$$(sed -n 1p $(B)/outline.txt)" CORE_AREA="$$(sed -n 2p $(B)/outline.txt)"
 
 # KEYS
@@ -62,7 +64,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: new inputs for $(basename $(notdir $@))"; fi
 endef
 
-.PHONY: synth floorplan place cts grt route final abstract check clean FORCE
+.PHONY: synth floorplan place cts grt route final abstract check image clean FORCE
 FORCE:
 
 synth: $(RESULTS)/1_synth.odb
@@ -169,7 +171,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 # FINAL
 # final.def and final.gds are the names that the sign-off configurations read.
-$(B)/final.gds: $(RESULTS)/5_route.odb
+$(B)/final.gds: $(RESULTS)/5_route.odb $(LAYOUT_GDS_$(LEVEL))
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(B)/final.def
 	cp $(RESULTS)/6_final.gds $(B)/final.gds
@@ -204,6 +206,14 @@ check: $(RESULTS)/3_place.odb
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def \
 		--netlist $(RESULTS)/1_2_yosys.v --config $(CONFIG) \
 		$(foreach lef,$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL)),--lef $(lef))
+
+# PICTURE
+# The routed layout as the README shows it, drawn from the final DEF of this level.
+image: $(B)/final.def
+	@mkdir -p $(ROOT)/doc/images
+	QT_QPA_PLATFORM=offscreen LEFS='$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL))' \
+		DEF=$(B)/final.def IMAGE=$(ROOT)/doc/images/$(DESIGN_NAME).png WIDTH=1440 \
+		openroad -exit -no_init -no_splash $(ROOT)/flow/picture.tcl > $(B)/logs/image.log 2>&1
 
 clean:
 	rm -rf $(B)

@@ -14,32 +14,45 @@ proc new_net {block name} {
   return $net
 }
 
-# Places a trunk buffer at the free site nearest to x in the row pieces at y, the nearest
-# piece first.
+# Places a buffer at the free site nearest to x and y, over the rows within a few rows of y.
+# A packed row would otherwise push the buffer along it, as far as the next channel.
 proc place_buffer {block rows inst x y} {
   set width [[$inst getMaster] getWidth]
-  set pieces {}
-  foreach row $rows {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax] && [$box dx] >= $width} {
-      set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-      lappend pieces [list [expr {abs($start - $x)}] $row $start]
+  set height [[[lindex $rows 0] getSite] getHeight]
+  set reach [expr {8 * $height}]
+  set nearby {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMax] > $y - $reach - $height && [$box yMin] < $y + $reach + 2 * $height} {
+      lappend nearby [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
   }
-  foreach piece [lsort -integer -index 0 $pieces] {
-    lassign $piece distance row start
+  set best ""
+  foreach row $rows {
     set box [$row getBBox]
+    set rise [expr {abs([$box yMin] - $y)}]
+    if {$rise > $reach || [$box dx] < $width || ($best ne "" && $rise >= [lindex $best 0])} {
+      continue
+    }
     set spans {}
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {$other ne $inst && [$other isPlaced] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax] &&
-          [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]} {
-        lappend spans [list [$other_box xMin] [$other_box xMax]]
+    foreach span $nearby {
+      if {[lindex $span 2] < [$box yMax] && [$box yMin] < [lindex $span 3] &&
+          [lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+        lappend spans $span
       }
     }
+    set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
     set sites [expr {([$box xMax] - [$box xMin] - $width) / $::site_width}]
     set first [expr {($start - [$box xMin]) / $::site_width}]
     for {set step 0} {$step <= $sites} {incr step} {
+      set shift [expr {abs($start - $x) + $step * $::site_width + $rise}]
+      if {$best ne "" && $shift >= [lindex $best 0]} {
+        break
+      }
+      set found ""
       foreach site [list [expr {$first - $step}] [expr {$first + $step}]] {
         if {$site < 0 || $site > $sites} {
           continue
@@ -53,19 +66,30 @@ proc place_buffer {block rows inst x y} {
           }
         }
         if {$clear} {
-          $inst setOrient [$row getOrient]
-          $inst setLocation $left [$box yMin]
-          $inst setPlacementStatus LOCKED
-          return
+          set found $left
+          break
         }
+      }
+      if {$found ne ""} {
+        set best [list [expr {abs($found - $x) + $rise}] $row $found]
+        break
       }
     }
   }
-  error "trunk: no room for [$inst getName] near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+  if {$best eq ""} {
+    error "trunk: no room for [$inst getName] near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+  }
+  lassign $best distance row left
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus LOCKED
 }
 
-proc add_buffer {block rows name input_net x y} {
-  set inst [odb::dbInst_create $block $::trunk_master $name]
+proc add_buffer {block rows name input_net x y {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   [$inst findITerm A] connect $input_net
   set output_net [new_net $block "${name}_clk"]
   [$inst findITerm Y] connect $output_net
@@ -76,9 +100,35 @@ proc add_buffer {block rows name input_net x y} {
   return $output_net
 }
 
+# Places a leg of padding buffers that zigzags half a step either side of x, so that each
+# buffer drives one step of wire, as a trunk buffer drives one tap pitch.
+proc pad_leg {block rows name net count x y step} {
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set offset [expr {$pad % 2 == 0 ? $step / 2 : -$step / 2}]
+    set net [add_buffer $block $rows ${name}_$pad $net [expr {$x + $offset}] $y]
+  }
+  return $net
+}
+
+proc centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  return [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
+}
+
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # ROOT
-# A strong buffer beside the clock mux drives the trunk riser, the matcher gate's leg and
-# the ungated registers' leg.
+# The clock select stands at the top of the band, placed there with the gates. It drives two
+# buffers beside it and nothing else: a strong one for the trunk both ways, and one for the
+# matcher and ungated legs.
 set matcher_gate [$block findInst u_match_gate.u_icg]
 set root [[$matcher_gate findITerm CLK] getNet]
 set root_driver ""
@@ -94,37 +144,28 @@ foreach iterm [$root getITerms] {
     lappend root_loads $iterm
   }
 }
-set source [add_buffer $block $rows core_clk_root $root $root_x [expr {$root_y + $row_height}]]
-
-# Places a leg of padding buffers that runs from x towards the west and back, so that the
-# leg has as many buffers as the far legs and some of their wire.
-proc pad_leg {block rows name net count x y step} {
-  set half [expr {($count + 1) / 2}]
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set offset [expr {$pad < $half ? $pad + 1 : $count - $pad}]
-    set net [add_buffer $block $rows ${name}_$pad $net [expr {$x - $offset * $step}] $y]
-  }
-  return $net
-}
+set trunk_y $root_y
+set source [add_buffer $block $rows core_clk_root $root $root_x $trunk_y [$db findMaster $::env(CLOCK_ROOT_CELL)]]
+set local [add_buffer $block $rows core_clk_local $root $root_x [expr {$trunk_y - $row_height}]]
 
 # TRUNK
-# One chain runs west and one east along the top of the band, a buffer at each partition
-# tap. The nearer a tap, the more of the same buffers its leg carries, so that every leg
-# passes as many trunk buffers as the far ones, and keeps their ratio of FF to SS delay.
-set tap_y [lindex [[$block findInst u_lane_gate0.u_icg] getLocation] 1]
-set trunk_y [expr {$tap_y - 2 * $row_height}]
+# One chain runs west and one east along the top of the band. The taps next to the root hang
+# on the root buffer's net, and every further tap has a buffer of its own. A nearer tap gets
+# as many padding buffers as it has fewer trunk buffers than the far taps, so that each leg
+# passes the same cells and keeps their ratio of FF to SS delay.
 set pad_step [expr {round($::env(CLOCK_PAD_STEP) * $::dbu)}]
-set riser [add_buffer $block $rows core_clk_riser $source $root_x $trunk_y]
 set legs {}
 foreach side {west east} lanes {{3 2 1 0} {4 5 6 7}} {
-  set previous $riser
+  set previous $source
   set depth 0
   foreach lane $lanes {
-    incr depth
     set gate [$block findInst u_lane_gate$lane.u_icg]
     set gate_x [lindex [$gate getLocation] 0]
-    set previous [add_buffer $block $rows core_clk_trunk_$lane $previous $gate_x $trunk_y]
-    dict set legs $lane [list $previous $depth $gate_x]
+    if {$lane != [lindex $lanes 0]} {
+      incr depth
+      set previous [add_buffer $block $rows core_clk_trunk_$lane $previous $gate_x $trunk_y]
+    }
+    dict set legs $lane [list $previous $depth $gate_x [expr {$side eq "west" ? -$pad_step : $pad_step}]]
   }
 }
 set depth_max 0
@@ -133,49 +174,126 @@ dict for {lane leg} $legs {
 }
 
 dict for {lane leg} $legs {
-  lassign $leg net depth gate_x
+  lassign $leg net depth gate_x step
   set net [pad_leg $block $rows core_clk_pad$lane $net [expr {$depth_max - $depth}] $gate_x \
-    [expr {$trunk_y - $row_height}] $pad_step]
+    [expr {$trunk_y - $row_height}] $step]
   set gate [$block findInst u_lane_gate$lane.u_icg]
   set register [lindex [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] "u_lane_gate_en_reg$lane.*"] 0]
   foreach inst [list $gate [$block findInst $register]] {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
+    move_load [$inst findITerm CLK] $net
   }
-  puts "trunk: lane $lane tap after [expr {$depth_max + 1}] buffers"
+  puts "trunk: lane $lane tap after [expr {$depth + 1}] trunk and [expr {$depth_max - $depth}] padding buffers"
+}
+
+# PARTITION PINS
+# Each partition's core_clk pin hangs on its gate's output, and the gate is sized up for
+# that load. The lane's band registers lie towards the centre of the band, away from the
+# gate, often in two groups (the write side and the tap). A buffer beside the gate drives a
+# buffer amid each group of four or more, which drives a row of leaf buffers, each over a
+# slice of the group's registers taken in order of x. The tree builder's own trees for these
+# spread sinks came out a level deeper and ran back and forth.
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+set band_master [$db findMaster $::env(CLOCK_BAND_CELL)]
+set feed_master [$db findMaster $::env(CLOCK_FEED_CELL)]
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_CELL)]
+set leaf_sinks $::env(CLOCK_LEAF_SINKS)
+set leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $::dbu)}]
+set group_gap [expr {round($::env(CLOCK_GROUP_GAP) * $::dbu)}]
+set group_least 4
+for {set lane 0} {$lane < 8} {incr lane} {
+  set gate [$block findInst u_lane_gate$lane.u_icg]
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set pin_net [new_net $block core_clk_gate${lane}_clk]
+  move_load [$gate findITerm GCLK] $pin_net
+  move_load [[$block findInst u_lane$lane] findITerm core_clk] $pin_net
+
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups {}
+  set group {}
+  foreach sink $sinks {
+    if {[llength $group] >= $group_least && [lindex $sink 1] - [lindex $group end 1] > $group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  if {[llength $group] < $group_least && [llength $groups] > 0} {
+    lset groups end [concat [lindex $groups end] $group]
+  } else {
+    lappend groups $group
+  }
+
+  lassign [$gate getLocation] gate_x gate_y
+  set feed [add_buffer $block $rows core_clk_band${lane}_feed $pin_net $gate_x [expr {$gate_y - $row_height}] \
+    $feed_master]
+  set leaf 0
+  set group_index 0
+  foreach group $groups {
+    lassign [centroid $group] centre_x centre_y
+    set centre [add_buffer $block $rows core_clk_band${lane}_group$group_index $feed $centre_x $centre_y \
+      $band_master]
+    incr group_index
+
+    # A slice ends at CLOCK_LEAF_SINKS registers or CLOCK_LEAF_SPAN of width.
+    set slices {}
+    set slice {}
+    foreach sink $group {
+      set full [expr {[llength $slice] == $leaf_sinks}]
+      set wide [expr {[llength $slice] > 0 && [lindex $sink 1] - [lindex $slice 0 1] > $leaf_span}]
+      if {$full || $wide} {
+        lappend slices $slice
+        set slice {}
+      }
+      lappend slice $sink
+    }
+    lappend slices $slice
+    foreach slice $slices {
+      lassign [centroid $slice] leaf_x leaf_y
+      set leaf_net [add_buffer $block $rows core_clk_band${lane}_leaf$leaf $centre $leaf_x $leaf_y $leaf_master]
+      incr leaf
+      foreach sink $slice {
+        move_load [lindex $sink 0] $leaf_net
+      }
+    }
+  }
+  odb::dbNet_destroy $gated
+  puts "trunk: lane $lane band registers in [llength $groups] groups on $leaf leaves, [llength $sinks] sinks"
 }
 
 # MATCHER AND UNGATED LEGS
-# The matcher gate and the ungated registers sit near the root, and their legs carry as
-# many buffers as a partition leg, so that the band's regions start level. The ungated
-# registers' own tree is shallower than those behind the gates, and their leg carries
-# CLOCK_UNGATED_EXTRA more buffers for it.
-set matcher_net [pad_leg $block $rows core_clk_pad_matcher $source [expr {$depth_max + 1}] \
-  $root_x [expr {$root_y + 3 * $row_height}] $pad_step]
-set ungated_net [pad_leg $block $rows core_clk_pad_ungated $source [expr {$depth_max + $::env(CLOCK_UNGATED_EXTRA) + 1}] \
-  $root_x [expr {$root_y + 5 * $row_height}] [expr {-$pad_step}]]
+# The matcher gate drives the shared band stages along the whole band, and the ungated
+# registers are spread as well, so their own trees are deep. Their legs start at the clock
+# select and carry only the padding that brings their registers level with the lanes'. The
+# matcher leg needs less than one trunk stage, so its pad stands beside the root.
+set matcher_net [pad_leg $block $rows core_clk_pad_matcher $local $::env(CLOCK_MATCHER_PADS) \
+  $root_x [expr {$trunk_y - 2 * $row_height}] 0]
+set ungated_net [pad_leg $block $rows core_clk_pad_ungated $local [expr {max(1, $::env(CLOCK_UNGATED_PADS))}] \
+  $root_x [expr {$trunk_y - 3 * $row_height}] $pad_step]
 foreach iterm $root_loads {
   set name [[$iterm getInst] getName]
   if {[string match u_lane_gate* $name]} {
     continue
   }
-  $iterm disconnect
   if {$name eq "u_match_gate.u_icg" || [string match u_match_gate_en_reg.* $name]} {
-    $iterm connect $matcher_net
+    move_load $iterm $matcher_net
   } else {
-    $iterm connect $ungated_net
+    move_load $iterm $ungated_net
   }
 }
 
 # TREE NETS
-# The tree builder takes every net that reaches clock pins, except the trunk and its taps,
-# which stand as built: the ungated branch, the nets behind every gate, and the hclk and
-# lane_clk nets.
+# The tree builder takes every net that reaches clock pins, except the trunk, its taps and
+# the lanes' band trees, which stand as built: the ungated branch, the net behind the matcher
+# gate, and the hclk and lane_clk nets.
 set trunk_nets [list [$root getName] [$matcher_net getName]]
 foreach net [$block getNets] {
-  if {[string match core_clk_trunk_* [$net getName]] || [string match core_clk_pad* [$net getName]] ||
-      [string match core_clk_riser* [$net getName]] || [string match core_clk_root* [$net getName]]} {
+  if {[regexp {^core_clk_(root|local|trunk|pad|gate|band)} [$net getName]]} {
     if {$net eq $ungated_net} {
       continue
     }

@@ -40,19 +40,33 @@ export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
 # The core_clk trunk is built by script along the top of the band, and the tree builder
-# takes the nets behind it with M6's wire values. Pads run out and back in 60 um steps,
-# so that a near leg carries some of a far leg's wire. Repair waits for the SDC to be read
-# again with the tree built.
+# takes the nets behind it with M6's wire values. Padding buffers zigzag over 90 um, the
+# tap pitch, so that a near leg carries as much wire per buffer as a far one. The matcher
+# and ungated legs get the padding that brings their deep trees level with the lanes'.
+# Repair waits for the SDC to be read again with the tree built.
 export CLOCK_WIRE_LAYER = M6
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
-export CLOCK_PAD_STEP = 60
-export CLOCK_UNGATED_EXTRA = 3
+export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
+export CLOCK_FEED_CELL = BUFx24_ASAP7_75t_R
+export CLOCK_BAND_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_LEAF_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_LEAF_SINKS = 24
+export CLOCK_LEAF_SPAN = 16
+export CLOCK_GROUP_GAP = 20
+export CLOCK_PAD_STEP = 90
+export CLOCK_MATCHER_PADS = 1
+export CLOCK_UNGATED_PADS = 3
 export PRE_CTS_TCL = $(PTE_ROOT)/flow/pte_top/clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 80
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -max_skew 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/pte_top/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 
 # SCAN
 # scan_clk shifts both top chains' domains through the clock muxes at their roots, so

@@ -57,17 +57,17 @@ foreach inst [$block getInsts] {
 
 # MATCHER TABLE
 # The 256x128 stands upright at the east side of the column, pins west, so the matcher
-# logic gathers between it and lane 3. It blocks M1 to M4 above the middle of the south
-# edge, where core_clk, the trigger outputs and their neighbours leave the die. Its top is
-# therefore level with the partitions' top, which leaves a corridor under it for the wires
-# that run east and west to those pins.
+# logic gathers between it and lane 3. It blocks M1 to M4 above the middle of the band,
+# through which every wire between the band's two halves must pass. Its top is therefore
+# level with the partitions' top, which leaves a corridor under it, and it stands 3 um from
+# lane 4, which leaves a channel where crossing wires climb to M6.
 lassign [master_size $db fakeram_256x128] ram_width ram_height
-set ram_gap 2.0
+set ram_gap 3.0
 set ram_y [expr {$lane_y + $lane_height - $ram_height}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set x [expr {[lindex $lane_x 4] - $ram_gap - $ram_width}]
-    fix_macro $block [$inst getName] $x $ram_y R0
+    set ram_x [expr {[lindex $lane_x 4] - $ram_gap - $ram_width}]
+    fix_macro $block [$inst getName] $ram_x $ram_y R0
   }
 }
 
@@ -111,20 +111,35 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # SOUTH PINS
-# core_clk and core_rst_n at the middle, the trigger outputs east of them and scan beyond,
-# AHB-Lite west of the middle.
+# core_clk, core_rst_n and scan_clk at the middle. The 256x128 stands over the middle and
+# closes M1 to M4 above it, so every other south pin leaves beside it: the trigger outputs
+# and then AHB-Lite to the west, the other scan pins to the east. Pins under the RAM would
+# crowd the corridor beneath it, which carries the band's wires between the two halves.
 set pitch 0.5
-place_along core_clk 0.0 $centre $centre
+set ram_west [expr {$ram_x - $::env(MACRO_ROWS_HALO_X)}]
+set ram_east [expr {$ram_x + $ram_width + $::env(MACRO_ROWS_HALO_X)}]
 place_along core_rst_n 0.0 [expr {$centre - 1.0}] [expr {$centre - 1.0}]
+place_along core_clk 0.0 [expr {$centre - 0.5}] [expr {$centre - 0.5}]
+place_along scan_clk 0.0 $centre $centre
 set trigger_pins [ordered_ports trig_out {trig_state[*]} {trig_time[*]}]
-set trigger_end [expr {$centre + 2.0 + $pitch * ([llength $trigger_pins] - 1)}]
-place_along $trigger_pins 0.0 [expr {$centre + 2.0}] $trigger_end
-set scan_pins [ordered_ports scan_clk scan_en test_mode {scan_in[*]} {scan_out[*]}]
-set scan_begin [expr {$trigger_end + 3.0}]
-place_along $scan_pins 0.0 $scan_begin [expr {$scan_begin + $pitch * ([llength $scan_pins] - 1)}]
+set trigger_end [expr {min($centre - 2.0, $ram_west - $pitch)}]
+set trigger_begin [expr {$trigger_end - $pitch * ([llength $trigger_pins] - 1)}]
+place_along $trigger_pins 0.0 $trigger_end $trigger_begin
 set ahb_pins [ordered_ports hclk hresetn {ahb_*}]
-set ahb_end [expr {$centre - 3.0}]
+set ahb_end [expr {$trigger_begin - 3.0}]
 place_along $ahb_pins 0.0 [expr {$ahb_end - $pitch * ([llength $ahb_pins] - 1)}] $ahb_end
+set scan_pins [ordered_ports scan_en test_mode {scan_in[*]} {scan_out[*]}]
+set scan_begin [expr {max($centre + 3.0, $ram_east + $pitch)}]
+place_along $scan_pins 0.0 $scan_begin [expr {$scan_begin + $pitch * ([llength $scan_pins] - 1)}]
+
+# CORRIDOR
+# The placer keeps cells out from under the 256x128, so that the corridor there keeps its
+# tracks for the wires that pass between the two halves of the band. The blockage is soft
+# because the row ends there carry taps.
+set corridor_top [expr {$ram_y - $::env(MACRO_ROWS_HALO_Y)}]
+set corridor [odb::dbBlockage_create $block [expr {round($ram_west * $dbu)}] 0 \
+  [expr {round($ram_east * $dbu)}] [expr {round($corridor_top * $dbu)}]]
+$corridor setSoft
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -84,9 +84,23 @@ for {set lane 0} {$lane < 8} {incr lane} {
   place_pair $block $rows "u_lane_gate$lane.u_icg" "u_lane_gate_en_reg$lane.*" $x $y
 }
 
-# MATCHER GATE
-# Beside the core_clk port, at the root of the trunk.
+# CLOCK ROOT
+# The clock select stands at the top of the band beside the 256x128, where the trunk starts,
+# so that no riser stage lies between the root and the trunk. The matcher gate and its enable
+# register sit one row below it.
+set matcher_gate [find_one $block u_match_gate.u_icg]
+set select ""
+foreach iterm [[[$matcher_gate findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set select [$iterm getInst]
+  }
+}
+if {$select eq ""} {
+  error "gates: no driver on the clock pin of u_match_gate.u_icg"
+}
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set y [expr {[[$block getCoreArea] yMin] + 2 * $row_height}]
-place_pair $block $rows u_match_gate.u_icg "u_match_gate_en_reg.*" $x $y
+set gate_box [[[$block findInst u_lane0] findITerm core_clk] getBBox]
+set y [expr {[$gate_box yMin] - $halo - 4 * $row_height}]
+set select_x [fix_cell $block $rows $select $x $y]
+place_pair $block $rows u_match_gate.u_icg "u_match_gate_en_reg.*" $select_x [expr {$y - $row_height}]
