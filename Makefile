@@ -5,7 +5,7 @@ PYTHON ?= python3
 LEVEL ?= pte_lane
 SO := signoff run
 
-.PHONY: help ci ci-steps cases model-test bench latency synth floorplan place abstract picture \
+.PHONY: help ci ci-steps cases model-test bench latency clocks synth floorplan place abstract picture \
 	early signoff views clean
 .PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
@@ -69,6 +69,14 @@ bench:
 
 latency:
 	scripts/trigger_latency.sh
+
+# Clock, gating, Vt, utilization and gate-enable figures of a routed level, with its SPEF.
+clocks:
+	mkdir -p build/clocks
+	LEVEL=$(LEVEL) DESIGN=build/$(LEVEL)/final.def OUT=build/clocks/$(LEVEL) \
+		SPEF_SLOW=build/$(LEVEL)/results/6_final.spef SPEF_FAST=build/$(LEVEL)/results/6_final.spef \
+		LANE_FIGURES=build/clocks/pte_lane \
+		openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 # LAYOUT
 synth floorplan place abstract:

@@ -674,8 +674,10 @@ the elastic buffer (edge 0) on the last-arriving lane of the column.
    * - 15, 16
      - margin for the crossing jitter between aligned lanes
 
-The nominal depth is therefore 14 cycles. The two cycles left over cover the crossing jitter
-between aligned lanes, which we derive here:
+The nominal depth is therefore 14 cycles. The latency probe, which takes the timestamp at
+the pulse less ``trig_time`` plus 16, measured at most 15 cycles over the 76 triggers of the
+workload run. The cycles left over cover
+the crossing jitter between aligned lanes, which we derive here:
 
 - A word's write moves the Gray write pointer. The first synchronizer flop samples it within
   one core cycle, the second flop one cycle later, and the read register takes the symbol one
@@ -722,17 +724,25 @@ Area
      - partition
      - top
      - block
-   * - cells
+   * - cells, planned
      - 22,000
      - 16,000
      - 192,000 placed, 38,000 unique
+   * - cells, after the first synthesis
+     - 11,600
+     - 17,400
+     - about 140,000 placed, 29,000 unique
    * - SRAMs
      - none
      - 8 regfiles, 1 RAM
      - 9
-   * - outline
+   * - outline, first cut
      - 80 x 76 um
      - 744 x 120 um
+     -
+   * - outline, as built
+     - 80 x 54.5 um
+     - 744 x 98 um
      -
 
 - Pattern slots set the partition's size most. ``NUM_PATTERNS`` is planned at 12 and may be
@@ -745,12 +755,65 @@ Area
 Figures from runs
 -----------------
 
-These places are filled from runs as the runs are made. None of these runs has been made yet.
+The first synthesis of each level set ``NUM_PATTERNS`` and corrected the planned sizes.
 
-- The first synthesis cell counts of ``pte_lane`` and ``pte_top`` go here.
-- ``NUM_PATTERNS`` is set from that count. It stands at the planned 12 until then.
-- The scan chain lengths per domain go here.
-- The routed insertion delay and skew per region and mode go here.
+.. list-table:: First synthesis at the slow corner
+   :header-rows: 1
+
+   * - level
+     - ``NUM_PATTERNS``
+     - cells
+     - registers
+   * - ``pte_lane``
+     - 12
+     - 11,293
+     - 4,295
+   * - ``pte_lane``
+     - 8
+     - 9,463
+     - 3,667
+   * - ``pte_top``, partitions as black boxes
+     - 12
+     - 16,246
+     - 4,505
+
+- ``NUM_PATTERNS`` stays at 12, since 12 comes nearest the planned 22,000. The partition is
+  still about half the estimate. Its rarely loaded registers sit behind clock gates and need no
+  load multiplexers, and high-fanout buffering is left to layout. We pad nothing and cut nothing.
+- The planned partition size is corrected to 11,600 cells after synthesis with registers kept
+  (the sign-off run's figure is 11,571), and 14,800 placed cells with scan, taps, the clock tree
+  and repair. The top synthesizes to about 17,400 cells of its own.
+- The partition outline follows from the scan-inserted netlist with taps at 58%. At the fixed
+  80 um width it is 80 x 54.5 um, not the first cut's 80 x 76 um, and the die is 744 x 98 um
+  (7.6:1 rather than about 6:1).
+- Scan chains per partition are 1,812 flops on ``lane_clk`` (chain 0) and 1,271 and 1,270 on
+  ``core_clk`` (chains 1 and 2). The top's ``core_clk`` chains hold 2,283 and 2,282 flops and
+  its ``hclk`` chain 163.
+- The routed figures per region and mode are in the run records and the README.
+
+Floorplan changes from the first cut, each made for global routing or the matcher loop:
+
+- The 256x128 stands with its top level with the partitions, 3 um west of lane 4, instead of
+  on the band's south halo. Its lower edge no longer closes M1 to M4 over the middle of the
+  south edge.
+- ``core_rst_n``, ``core_clk`` and ``scan_clk`` stay at the middle of the south edge. The
+  ``trig_*`` pins run west from beside the 256x128 with the AHB-Lite pins beyond them, and the
+  other scan pins start east of it. A soft placement blockage keeps cells out of the corridor
+  under the RAM.
+- The matcher logic is placed in a region between lane 3 and the 256x128's pin edge.
+
+Clock structure as built:
+
+- The clock select sits at the top of the band beside the RAM and drives one root buffer and
+  one buffer for the matcher and ungated legs. Lanes 3 and 4 hang on the root buffer's net, and
+  the other taps each have a BUFx16f on the M6 trunk. Near legs are padded with the same
+  buffers and the same wire per stage as the trunk.
+- Each lane gate is an ICGx3 that drives its partition's ``core_clk`` pin directly, and one
+  BUFx24 that feeds script-built trees for the lane's band registers.
+- On the far leg (lane 0) at SS the root takes 141 ps against 80 planned, mostly in the clock
+  select, which is an OA222 cell. The trunk takes 179 ps against 170, the gate to the partition
+  pin 39 ps against 45, and the partition's own tree 167 to 181 ps against at most 200. The leg
+  totals 540 ps against 495 planned and 600 allowed.
 
 RTL freeze
 ----------

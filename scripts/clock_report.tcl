@@ -84,9 +84,10 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     read_spef $::env(SPEF_[string toupper $corner])
     figure parasitics spef
   } elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    figure parasitics extracted
+    # Extraction of this flow's DEF annotates no wire, so a routed layout is read only with
+    # the SPEF that the flow wrote for it.
+    puts "clock_report: a routed layout needs SPEF_SLOW and SPEF_FAST"
+    exit 1
   } else {
     estimate_parasitics -placement
     figure parasitics placement
@@ -310,17 +311,25 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   # not to the tree's own delay.
   unset_timing_derate
 
+  # The gate enable registers sit on the ungated trunk at their taps, ahead of the gates, as
+  # the clock plan asks. They are reported apart and left out of the tree's skew.
   set flops {}
+  set enable_flops {}
   set partition_core [dict create]
   foreach iterm $sinks_of(core) {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "pte_lane"} {
       dict set partition_core [$inst getName] $iterm
+    } elseif {[string match {u_*gate_en_reg*} [$inst getName]]} {
+      lappend enable_flops $iterm
     } else {
       lappend flops $iterm
     }
   }
   spread core $flops
+  if {[llength $enable_flops] > 0} {
+    spread gate_enable $enable_flops
+  }
   foreach lane $lanes {
     if {$level eq "pte_top"} {
       set name u_lane$lane
@@ -358,6 +367,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     incr core_flops
     incr gated_flops [behind_gate $iterm]
   }
+  incr core_flops [llength $enable_flops]
   figure core_flops $core_flops
   figure core_flops_gated $gated_flops
 
