@@ -1,0 +1,111 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with the committed
+constraints, hold at the fast corner. Area is the placed cell area without fill. Figures from
+the flow's reports are marked (flow) and those from the sign-off command (sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 9 9 9 9 9 7 12 12
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - commit
+   * - first placement (``lane_flow``)
+     - pte_lane
+     - placement
+     - +161.8
+     - 0
+     -
+     - 0.099 (placer)
+     -
+     - 12,502 cells
+     - 25ddc61
+   * - first placement (``top_place``)
+     - pte_top
+     - placement
+     - -365.2
+     - -12,217
+     -
+     - 0.100 (placer)
+     -
+     - 33,079 cells
+     - 25ddc61
+   * - repair after placement, matcher region (``top_place``)
+     - pte_top
+     - placement
+     - +56.2
+     - 0
+     -
+     - 0.095 (placer)
+     -
+     - 58.8%
+     - 5902323
+   * - trunk of the clock plan (``top_trunk``)
+     - pte_top
+     - global route
+     - -18.3
+     - -36.8
+     - no violation
+     - 293
+     -
+     -
+     - 5902323
+   * - routed partition (``lane_flow``)
+     - pte_lane
+     - GDS
+     - +137.5 (flow)
+     - 0
+     - no violation
+     - 0
+     - 0
+     - 2,691 um2
+     - 5902323
+   * - whole sign-off of the partition (``signoff_pte_lane``)
+     - pte_lane
+     - sign-off
+     - +140.8 (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 0
+     - 0
+     - 2,671 um2
+     - 5902323
+   * - routed top (``top_route``)
+     - pte_top
+     - GDS
+     - +36.9 (flow)
+     - 0
+     - no violation
+     - 0
+     - 0
+     - 43,186 um2
+     - a4131ee
+   * - lane_word hold from the pin edge (``lane_word_hold``)
+     - pte_lane
+     - GDS
+     - +137.3 (flow)
+     - 0
+     - no violation
+     - 0
+     - 0
+     - 2,702 um2
+     - 027eccc
+   * - top on the new partition views
+     - pte_top
+     - GDS
+     - +69.1 (flow)
+     - 0
+     - no violation
+     - 0
+     - 0
+     - 43,134 um2
+     - 027eccc
