@@ -67,6 +67,18 @@ set_input_delay {*}$scan_outside -min 0 $scan_data_inputs
 set_output_delay {*}$scan_outside -max 5000 $scan_data_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_data_outputs
 
+# AHB-LITE CROSSING
+# Both roots take scan_clk here, so the request and the held access fields become paths on one
+# clock between trees about 300 ps apart. They keep the functional crossing's bound and, as every
+# crossing, no hold check: the request's first stage is a synchronizer, the fields load only
+# after it, and scan_en selects every flop's scan input while shifting. The scan shift bench
+# drives every functional input unknown and checks each chain's output bit for bit on the
+# routed netlist, which shows that no D path reaches a flop while shifting.
+set ahb_launch [get_cells {u_ahb_slave.*}]
+set ahb_capture [get_pins {u_ahb_bridge.access_*/D u_ahb_bridge.u_req_sync.meta*/D}]
+set_max_delay -ignore_clock_latency 888 -from $ahb_launch -to $ahb_capture
+set_false_path -hold -from $ahb_launch -to $ahb_capture
+
 # RESETS
 # The resets are asynchronous. test_mode blocks them at the synchronizers, and any path left
 # is held to its functional bound.
