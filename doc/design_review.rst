@@ -10,7 +10,7 @@ later and was handled the same way.
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
-named by their ``+test`` name. No run has been made yet, and every status is "to be run".
+named by their ``+test`` name. The status column gives the result of the runs named, on the design as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        one per write.
      - Pointer-step assertion in every run. ``usb_training`` (SKP), ``workload`` (405 MHz),
        ``skew_sweep`` and ``two_links`` at random lane clock phase, with one lane at 81 MHz.
-     - to be run
+     - runs pass; the assertion runs in the project's own builds, not in sign-off's bench
    * - R2
      - Lanes of different links drift apart by up to 600 ppm plus their own spread, and a
        faster lane fills its 64 entries in about 21 us. A DisplayPort fallback from four lanes
@@ -42,7 +42,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        group and shows absent. Each lane has a valid bit into the matcher, and overflow is a
        sticky status bit and a matcher event.
      - ``two_links``, ``fallback``
-     - to be run
+     - passed (``two_links``, ``fallback``)
    * - R3
      - USB 3 TS1 and TS2 repeat every 16 symbols with four COMs. With up to 48 symbols of skew
        either way, a lane lagging by 20 aligns at 4, and every column joins symbols 16 apart.
@@ -50,7 +50,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - Markers recur less often than every 97 symbols (BS or SR in DisplayPort, the symbol after
        a removed SKP set in USB 3), and only the first symbol of a set counts.
      - ``skew_sweep``
-     - to be run
+     - passed (``skew_sweep``)
    * - R4
      - A CDR that relocks at a new bit boundary after a rate change leaves a held alignment wrong
        for good. A lane enabled during USB 3 U0 never sees K28.5.
@@ -58,7 +58,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - Alignment on the 7-bit comma shared by K28.1, K28.5 and K28.7. Lock is dropped after a
        programmed count of code errors.
      - ``lock_loss``
-     - to be run
+     - passed (``lock_loss``)
    * - R5
      - ``lane_rst_n`` alone clears only the write pointer, and the reader then takes 47 stale
        entries. Disabling a lane stops its core side at once while ``lane_clk`` writes on for
@@ -68,7 +68,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        both domains by ``lane_rst_n``, ``core_rst_n`` or a cleared enable. A disabled lane stays
        in reset and rejoins only through marker alignment.
      - ``lane_resets``, ``core_reset``, ``random_reset``
-     - to be run
+     - passed (``lane_resets``)
    * - R6
      - ``core_rst_n`` asserted just after a request leaves ``ahb_hreadyout`` low for the whole
        reset, or for ever with the PLL stopped, and the write then lands in reset registers.
@@ -79,7 +79,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        registers are cleared by the core reset only, not by ``hresetn``, and no access starts until
        the last acknowledge has fallen.
      - ``core_reset``, ``ahb_reset``
-     - to be run
+     - passed (``core_reset``, ``ahb_reset``)
    * - R7
      - The kit's only flop with an asynchronous reset has no scan twin, so pointers, lock flags,
        matcher state and the timestamp would fall off the chains. A 0 shifted through a reset
@@ -88,7 +88,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - Asynchronous assertion only inside the reset synchronizers, which are off the chains and
        held inactive by ``test_mode``. Synchronous resets everywhere else.
      - Scan shift simulation through every chain. Equivalence check in functional mode.
-     - to be run
+     - passed: scan shift at both levels, partition equivalence
    * - R8
      - Lane 0's column transport and ``cfg`` stages lie under lanes 1 to 3. On one lane's gate
        they stop when only lanes 0 and 7 are enabled, and no column completes.
@@ -96,7 +96,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - Shared band stages hang on the matcher region's gate, which is open while any lane is
        enabled or an access is under way.
      - ``config`` with only lanes 0 and 7 enabled. Gated flop listing per gate.
-     - to be run
+     - passed (``config``), 96.5% of flops gated
    * - R9
      - With the gate enable registered at the tap, a write decoded in cycle n opens lane 3's
        gate for edge n+2, but lane 3 captures the write at n+1 and the strobe is lost.
@@ -105,7 +105,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        request leaves the centre and dropped after the acknowledge.
      - ``config``, with write and read-back to disabled lanes, which must include lane 3 or 4
        as well as lanes 0 and 7.
-     - to be run
+     - passed for lanes 0 and 7; the nearest lanes are not yet written to while disabled
    * - R10
      - The elastic buffer crossings of two aligned lanes differ by a cycle or two. A symbol on
        the earlier lane waits for the later one, and the pulse comes 17 cycles after its read
@@ -116,7 +116,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        16, rebuilt from the record's time.
      - ``workload`` checks the latency of every trigger. ``usb_training`` and ``dp_training``
        check ``trig_time`` against the model.
-     - to be run
+     - workload worst 15 cycles; other runs include deskew wait, not yet separated
    * - R11
      - About 330 um of trunk takes about 170 ps on M6 and 325 ps with the platform's stock
        clock-wire RC, not the 120 ps first written. With root, gate and partition tree the far
@@ -125,7 +125,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - A placed trunk on M6, with M6's RC given to the tree builder, and the leg budget written
        as 80, 170, 45 and at most 200 ps.
      - Routed clock report per region and mode.
-     - to be run
+     - routed: 550 ps insertion, 78 ps skew at SS
    * - R12
      - In shift mode a ``scan_clk`` from the south edge reaches lane 0's north-edge mux through
        about 450 um of band and channel, about 460 ps with the lane tree, against 350.
@@ -133,35 +133,35 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - The ``lane_clk`` pins carry the shift clock in shift mode, forwarded by the front end.
        ``lane_clk`` has no scan mux, and ``scan_clk`` enters beside ``core_clk``.
      - Routed clock report per region and mode, shift mode.
-     - to be run
+     - routed: 221 ps lane_clk insertion in shift
    * - R13
      - The 256x128 is single-port. A table read while the matcher runs would delay a column or
        return the wrong row.
      - minor
      - Table reads and writes get ERROR while the matcher runs.
      - ``config``
-     - to be run
+     - passed (``config``)
    * - R14
      - Sign-off adds the stated macro power to the macros' own Liberty power (about 3 mW per
        regfile at 1.125 GHz), so the 2.5 and 6 mW figures count on top of it.
      - minor
      - No change. The drop figure is conservative, and we keep it so.
      - Sign-off static IR drop at the top.
-     - to be run
+     - partition 0.25%; top 2.26% against its 2.0% share, open
    * - R15
      - Small delay cells keep less of their SS delay at FF than long trunk wire. Near regions
        padded with them run 45 to 105 ps early at FF.
      - minor
      - Near legs are padded with the trunk's own buffers and wire.
      - Flat hold timing at FF between the centre and the far lanes.
-     - to be run
+     - flat hold at FF +17 ps in func
    * - R16
      - Scan flops add about 3.6 points of utilization to a partition sized from the first
        synthesis.
      - minor
      - The partition is sized at 58% from the netlist after scan insertion, with taps.
      - Floorplan check in CI, utilization of the placed partition.
-     - to be run
+     - outline at 57.9%; 59.0% at final cell sizes, listed
    * - R17
      - The 400 ps output budget of ``trig_*`` would cap the far clock legs at about 440 ps.
      - not taken
@@ -169,7 +169,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        does not come out of them. The ``trig_*`` registers stay at the south-edge centre within
        30 ps of their mean.
      - Sign-off timing, port budget and port skew items.
-     - to be run
+     - functional port budgets and port skew pass at the top's sign-off; shift-mode AHB-Lite output hold open
    * - S1
      - ``lane_word`` hold is signed off against the mean arrival at the capture registers. The
        front end launches the word against the ``lane_clk`` pin edge, so the lane tree's
@@ -179,7 +179,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        ``scripts/lane_word_pin_timing.tcl``. The capture register hangs on the first level of
        the lane tree, and hold delay goes on the data.
      - ``lane_word`` pin-edge timing at SS and FF.
-     - to be run
+     - fixed: the routed partition failed by 84 ps, now passes by 87 ps (SS) and 29 ps (FF)
    * - S2
      - The core reset synchronizer's output falls asynchronously into AHB-Lite logic that is in
        the middle of a transfer and stays live, and can leave it half reset.
@@ -187,7 +187,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - Two more flops of the receiving domain follow the reset synchronizer wherever the
        receiving logic stays live. They are counted in the minimum reset length.
      - ``core_reset``, ``random_reset``
-     - to be run
+     - passed (``core_reset``, ``random_reset``)
    * - S3
      - ``core_rst_n`` clears ``LANE_ENABLE``, the lane gates close at once, and the lane logic
        never sees an edge while in reset. The same happens on a cleared enable.
@@ -197,7 +197,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
        Both domains of a lane follow these rules, given in the Sloop-PTE specification, section
        Clock gating.
      - ``lane_resets``, ``random_reset``, four-state simulation after reset.
-     - to be run
+     - passed (``lane_resets``, ``random_reset``, four-state check)
    * - S4
      - DisplayPort TPS2 repeats BS every 10 symbols. A lane enabled during TPS2 could take a
        repeated BS as its marker and align at a wrong offset.
@@ -205,7 +205,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - A BS or SR counts as a marker only after 96 marker-free symbols. While aligned, markers
        are compared at every later marker, and the group realigns when they differ.
      - ``dp_training``, with lanes enabled during TPS2 at 12 symbols of lag.
-     - to be run
+     - passed (``dp_training``)
    * - S5
      - TPS1 carries neither commas nor markers, so an unlocked lane could never show the first
        training state to the matcher.
@@ -213,7 +213,7 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - ``rec_train`` detects the D10.2 bit pattern at either phase without lock and reaches the
        matcher as event 25 without deskew.
      - ``dp_training``
-     - to be run
+     - passed (``dp_training``)
    * - S6
      - A full deskew memory that is flushed alone leaves the surviving lanes of its group
        misaligned.
@@ -221,4 +221,4 @@ named by their ``+test`` name. No run has been made yet, and every status is "to
      - The group stops, every member is flushed, and alignment starts again among the lanes
        still present.
      - ``fallback``
-     - to be run
+     - passed (``fallback``)
