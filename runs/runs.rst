@@ -109,3 +109,13 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 43,134 um2
      - 027eccc
+   * - whole sign-off of the top (``signoff_pte_top``)
+     - pte_top
+     - sign-off
+     - +62.8 (sign-off)
+     - 0
+     - +18.5 func, -517 shift (sign-off)
+     - 0
+     - 0
+     - 4,716 um2 own cells
+     - 027eccc

@@ -24,7 +24,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. "Run" names th
 | target | limit | result | run, commit |
 |---|---|---|---|
 | sustained lane rate, worst lane | 8100 Mb/s or more | 8100.4 | bench `workload`, 2d65d42 |
-| bench, twelve runs | all pass | 12 of 12 | whole sign-off of `pte_top`, 2d65d42 |
+| bench, twelve runs | all pass | 12 of 12 | whole sign-off of `pte_top`, 027eccc |
 | `core_clk` insertion, block-wide | 600 ps or less | 544 ps (func), 554 ps (shift) | `make clocks LEVEL=pte_top`, 2d65d42 |
 | `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 78 / 74 / 14 ps | `make clocks`, 2d65d42 |
 | `lane_clk` insertion / skew | 350 / 80 ps | 221 / 19 ps | clock report on the routed partition, 027eccc |
@@ -33,14 +33,14 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. "Run" names th
 | SLVT share of cells | 25% or less | 0.3% partition, 2.1% top | clock report, `runs/top_trunk.rst` |
 | partition utilization | 58% | 57.9% from the scan netlist, 59.0% at final cell sizes (open) | clock report, 027eccc |
 | channels between partitions | 10 um or less | 10 um | floorplan script |
-| setup / hold slack, func, SS to FF | 0 or more | top +62.8 / +18.5 ps, partition +140.8 / +17.4 ps | whole sign-off runs, 2d65d42 and 5902323 |
-| hold slack, shift | 0 or more | -517 ps on the AHB-Lite outputs (open) | whole sign-off of `pte_top`, 2d65d42 |
+| setup / hold slack, func, SS to FF | 0 or more | top +62.8 / +18.5 ps, partition +140.8 / +17.4 ps | whole sign-off runs, 027eccc and 5902323 |
+| hold slack, shift | 0 or more | -517 ps on the AHB-Lite outputs (open) | whole sign-off of `pte_top`, 027eccc |
 | lane_word hold from the `lane_clk` pin edge | 0 or more | +87.1 ps SS, +28.6 ps FF | `runs/lane_word_hold.rst`, 027eccc |
 | static IR drop per rail | 1.0% partition, 2.0% top | 0.25% / 2.26% (open) | whole sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | whole sign-off runs |
 | trigger latency | 16 cycles plus deskew wait | 15 cycles worst over 76 workload triggers | `scripts/trigger_latency.sh`, e18f485 |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 24 (own rerun) and 18 (open) | whole sign-off of `pte_top`, 2d65d42 |
-| coverage, lines / branches | 90% | 98.9% / 97.9% | whole sign-off of `pte_top`, 2d65d42 |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 24 (own rerun) and 18 (open) | whole sign-off of `pte_top`, 027eccc |
+| coverage, lines / branches | 90% | 98.9% / 97.9% | whole sign-off of `pte_top`, 027eccc |
 
 The SRAM Liberty is typical-only, so figures on paths through the SRAMs carry a 10% derate and
 are estimates.
