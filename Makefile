@@ -1,10 +1,12 @@
-# Sloop-PTE: RTL to placed layout, the landing checks and sign-off.
+# Sloop-PTE: RTL to GDS, the landing checks, sign-off and the hand-off views.
 SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 LEVEL ?= pte_lane
 SO := signoff run
 
+.PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
+	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-fourstate so-latency
 .PHONY: help ci ci-steps cases model-test bench latency clocks synth floorplan place abstract picture \
 	early signoff views clean
 .PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
@@ -14,7 +16,8 @@ help:
 	@echo "make ci                 the landing checks (what CI runs)"
 	@echo "make bench              sign-off's bench check on the RTL of both levels"
 	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
-	@echo "make signoff            every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff            every level from a clean checkout to GDS, then sign-off and own checks"
+	@echo "make views              the hand-off views in build/handoff"
 
 # LANDING CHECKS
 ci:
@@ -57,6 +60,67 @@ ci-early-lane:
 ci-early-top:
 	$(MAKE) -f flow/flow.mk synth LEVEL=pte_top
 	$(SO) signoff/pte_top.toml --early build/pte_top/synth.v --out build/ci/top_early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the own checks.
+signoff:
+	scripts/ci_steps.sh signoff-steps
+
+signoff-steps:
+	@echo so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
+		so-scan-lane so-scan-top so-flat so-fourstate so-latency
+
+so-build-lane:
+	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
+
+so-build-top:
+	$(MAKE) -f flow/flow.mk final LEVEL=pte_top
+
+so-lane:
+	$(SO) signoff/pte_lane.toml -j 8 --out build/signoff/pte_lane
+
+so-top:
+	$(SO) signoff/pte_top.toml -j 8 --out build/signoff/pte_top
+
+so-clocks-lane:
+	$(MAKE) clocks LEVEL=pte_lane
+
+so-clocks-top:
+	$(MAKE) clocks LEVEL=pte_top
+
+so-lane-word:
+	for level in pte_lane pte_top; do \
+		LEVEL=$$level DESIGN=build/$$level/final.def SPEF_SLOW=build/$$level/results/6_final.spef \
+		SPEF_FAST=build/$$level/results/6_final.spef \
+		openroad -exit -no_init -no_splash scripts/lane_word_pin_timing.tcl || exit 1; \
+	done
+
+so-scan-lane:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_lane
+
+so-scan-top:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_top
+
+so-flat:
+	openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+so-fourstate:
+	$(MAKE) -f tools/fourstate.mk fourstate
+
+so-latency: latency
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each mode.
+views:
+	mkdir -p build/handoff
+	cp build/pte_top/final.gds build/handoff/pte_top.gds
+	cp build/pte_top/results/6_final.v build/handoff/pte_top.v
+	cp build/pte_top/results/6_final.spef build/handoff/pte_top.spef
+	cp build/pte_lane/final.gds build/handoff/pte_lane.gds
+	cp build/pte_lane/results/6_final.v build/handoff/pte_lane.v
+	cp build/pte_lane/results/6_final.spef build/handoff/pte_lane.spef
+	cp build/pte_lane/abstract/pte_lane.lef build/pte_lane/abstract/pte_lane_*.lib build/handoff/
+	cp constraints/*.sdc build/handoff/
 
 # MODEL AND BENCH
 cases:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks one after another and counts them.
+# Runs the steps that a make target lists, one after another, and counts them.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -24,7 +24,8 @@ step() {
   fi
 }
 
-for target in $(make -s ci-steps); do
+list=${1:-ci-steps}
+for target in $(make -s "$list"); do
   step "$target" make -s "$target"
 done
 
