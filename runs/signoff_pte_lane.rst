@@ -46,3 +46,11 @@ Lines from the report::
 
 Not checked in this run: coverage, because a bench run failed, and the record, because
 ``runs/signoff.csv`` had no row yet.
+
+Second run
+----------
+
+After the lane_word hold repair and the bench's new tests, the whole run was repeated with
+``--record`` on commit d0e5f98. It passed 25 checks. Mutants stayed open at 24 of 30 caught
+(80%, against 85%), and the record check failed only on its stale pending row, which was then
+removed. Setup slack was +144.8 ps and hold slack +17.2 ps.

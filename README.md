@@ -9,8 +9,8 @@ eight 64x64 register files and one 256x128 RAM.
 
 ![Placed top level](doc/images/pte_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The last whole sign-off run of the
-top passes DRC, LVS, routing, equivalence, crossings, clocks, bench, coverage and mutants, and
+**Status: not signed off.** Both levels are routed to GDS. The partition's last whole sign-off
+run passes every check but mutants (24 of 30 caught against 26). The top's passes DRC, LVS, routing, equivalence, crossings, clocks, bench, coverage and mutants, and
 misses four items: static IR drop at the top (2.26% against its 2.0% share), shift-mode output
 hold on the AHB-Lite pins, port buffers on the three clock ports, and the partition's own
 passing run, which its mutant score still blocks. Every miss is listed in `signoff/pending` with
