@@ -39,7 +39,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. "Run" names th
 | static IR drop per rail | 1.0% partition, 2.0% top | 0.25% / 2.26% (open) | whole sign-off runs |
 | DRC, LVS, routing | clean | clean at both levels | whole sign-off runs |
 | trigger latency | 16 cycles plus deskew wait | 15 cycles worst over 76 workload triggers | `scripts/trigger_latency.sh`, e18f485 |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 24 (own rerun) and 18 (open) | whole sign-off of `pte_top`, 027eccc |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 24 and 19 (open) | whole sign-off runs, 027eccc and d0e5f98 |
 | coverage, lines / branches | 90% | 98.9% / 97.9% | whole sign-off of `pte_top`, 027eccc |
 
 The SRAM Liberty is typical-only, so figures on paths through the SRAMs carry a 10% derate and
