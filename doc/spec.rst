@@ -752,6 +752,16 @@ Area
   netlist after scan insertion with taps, never from the first synthesis.
 - The band is far from full. Its height is set by the regfiles, not by the top's cells.
 
+Known limitations
+-----------------
+
+- DisplayPort TPS2 and TPS3 carry no marker that passes the 96-symbol rule, so with
+  ``DESKEW_CTRL.auto`` at 1 an aligning group gives no columns during training and these events
+  do not reach the matcher. Triggers on training sets use programmed offsets (``auto`` at 0),
+  and TPS1 reaches the matcher as event 25 in either case.
+- Marker pairing is unambiguous only when markers recur at least every 103 symbols, which is 48
+  symbols of skew each way plus synchronizer jitter, rather than the 97 of the first plan.
+
 Figures from runs
 -----------------
 
