@@ -180,7 +180,10 @@ Configuration handshake
 
 The partition samples ``cfg_req``. On a rising request it performs the access once and raises
 ``cfg_ack``, holding ``cfg_rdata``, four cycles after the request. After reset a request is served only
-once it has been seen low. It lowers ``cfg_ack`` after it sees ``cfg_req`` low. The master
+once it has been seen low. The port leaves reset two cycles after ``core_rst_n`` rises and samples
+``cfg_req`` at the next edge, so ``cfg_req`` must be low at the first three rising edges of ``core_clk``
+after the rise. The top's master meets this, because an AHB-Lite access takes longer than that to reach
+a partition. The port lowers ``cfg_ack`` after it sees ``cfg_req`` low. The master
 raises a new request only after it has seen ``cfg_ack`` low. A write takes effect in the cycle that
 ``cfg_ack`` rises. The configuration registers are reset only by ``core_rst_n``, so a disabled lane
 answers and keeps its settings.
@@ -372,8 +375,8 @@ Reached through the top at ``0x1000 + 0x400*N + 4*cfg_addr`` for lane N.
      - RW
      - [8:0] value, [24:16] mask, for symbol s (0 oldest) of slot p
 
-``LANE_CTRL`` is used in the lane_clk domain. It is passed there only while the lane datapath is in
-reset, so a write while the lane runs applies at its next reset or enable. A write to a pattern
+``LANE_CTRL`` is used in both of the lane's clock domains. Each takes its own copy only while its
+datapath is in reset, so a write while the lane runs applies at its next reset or enable. A write to a pattern
 register while the lane runs takes effect from the next delivered symbol, and may also apply to up to
 two symbols delivered just before it. A slot changed one symbol register at a time may hit on a mix of
 old and new symbols in between. To
