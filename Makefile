@@ -34,6 +34,7 @@ ci-cases:
 	rm -rf build/ci/cases
 	mkdir -p build/ci/cases
 	$(PYTHON) model/gen_cases.py --out build/ci/cases
+	$(PYTHON) model/gen_lane_cases.py --out build/ci/cases/lane
 	diff -r -x README.rst build/ci/cases tests/cases
 
 ci-function-top:
@@ -125,6 +126,7 @@ views:
 # MODEL AND BENCH
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_lane_cases.py --out tests/cases/lane
 
 model-test: ci-model
 

@@ -105,13 +105,14 @@ def decode(code, rd):
     """Decode a 10-bit code. Returns (value or None, code_err, disp_err, rd after)."""
     entry = DECODE_TABLE.get(code)
     if entry is None:
-        # Invalid codes move the disparity by their own balance, so a following valid code is judged
-        # against the disparity that the line most likely had.
-        ones = bin(code).count("1")
-        if ones > 5:
-            rd = POSITIVE
-        elif ones < 5:
-            rd = NEGATIVE
+        # Invalid codes move the disparity by each sub-block's balance, the 6-bit block first, so a
+        # following valid code is judged against the disparity that the line most likely had.
+        for low, width in ((0, 6), (6, 4)):
+            ones = bin((code >> low) & ((1 << width) - 1)).count("1")
+            if ones * 2 > width:
+                rd = POSITIVE
+            elif ones * 2 < width:
+                rd = NEGATIVE
         return None, True, False, rd
     columns = entry["columns"]
     if rd in columns:

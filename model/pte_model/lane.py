@@ -135,8 +135,9 @@ class FrontEnd:
 class BackEnd:
     """Descrambler, ordered sets, markers and pattern compare. One call per delivered symbol."""
 
-    def __init__(self, config):
+    def __init__(self, config, error_symbol=None):
         self.config = config
+        self.error_symbol = error_symbol  # compare value of a code error, or None for unknown
         self.lfsr = Lfsr()
         self.raw_history = []
         self.history = []
@@ -184,7 +185,11 @@ class BackEnd:
                 self.since_bs = min(self.since_bs + 1, MARKER_GAP)
 
         # PATTERNS
-        self.history = (self.history + [None if code_err else (int(k) << 8) | byte])[-8:]
+        if code_err:
+            seen = self.error_symbol
+        else:
+            seen = (int(k) << 8) | byte
+        self.history = (self.history + [seen])[-8:]
         hits = 0
         for slot in range(NUM_PATTERNS):
             if not (config.pattern_enable >> slot) & 1 or len(self.history) < 8:
@@ -264,9 +269,9 @@ def unpack_record(word):
 
 # LANE
 
-def deliver(config, written):
+def deliver(config, written, error_symbol=None):
     """Turn written symbols into records in delivery order."""
-    back = BackEnd(config)
+    back = BackEnd(config, error_symbol)
     records = []
     for entry in written:
         if not entry["keep"]:
