@@ -24,7 +24,12 @@ define_pdn_grid -name partitions -macro -cells pte_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
-# Their supply pins are on M4, under the M5 straps.
+# Their supply pins are M4 bars across the whole width. The core's M5 straps, 4.32 um apart,
+# left one VDD strap over an 8.4 um regfile, and the regfile's current then went down one
+# column of vias. Each memory gets M5 straps of its own every 1.08 um, joined to the M6
+# straps above.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x128} \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.12 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
