@@ -4,6 +4,44 @@
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder balances an SRAM's clock pin apart from the registers around it, and left
+# the 256x128 and most regfile read clocks about 40 ps ahead of the core_clk registers. A pin
+# more than CLOCK_SRAM_LEAD ps ahead of their mean arrival gets one buffer in front of it.
+if {[info exists ::env(CLOCK_SRAM_CELL)]} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  set srams {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] && [string match fake* [[$inst getMaster] getName]]} {
+      lappend srams [list $pin $arrival]
+    } elseif {![[$inst getMaster] isBlock]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set index 0
+  foreach entry $srams {
+    lassign $entry pin arrival
+    if {$mean - $arrival > $::env(CLOCK_SRAM_LEAD)} {
+      set name [get_full_name $pin]
+      insert_buffer -buffer_cell $::env(CLOCK_SRAM_CELL) -load_pins [list $name] \
+        -buffer_name sram_clock_delay$index -net_name sram_clock_delay${index}_clk
+      puts "sram clock: [format %.1f $arrival] ps at $name against a mean of [format %.1f $mean] ps, buffered"
+      incr index
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 
 # FORWARDED WORD HOLD

@@ -287,6 +287,50 @@ foreach iterm $root_loads {
   }
 }
 
+# HCLK LEG
+# In shift mode scan_clk reaches the AHB-Lite registers through the hclk select, and their
+# port budgets count from the mean arrival of scan_clk, which the core_clk tree sets. The
+# hclk tree alone is about 300 ps shorter, so padding buffers after its select bring the
+# AHB-Lite registers level with the core_clk registers and keep output hold in shift mode.
+set hclk_select [[lindex [[[$block findBTerm hclk] getNet] getITerms] 0] getInst]
+set hclk_root [[$hclk_select findITerm Y] getNet]
+set hclk_loads {}
+foreach iterm [$hclk_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend hclk_loads $iterm
+  }
+}
+lassign [$hclk_select getLocation] hclk_x hclk_y
+set hclk_net [pad_leg $block $rows hclk_pad $hclk_root $::env(CLOCK_HCLK_PADS) $hclk_x $hclk_y $pad_step]
+foreach iterm $hclk_loads {
+  move_load $iterm $hclk_net
+}
+puts "trunk: hclk leg of $::env(CLOCK_HCLK_PADS) padding buffers ahead of [llength $hclk_loads] loads"
+
+# PORT BUFFERS
+# Each clock port drives one buffer beside its pin for each clock select that it reaches.
+# scan_clk reaches both selects, and with one buffer for both its net was long enough to
+# take a repair buffer, which put 36 ps on the shift-mode insertion.
+set port_master [$db findMaster $::env(CLOCK_PORT_CELL)]
+foreach port {core_clk hclk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set selects [dict create]
+  foreach iterm [$net getITerms] {
+    dict lappend selects [[$iterm getInst] getName] $iterm
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set index 0
+  dict for {select loads} $selects {
+    set buffered [add_buffer $block $rows ${port}_port_buffer$index $net $x [$box yMax] $port_master]
+    foreach iterm $loads {
+      move_load $iterm $buffered
+    }
+    incr index
+  }
+}
+
 # TREE NETS
 # The tree builder takes every net that reaches clock pins, except the trunk, its taps and
 # the lanes' band trees, which stand as built: the ungated branch, the net behind the matcher

@@ -42,7 +42,8 @@ export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
 # The core_clk trunk is built by script along the top of the band, and the tree builder
 # takes the nets behind it with M6's wire values. Padding buffers zigzag over 90 um, the
 # tap pitch, so that a near leg carries as much wire per buffer as a far one. The matcher
-# and ungated legs get the padding that brings their deep trees level with the lanes'.
+# and ungated legs get the padding that brings their deep trees level with the lanes', and
+# the hclk leg the padding that brings the AHB-Lite registers level with them in shift mode.
 # Repair waits for the SDC to be read again with the tree built.
 export CLOCK_WIRE_LAYER = M6
 export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
@@ -56,7 +57,11 @@ export CLOCK_LEAF_SPAN = 16
 export CLOCK_GROUP_GAP = 20
 export CLOCK_PAD_STEP = 90
 export CLOCK_MATCHER_PADS = 1
-export CLOCK_UNGATED_PADS = 3
+export CLOCK_UNGATED_PADS = 4
+export CLOCK_HCLK_PADS = 4
+export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_SRAM_CELL = BUFx4f_ASAP7_75t_R
+export CLOCK_SRAM_LEAD = 20
 export PRE_CTS_TCL = $(PTE_ROOT)/flow/pte_top/clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -max_skew 80
 export SKIP_CTS_REPAIR_TIMING = 1
