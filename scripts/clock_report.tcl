@@ -28,6 +28,7 @@ set tree_fanout_limit 64
 if {[info exists ::env(CLOCK_SESSION)]} {
   lassign [split $::env(CLOCK_SESSION) :] mode corner
   set figures [open $::env(FIGURES) w]
+  set sink_list [open [file rootname $::env(FIGURES)].sinks w]
 
   proc figure {key value} {
     puts $::figures "$key $value"
@@ -223,14 +224,18 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       if {$value eq ""} {
         incr missing
       } else {
-        lappend values $value
+        lappend values [list $value [pin_name $iterm]]
+        puts $::sink_list [format "%-24s %8.1f %s" $key $value [pin_name $iterm]]
       }
     }
     figure ${key}_sinks [llength $iterms]
     figure ${key}_unclocked $missing
     if {[llength $values] > 0} {
-      figure ${key}_min [tcl::mathfunc::min {*}$values]
-      figure ${key}_max [tcl::mathfunc::max {*}$values]
+      set values [lsort -real -index 0 $values]
+      figure ${key}_min [lindex $values 0 0]
+      figure ${key}_max [lindex $values end 0]
+      figure ${key}_earliest "{[lindex $values 0 1]}"
+      figure ${key}_latest "{[lindex $values end 1]}"
     }
   }
 
@@ -433,6 +438,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
 
   close $figures
+  close $sink_list
   exit 0
 }
 
@@ -567,6 +573,9 @@ foreach session $sessions {
     }
     result "core_clk insertion" band $label $core_max $core_insertion_limit "<="
     result "core_clk skew" band $label [difference $core_max $core_min] $core_region_skew_limit "<="
+    if {$core_min ne ""} {
+      lappend rows "note: $label band earliest [get $figures core_earliest] at [format %.1f $core_min] ps, latest [get $figures core_latest] at [format %.1f $core_max] ps"
+    }
     set block_min $core_min
     set block_max $core_max
     foreach lane $lanes {
