@@ -173,6 +173,7 @@ dict for {lane leg} $legs {
   set depth_max [expr {max($depth_max, [lindex $leg 1])}]
 }
 
+set taps [dict create]
 dict for {lane leg} $legs {
   lassign $leg net depth gate_x step
   set net [pad_leg $block $rows core_clk_pad$lane $net [expr {$depth_max - $depth}] $gate_x \
@@ -182,6 +183,7 @@ dict for {lane leg} $legs {
   foreach inst [list $gate [$block findInst $register]] {
     move_load [$inst findITerm CLK] $net
   }
+  dict set taps $lane [list $net $gate_x]
   puts "trunk: lane $lane tap after [expr {$depth + 1}] trunk and [expr {$depth_max - $depth}] padding buffers"
 }
 
@@ -198,6 +200,8 @@ set feed_master [$db findMaster $::env(CLOCK_FEED_CELL)]
 set leaf_master [$db findMaster $::env(CLOCK_LEAF_CELL)]
 set leaf_sinks $::env(CLOCK_LEAF_SINKS)
 set leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $::dbu)}]
+set clone_reach [expr {round($::env(CLOCK_GATE_REACH) * $::dbu)}]
+set clones [dict create]
 set group_gap [expr {round($::env(CLOCK_GROUP_GAP) * $::dbu)}]
 set group_least 4
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -236,7 +240,43 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set group_index 0
   foreach group $groups {
     lassign [centroid $group] centre_x centre_y
-    set centre [add_buffer $block $rows core_clk_band${lane}_group$group_index $feed $centre_x $centre_y \
+
+    # A group far from its own gate, toward the centre, is clocked by a copy of that gate at the
+    # tap nearest to it, with the same enable and test enable. From the lane's own gate its wire
+    # ran up to 220 um and arrived 60 ps after the other lanes' band registers, at SS and FF alike.
+    set nearest $lane
+    dict for {other tap} $taps {
+      if {abs([lindex $tap 1] - $centre_x) < abs([lindex [dict get $taps $nearest] 1] - $centre_x)} {
+        set nearest $other
+      }
+    }
+    set source $feed
+    if {$nearest != $lane && abs($centre_x - $gate_x) > $clone_reach} {
+      if {![dict exists $clones $lane $nearest]} {
+        lassign [dict get $taps $nearest] tap_net tap_x
+        set clone [odb::dbInst_create $block $gate_master core_clk_band${lane}_gate_at$nearest]
+        [$clone findITerm CLK] connect $tap_net
+        foreach pin {ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        foreach pin {VDD VSS} {
+          [$clone findITerm $pin] connect [$block findNet $pin]
+        }
+        set clone_net [new_net $block core_clk_band${lane}_gate_at${nearest}_clk]
+        [$clone findITerm GCLK] connect $clone_net
+        place_buffer $block $rows $clone $tap_x [expr {$gate_y - 2 * $row_height}]
+
+        # The copy drives one feed where the lane's gate also drives the partition pin, so it
+        # is about 20 ps faster, and one padding buffer brings it level.
+        set padded [add_buffer $block $rows core_clk_band${lane}_pad_at$nearest $clone_net \
+          $tap_x [expr {$gate_y - 3 * $row_height}]]
+        dict set clones $lane $nearest [add_buffer $block $rows core_clk_band${lane}_feed_at$nearest $padded \
+          $tap_x [expr {$gate_y - 4 * $row_height}] $feed_master]
+        puts "trunk: lane $lane band gate copied at lane $nearest's tap"
+      }
+      set source [dict get $clones $lane $nearest]
+    }
+    set centre [add_buffer $block $rows core_clk_band${lane}_group$group_index $source $centre_x $centre_y \
       $band_master]
     incr group_index
 
@@ -261,6 +301,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
         move_load [lindex $sink 0] $leaf_net
       }
     }
+  }
+  set feed_net [[[$block findInst core_clk_band${lane}_feed] findITerm Y] getNet]
+  if {[llength [$feed_net getITerms]] == 1} {
+    odb::dbInst_destroy [$block findInst core_clk_band${lane}_feed]
+    odb::dbNet_destroy $feed_net
   }
   odb::dbNet_destroy $gated
   puts "trunk: lane $lane band registers in [llength $groups] groups on $leaf leaves, [llength $sinks] sinks"
