@@ -607,6 +607,10 @@ Power and IR
 - The top's band has M1 and M2 rails with M5 and M6 straps, leaving the track of the clock
   trunk at the top of the band free of M6 straps. M7 straps across the whole die join the band
   and the partitions' M6 supply pins.
+- Each SRAM has its own M5 straps every 1.08 um, joined to its M4 supply bars below and the M6
+  straps above. With only the core's M5 straps (4.32 um apart) an 8.4 um regfile had a single
+  VDD strap over it, and its current went down one column of vias. The top's drop was then 2.26%
+  at lane 4's regfile, and with the macro straps it is 1.14%.
 - Static IR drop is shared between the levels, since their drops add. The partition may drop
   1.0% and the top 2.0%, which keeps each rail within 3% in total.
 - For the top's analysis we add 2.5 mW for each 64x64 regfile and 6 mW for the 256x128 to the
@@ -820,6 +824,24 @@ Clock structure as built:
   buffers and the same wire per stage as the trunk.
 - Each lane gate is an ICGx3 that drives its partition's ``core_clk`` pin directly, and one
   BUFx24 that feeds script-built trees for the lane's band registers.
+- Each clock port drives one BUFx12f beside its pin for each clock select that it feeds.
+  ``scan_clk`` feeds two selects and has two buffers, which keeps its net short enough to need
+  no repair buffer, so shift-mode insertion stays within 10 ps of functional insertion.
+- The ``hclk`` select is followed by four padding buffers. In shift mode ``scan_clk`` reaches
+  the AHB-Lite registers through it, and the port budgets count from the mean ``scan_clk``
+  arrival, which the ``core_clk`` tree sets. Without the padding the AHB-Lite registers were
+  clocked about 300 ps early and their outputs missed hold in shift mode.
+- A lane's band registers are placed where their connections to the deskew controller pull them,
+  and for lanes 0, 1, 6 and 7 some lie 100 um or more toward the centre from the lane's gate.
+  Such a group is clocked by a copy of the lane's gate at the trunk tap nearest to it, with the
+  same enable and test enable, followed by one padding buffer. From the lane's own gate the
+  wire ran up to 220 um, and the group arrived 60 ps after the rest of the band at both SS and
+  FF, which broke the band's 80 ps.
+- The tree builder balances an SRAM clock pin apart from the registers around it and left the
+  256x128 and the regfile read clocks about 40 ps early. A pin more than 20 ps ahead of the
+  mean ``core_clk`` register arrival gets one BUFx4f in front of it.
+- Clock nets between tree levels are routed on M5 to M7, whose wire values the tree builder is
+  given. Leaf nets use the signal layers.
 - On the far leg (lane 0) at SS the root takes 141 ps against 80 planned, mostly in the clock
   select, which is an OA222 cell. The trunk takes 179 ps against 170, the gate to the partition
   pin 39 ps against 45, and the partition's own tree 167 to 181 ps against at most 200. The leg
