@@ -105,7 +105,8 @@ named by their ``+test`` name. The status column gives the result of the runs na
        request leaves the centre and dropped after the acknowledge.
      - ``config``, with write and read-back to disabled lanes, which must include lane 3 or 4
        as well as lanes 0 and 7.
-     - passed for lanes 0 and 7; the nearest lanes are not yet written to while disabled
+     - passed (``config``): all eight lanes written and read back while disabled with their
+       gates closed, and lanes 1 to 6 while only lanes 0 and 7 run
    * - R10
      - The elastic buffer crossings of two aligned lanes differ by a cycle or two. A symbol on
        the earlier lane waits for the later one, and the pulse comes 17 cycles after its read
@@ -116,7 +117,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
        16, rebuilt from the record's time.
      - ``workload`` checks the latency of every trigger. ``usb_training`` and ``dp_training``
        check ``trig_time`` against the model.
-     - workload worst 15 cycles; other runs include deskew wait, not yet separated
+     - every run: latency less deskew wait at most 15 cycles (``scripts/trigger_latency.sh``)
    * - R11
      - About 330 um of trunk takes about 170 ps on M6 and 325 ps with the platform's stock
        clock-wire RC, not the 120 ps first written. With root, gate and partition tree the far
@@ -125,7 +126,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - A placed trunk on M6, with M6's RC given to the tree builder, and the leg budget written
        as 80, 170, 45 and at most 200 ps.
      - Routed clock report per region and mode.
-     - routed: 550 ps insertion, 78 ps skew at SS
+     - routed: 564 ps insertion, band skew 48 ps and block skew 85 ps at SS (``runs/top_closure.rst``)
    * - R12
      - In shift mode a ``scan_clk`` from the south edge reaches lane 0's north-edge mux through
        about 450 um of band and channel, about 460 ps with the lane tree, against 350.
@@ -147,7 +148,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - minor
      - No change. The drop figure is conservative, and we keep it so.
      - Sign-off static IR drop at the top.
-     - partition 0.25%; top 2.26% against its 2.0% share, open
+     - partition 0.25%; top 1.14% with the SRAMs' own M5 straps (2.26% before)
    * - R15
      - Small delay cells keep less of their SS delay at FF than long trunk wire. Near regions
        padded with them run 45 to 105 ps early at FF.
@@ -169,7 +170,8 @@ named by their ``+test`` name. The status column gives the result of the runs na
        does not come out of them. The ``trig_*`` registers stay at the south-edge centre within
        30 ps of their mean.
      - Sign-off timing, port budget and port skew items.
-     - functional port budgets and port skew pass at the top's sign-off; shift-mode AHB-Lite output hold open
+     - port budgets and port skew pass at the top's sign-off in both modes, with the hclk leg
+       padded level with ``core_clk`` for shift mode
    * - S1
      - ``lane_word`` hold is signed off against the mean arrival at the capture registers. The
        front end launches the word against the ``lane_clk`` pin edge, so the lane tree's

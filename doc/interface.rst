@@ -579,8 +579,10 @@ Trigger latency
 ---------------
 
 The trigger pulse follows the EB read of the symbol that completed the condition by at most 16 core
-cycles plus that lane's deskew wait. The deskew wait is the number of cycles between that record's EB
-read and the EB read of the last record of its column, both as the records' ``time`` fields give them.
+cycles plus that lane's deskew wait. The deskew wait is the number of cycles that the record stays in
+its deskew memory beyond the shortest stay of 2 cycles. Between aligned reads it equals the difference
+between the record's ``time`` field and that of the last record of its column. The first column after an
+alignment is held 3 cycles longer, and that hold is part of the wait.
 The completing record is the youngest record among the masked lanes that have one in the column. With
 none (combine rule 2 or 3 on an empty column), the time is that of a record read without waiting.
 

@@ -698,10 +698,18 @@ the crossing jitter between aligned lanes, which we derive here:
 - A lane that leads by a programmed offset waits in its regfile for the others, and that wait
   adds to its latency cycle for cycle.
 
-For verification, the deskew wait of the completing lane is the number of cycles between the EB
-read of its record and the EB read of the column's last record. Both are the records' time
-fields at the partition ports. Every trigger must come within 16 cycles plus that wait of its
+For verification, the deskew wait of the completing lane is the number of cycles that its record
+stays in the deskew memory beyond the shortest stay of 2 cycles (written at edge 5, read at edge
+7). Between aligned reads this equals the difference between the record's time field and that
+of the column's last record. The first column after an alignment is read 3 cycles later than
+that, because its marker flag is written a cycle after the record and the group then passes
+through hold before it runs. Every trigger must come within 16 cycles plus that wait of its
 completing record's EB read. The completing record is chosen as in Trigger and timestamp.
+
+The probe (``scripts/trigger_latency.sh``) judges all twelve bench runs this way. Latency less
+wait is at most 15 cycles in every run. The largest latency is 34 cycles, in ``usb_training``,
+with 19 cycles of wait. Counted with the time fields alone, the first column after an alignment
+gives 18 cycles, once each in ``usb_training``, ``dp_training`` and ``fallback``.
 
 Because ``trig_time`` is rebuilt from the completing record's time field (see Trigger and
 timestamp), the timebase's constant is exact whatever the wait or the jitter.
