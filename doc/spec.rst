@@ -773,6 +773,11 @@ Known limitations
   and TPS1 reaches the matcher as event 25 in either case.
 - Marker pairing is unambiguous only when markers recur at least every 103 symbols, which is 48
   symbols of skew each way plus synchronizer jitter, rather than the 97 of the first plan.
+- When a deskew memory holds 64 records and its head is read, the write side already sees the
+  advanced read pointer and may write the head's address on the same edge as the read. The
+  bench's memory model then returns the old record, as it did once in ``random_reset``. A real
+  1R1W memory must give the old word in that case, or the full condition must use the read
+  pointer of the previous cycle. This has not been checked against a memory other than the model.
 
 Figures from runs
 -----------------
