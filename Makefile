@@ -38,10 +38,10 @@ ci-cases:
 	diff -r -x README.rst build/ci/cases tests/cases
 
 ci-function-top:
-	$(SO) signoff/pte_top.toml --only lock,design,bench --out build/ci/top_function
+	$(SO) signoff/pte_top.toml --only lock,design,bench,coverage --out build/ci/top_function
 
 ci-function-lane:
-	$(SO) signoff/pte_lane.toml --only lock,design,bench --out build/ci/lane_function
+	$(SO) signoff/pte_lane.toml --only lock,design,bench,coverage --out build/ci/lane_function
 
 ci-mutants:
 	$(SO) signoff/pte_top.toml --only mutants --out build/ci/top_mutants
@@ -78,10 +78,10 @@ so-build-top:
 	$(MAKE) -f flow/flow.mk final LEVEL=pte_top
 
 so-lane:
-	$(SO) signoff/pte_lane.toml -j 8 --out build/signoff/pte_lane
+	$(SO) signoff/pte_lane.toml -j 8 --record --out build/signoff/pte_lane
 
 so-top:
-	$(SO) signoff/pte_top.toml -j 8 --out build/signoff/pte_top
+	$(SO) signoff/pte_top.toml -j 8 --record --out build/signoff/pte_top
 
 so-clocks-lane:
 	$(MAKE) clocks LEVEL=pte_lane

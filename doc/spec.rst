@@ -863,4 +863,10 @@ Clock structure as built:
 RTL freeze
 ----------
 
-RTL freeze is not yet declared.
+The RTL is frozen at commit be2dbc7. Its last changes came from the partition bench, whose
+``ctrl_running`` and ``request_held`` runs failed on the RTL before it: ``LANE_CTRL`` now reaches
+the core side of a lane only from its next reset or enable, and the configuration port serves a
+request only once it has seen it low after reset. At the freeze both levels reach 98% of lines
+and 97% of branches in sign-off's coverage check, and coverage runs in CI from here on. A later
+RTL change needs a reason from a report, a review finding or a failing test, and is made as an
+ECO on the frozen databases.
