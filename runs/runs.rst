@@ -119,3 +119,53 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,716 um2 own cells
      - 027eccc
+   * - SRAM straps, clock port buffers, ``hclk`` leg (``top_closure``, ``top_r1``)
+     - pte_top
+     - GDS
+     - +50.8 (sign-off)
+     - 0
+     - -117.7 shift (sign-off)
+     - 0
+     - 0
+     -
+     - 1be786c
+   * - regions for each lane's write side (``top_closure``, ``top_r5``)
+     - pte_top
+     - global route, failed
+     -
+     -
+     -
+     - 54,289
+     -
+     - +3.5% from repair
+     - not committed
+   * - gate copies for far band groups (``top_closure``, ``top_r8``)
+     - pte_top
+     - GDS
+     - +42.6 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     -
+     - bd9b972
+   * - make signoff on a clean checkout (``release``, first)
+     - both
+     - sign-off
+     - +42.6 top, +158.4 partition
+     - 0
+     - +11.1 / +11.1
+     - 0
+     - 0
+     - 4,656 / 2,572 um2
+     - 1a9f121
+   * - make signoff on a clean checkout (``release``, second)
+     - both
+     - sign-off, SIGNOFF PASS
+     - +42.6 top, +158.4 partition
+     - 0
+     - +11.1 / +11.1
+     - 0
+     - 0
+     - 4,656 / 2,572 um2
+     - e9b3530

@@ -54,3 +54,9 @@ After the lane_word hold repair and the bench's new tests, the whole run was rep
 ``--record`` on commit d0e5f98. It passed 25 checks. Mutants stayed open at 24 of 30 caught
 (80%, against 85%), and the record check failed only on its stale pending row, which was then
 removed. Setup slack was +144.8 ps and hold slack +17.2 ps.
+
+Release run
+-----------
+
+The RTL freeze commit e9b3530 passed the whole run with SIGNOFF PASS from a clean checkout with
+``make signoff``. The report lines and the own scripts' results are in ``runs/release.rst``.

@@ -51,3 +51,9 @@ Causes and next steps:
   delayed to the core tree's arrival in shift mode or the outputs get hold delay.
 - Port buffers: the clock select sits right behind the three clock pins. A buffer at each pin
   ahead of the select costs root latency, which the 600 ps budget now allows.
+
+Release run
+-----------
+
+The RTL freeze commit e9b3530 passed the whole run with SIGNOFF PASS from a clean checkout with
+``make signoff``. The report lines and the own scripts' results are in ``runs/release.rst``.
