@@ -7,8 +7,9 @@ decodes and descrambles every lane, marks ordered sets and user patterns, deskew
 each link against each other and walks a link-state table that raises a trigger with a
 timestamp. It handles USB 3 and DisplayPort.
 
-The process is ASAP7 and the core clock runs at 1.125 GHz. The block holds about 192,000 placed
-cells and 9 SRAMs. It is built as eight hardened lane partitions under one top.
+The process is ASAP7 and the core clock runs at 1.125 GHz. The block was planned at about
+192,000 placed cells and holds 149,008 as built (see Area), with 9 SRAMs. It is built as eight
+hardened lane partitions under one top.
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +753,13 @@ Area
      - 80 x 76 um
      - 744 x 120 um
      -
+   * - cells placed, as built
+     - 13,966
+     - 37,280
+     - 149,008
    * - outline, as built
-     - 80 x 54.5 um
-     - 744 x 98 um
+     - 80 x 53.5 um
+     - 744 x 97.7 um
      -
 
 - Pattern slots set the partition's size most. ``NUM_PATTERNS`` is planned at 12 and may be

@@ -9,38 +9,41 @@ eight 64x64 register files and one 256x128 RAM.
 
 ![Placed top level](doc/images/pte_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The partition's last whole sign-off
-run passes every check but mutants (24 of 30 caught against 26). The top's passes DRC, LVS, routing, equivalence, crossings, clocks, bench, coverage and mutants, and
-misses four items: static IR drop at the top (2.26% against its 2.0% share), shift-mode output
-hold on the AHB-Lite pins, port buffers on the three clock ports, and the partition's own
-passing run, which its mutant score still blocks. Every miss is listed in `signoff/pending` with
-its figure.
+**Status: signed off at both levels** by `make signoff` on commit e9b3530 (run `release`): the
+sign-off command gives SIGNOFF PASS for `pte_lane` and `pte_top`, and every own script passes.
+That run stood outside the project's folder, where the command has no lock to compare, so the
+lock check was run on the same commit from the working copy and passed.
+The RTL is frozen at be2dbc7. The block holds 149,008 placed cells (13,966 in each partition,
+37,280 at the top) against the 192,000 of the first plan, because the partition came out at half
+its planned size. Known limitations are listed in the specification.
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. "Run" names the record in
-`runs/` or the check that gave the figure, and the commit it ran on.
+Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
+unless stated. All come from the `make signoff` run on e9b3530 (`release` in `runs/`): the
+sign-off command's reports under `build/signoff/` and the own scripts' reports.
 
-| target | limit | result | run, commit |
+| target | limit | result | check |
 |---|---|---|---|
-| sustained lane rate, worst lane | 8100 Mb/s or more | 8100.4 | bench `workload`, 2d65d42 |
-| bench, twelve runs | all pass | 12 of 12 | whole sign-off of `pte_top`, 027eccc |
-| `core_clk` insertion, block-wide | 600 ps or less | 544 ps (func), 554 ps (shift) | `make clocks LEVEL=pte_top`, 2d65d42 |
-| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 78 / 74 / 14 ps | `make clocks`, 2d65d42 |
-| `lane_clk` insertion / skew | 350 / 80 ps | 221 / 19 ps | clock report on the routed partition, 027eccc |
-| core_clk flops behind a gate | 85% or more | 96.5% (24,050 of 24,911) | `make clocks LEVEL=pte_top`, 2d65d42 |
-| gate enables, setup / hold at SS and FF | no exception | met by 141 / 59 ps in the partition, 623 / 42 ps at the top | clock report, `runs/top_trunk.rst` |
-| SLVT share of cells | 25% or less | 0.3% partition, 2.1% top | clock report, `runs/top_trunk.rst` |
-| partition utilization | 58% | 57.9% from the scan netlist, 59.0% at final cell sizes (open) | clock report, 027eccc |
-| channels between partitions | 10 um or less | 10 um | floorplan script |
-| setup / hold slack, func, SS to FF | 0 or more | top +62.8 / +18.5 ps, partition +140.8 / +17.4 ps | whole sign-off runs, 027eccc and 5902323 |
-| hold slack, shift | 0 or more | -517 ps on the AHB-Lite outputs (open) | whole sign-off of `pte_top`, 027eccc |
-| lane_word hold from the `lane_clk` pin edge | 0 or more | +87.1 ps SS, +28.6 ps FF | `runs/lane_word_hold.rst`, 027eccc |
-| static IR drop per rail | 1.0% partition, 2.0% top | 0.25% / 2.26% (open) | whole sign-off runs |
-| DRC, LVS, routing | clean | clean at both levels | whole sign-off runs |
-| trigger latency | 16 cycles plus deskew wait | 15 cycles worst over 76 workload triggers | `scripts/trigger_latency.sh`, e18f485 |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 24 and 19 (open) | whole sign-off runs, 027eccc and d0e5f98 |
-| coverage, lines / branches | 90% | 98.9% / 97.9% | whole sign-off of `pte_top`, 027eccc |
+| sustained lane rate, worst lane | 8100 Mb/s or more | 8100.4 | bench `workload` |
+| setup / hold slack, func and shift, SS to FF | 0 or more | top +42.6 / +11.1 ps, partition +158.4 / +11.1 ps | sign-off slack |
+| flat setup / hold across the hierarchy | 0 or more | +42.8 / +10.9 ps | `scripts/flat_timing.tcl` |
+| `core_clk` insertion | 600 ps or less | 551 ps (shift), 544 ps (func) | `scripts/clock_report.tcl` |
+| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 72 / 48 / 14 ps | `scripts/clock_report.tcl` |
+| `lane_clk` insertion / skew | 350 / 80 ps | 242 / 16 ps | `scripts/clock_report.tcl` |
+| core_clk flops behind a gate | 85% or more | 96.5% (24,066 of 24,927) | `scripts/clock_report.tcl` |
+| gate enables, setup / hold at SS and FF | met, no exception | +373 / +45 ps at the top's 14 gates, +165 / +55 ps at the partition's 135 | `scripts/clock_report.tcl` |
+| SLVT share of cells | 25% or less | 0.8% partition, 2.4% top | `scripts/clock_report.tcl` |
+| partition utilization | 58% | 58.5% of own cells at final sizes, sized at 58.0% from the scan netlist | `scripts/clock_report.tcl`, `flow/outline.py` |
+| channels between partitions | 10 um or less | 10 um | `scripts/clock_report.tcl` |
+| lane_word hold from the `lane_clk` pin edge | 0 or more | +24.8 ps partition, +21.2 ps top | `scripts/lane_word_pin_timing.tcl` |
+| static IR drop per rail | 1.0% partition, 2.0% top | 0.14% / 1.14% | sign-off ir |
+| DRC, LVS, routing, antennas | clean | clean at both levels | sign-off decks and routing |
+| trigger latency | 16 cycles plus deskew wait | at most 15 cycles less wait, all twelve runs | `scripts/trigger_latency.sh` |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 20 | sign-off mutants |
+| coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.3% / 97.3% | sign-off coverage |
+| scan shift through every chain | all chains | pass at both levels | `tools/scanshift.mk` |
+| no control output unknown after reset | none | pass | `tools/fourstate.mk` |
 
 The SRAM Liberty is typical-only, so figures on paths through the SRAMs carry a 10% derate and
 are estimates.
@@ -53,11 +56,11 @@ are estimates.
 | `models/` | behavioural models of the two SRAM macros |
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top-level testbench, four-state and scan benches |
+| `tb/` | self-checking top-level testbench, partition bench (`tb/lane/`), four-state and scan benches |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list (empty) |
 | `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -78,9 +81,13 @@ make bench                   # the bench on the RTL through sign-off's bench che
 make clocks LEVEL=pte_top    # clock, gating, Vt, utilization and channel figures of a routed level
 make latency                 # trigger latency probe
 make cases                   # regenerate the bench cases from the reference model
+make signoff                 # both levels from this checkout to GDS, sign-off and own scripts
+make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff
 ```
 
 `make ci` runs the model's tests, checks that the committed cases equal the generator's output,
-runs sign-off's lock, design, bench and mutant checks, takes the partition through placement,
+runs sign-off's lock, design, bench and coverage checks at both levels and the top's mutants,
+takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
-and runs sign-off's early checks at both levels. It ends with a line `N passed, N failed`.
+and runs sign-off's early checks at both levels. It ends with a line `N passed, N failed`. The
+partition's mutants (about seven minutes) run in `make signoff`, not in CI.
