@@ -6,10 +6,10 @@ LEVEL ?= pte_lane
 SO := signoff run
 
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
-	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-fourstate so-latency
-.PHONY: help ci ci-steps cases model-test bench latency clocks synth floorplan place abstract picture \
-	early signoff views clean
-.PHONY: ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place \
+	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
+.PHONY: help ci ci-steps cases model-test bench latency clocks triage synth floorplan place abstract \
+	picture early signoff views clean
+.PHONY: ci-model ci-cases ci-triage ci-function-top ci-function-lane ci-mutants ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
 
 help:
@@ -18,17 +18,21 @@ help:
 	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
 	@echo "make signoff            every level from a clean checkout to GDS, then sign-off and own checks"
 	@echo "make views              the hand-off views in build/handoff"
+	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
 
 # LANDING CHECKS
 ci:
 	scripts/ci_steps.sh
 
 ci-steps:
-	@echo ci-model ci-cases ci-function-top ci-function-lane ci-mutants ci-place ci-equivalence \
+	@echo ci-model ci-cases ci-triage ci-function-top ci-function-lane ci-mutants ci-place ci-equivalence \
 		ci-floorplan ci-early-lane ci-early-top
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
+
+ci-triage:
+	$(PYTHON) -m pytest -q tests/triage
 
 ci-cases:
 	rm -rf build/ci/cases
@@ -69,7 +73,7 @@ signoff:
 
 signoff-steps:
 	@echo so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
-		so-scan-lane so-scan-top so-flat so-fourstate so-latency
+		so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
 
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
@@ -104,6 +108,8 @@ so-scan-top:
 
 so-flat:
 	openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+so-triage: triage
 
 so-fourstate:
 	$(MAKE) -f tools/fourstate.mk fourstate
@@ -143,6 +149,12 @@ clocks:
 		SPEF_SLOW=build/$(LEVEL)/results/6_final.spef SPEF_FAST=build/$(LEVEL)/results/6_final.spef \
 		LANE_FIGURES=build/clocks/pte_lane \
 		openroad -exit -no_init -no_splash scripts/clock_report.tcl
+
+# Every endpoint within 5% of its clock's period in the sign-off's and the flat run's path
+# reports, sorted by class, per mode and corner.
+triage:
+	$(PYTHON) scripts/timing_triage.py --signoff build/signoff/pte_top --signoff build/signoff/pte_lane \
+		--flat build/flat
 
 # LAYOUT
 synth floorplan place abstract:

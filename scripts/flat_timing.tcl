@@ -203,6 +203,49 @@ if {$step eq "time"} {
     }
     lappend boundary_slack [get_property [lindex $worst 0] slack]
   }
+
+  # NEAR-CRITICAL ENDPOINTS
+  # Every endpoint within 5% of its clock's period, one path each, for scripts/timing_triage.py.
+  # A clock's own group is listed in summary form under that clock's limit. The other groups
+  # mix capture clocks, so they are listed in full under the longest period's limit, and the
+  # triage applies each path's own limit. The closing line "end" marks a complete file.
+  set periods {}
+  foreach clock [all_clocks] {
+    lappend periods [get_property $clock period]
+  }
+  set widest_limit [expr {0.05 * [tcl::mathfunc::max {*}$periods]}]
+  foreach {check delay} {setup max hold min} {
+    set near $run/${check}_near.rpt
+    set stream [open $near w]
+    foreach clock [all_clocks] {
+      puts $stream [format "clock %s period %.1f" [get_property $clock name] [get_property $clock period]]
+    }
+    close $stream
+    foreach group [sta::path_group_names] {
+      if {$group eq "unconstrained"} {
+        continue
+      }
+      set clock [get_clocks -quiet $group]
+      if {$clock ne ""} {
+        set limit [expr {0.05 * [get_property $clock period]}]
+        set format summary
+      } elseif {$group in {{path delay} asynchronous {gated clock}}} {
+        set limit $widest_limit
+        set format full
+      } else {
+        fail "$corner $mode: path group '$group' is neither a clock nor a known exception group"
+      }
+      set stream [open $near a]
+      puts $stream [format "group %s limit %.1f" $group $limit]
+      close $stream
+      report_checks -path_delay $delay -path_group [list $group] -slack_max $limit -group_path_count 1000000 \
+        -endpoint_path_count 1 -format $format -digits 1 >> $near
+    }
+    set stream [open $near a]
+    puts $stream end
+    close $stream
+  }
+
   set result [open $run/result.txt w]
   puts $result [format "%s %s %.1f %.1f %.1f %.1f %d %.1f %.1f" $corner $mode $setup_wns $setup_tns $hold_wns \
     $hold_tns $unannotated {*}$boundary_slack]
