@@ -117,17 +117,36 @@ so-fourstate:
 so-latency: latency
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty per corner, netlist, SPEF and the constraints of each mode.
+# Each view is copied from the build that sign-off judged. scripts/manifest.py stops before
+# copying when an input is missing or differs from what sign-off and the flow's keys recorded,
+# and otherwise writes build/handoff/manifest.txt.
+HANDOFF := build/handoff
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS := \
+	pte_top.gds=build/pte_top/final.gds \
+	pte_top.v=build/pte_top/results/6_final.v \
+	pte_top.spef=build/signoff/pte_top/parasitics/SS.spef \
+	pte_top.func.sdc=constraints/pte_top.func.sdc \
+	pte_top.shift.sdc=constraints/pte_top.shift.sdc \
+	pte_lane.gds=build/pte_lane/final.gds \
+	pte_lane.lef=build/pte_lane/abstract/pte_lane.lef \
+	pte_lane_slow.lib=build/pte_lane/abstract/pte_lane_slow.lib \
+	pte_lane_typical.lib=build/pte_lane/abstract/pte_lane_typical.lib \
+	pte_lane_fast.lib=build/pte_lane/abstract/pte_lane_fast.lib \
+	pte_lane.v=build/pte_lane/results/6_final.v \
+	pte_lane.spef=build/signoff/pte_lane/parasitics/SS.spef \
+	pte_lane.func.sdc=constraints/pte_lane.func.sdc \
+	pte_lane.shift.sdc=constraints/pte_lane.shift.sdc
+
 views:
-	mkdir -p build/handoff
-	cp build/pte_top/final.gds build/handoff/pte_top.gds
-	cp build/pte_top/results/6_final.v build/handoff/pte_top.v
-	cp build/pte_top/results/6_final.spef build/handoff/pte_top.spef
-	cp build/pte_lane/final.gds build/handoff/pte_lane.gds
-	cp build/pte_lane/results/6_final.v build/handoff/pte_lane.v
-	cp build/pte_lane/results/6_final.spef build/handoff/pte_lane.spef
-	cp build/pte_lane/abstract/pte_lane.lef build/pte_lane/abstract/pte_lane_*.lib build/handoff/
-	cp constraints/*.sdc build/handoff/
+	rm -rf $(HANDOFF) $(HANDOFF).partial build/checks/gds_merge.txt
+	mkdir -p build/checks
+	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top build/pte_top/final.gds \
+		--partition build/pte_lane/final.gds --block pte_lane --netlist build/pte_top/results/6_final.v \
+		--lef build/pte_lane/abstract/pte_lane.lef --empty fakeregfile_64x64 --empty fakeram_256x128 \
+		--report build/checks/gds_merge.txt
+	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --level pte_top --level pte_lane \
+		--gds-report build/checks/gds_merge.txt $(VIEWS)
 
 # MODEL AND BENCH
 cases:

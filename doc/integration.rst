@@ -7,46 +7,70 @@ trigger and timebase block on its south edge. It takes each channel's recovered 
 with its forwarded clock, and it gives a trigger pulse, the state that triggered and a
 timestamp. Software reaches it through a 32-bit AHB-Lite slave.
 
-The block is a strip of about 744 x 120 um in ASAP7. It holds eight hardened lane partitions
-``pte_lane`` under the top ``pte_top``. Its ports and registers are given in the Sloop-PTE
-interface note, and its design in the Sloop-PTE specification.
+The block is a strip of 744 x 97.7 um in ASAP7. It holds eight hardened lane partitions
+``pte_lane`` of 80 x 53.5 um under the top ``pte_top``. Its ports and registers are given in
+the Sloop-PTE interface note, and its design in the Sloop-PTE specification.
+
+Figures in these notes come from the second release run, ``make signoff`` on commit e9b3530,
+in which both levels gave SIGNOFF PASS (run record Release runs: make signoff from a clean
+checkout). Each table names its report. The figures of the final run of this release will
+replace them.
 
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from a clean checkout. None of them is kept in the
-repository.
+``make views`` collects the views from the build that ``make signoff`` made and writes them
+with a manifest to ``build/handoff``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 32 50
+   :widths: 30 70
 
-   * - view
-     - levels
+   * - file
      - content
-   * - GDS
-     - ``pte_top`` with the partitions merged
-     - the full layout for the chip's merge
-   * - LEF
-     - ``pte_top``, and ``pte_lane`` as the top uses it
-     - abstract with pins, blockages up to M7 and the M7 supply straps
-   * - Liberty
-     - ``pte_top`` and ``pte_lane``, SS (0.63 V, 100 C), TT and FF
-     - port timing against the budgets below, with the clock insertion of each port's
-       registers
-   * - netlist
-     - ``pte_top`` with ``pte_lane`` as hierarchy
-     - routed and scan-inserted Verilog
-   * - SPEF
-     - both levels, one per corner
-     - extracted parasitics
-   * - SDC
-     - functional and shift mode
-     - the block's own constraints
+   * - ``pte_top.gds``
+     - the whole block, with the eight partitions merged from ``pte_lane.gds``
+   * - ``pte_lane.gds``
+     - the partition alone
+   * - ``pte_lane.lef``
+     - the partition's abstract as the top uses it, with pins and blockages on M1 to M6 and its
+       M6 supply pins
+   * - ``pte_lane_slow.lib``, ``pte_lane_typical.lib``, ``pte_lane_fast.lib``
+     - the partition's timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), with the clock insertion of its port registers
+   * - ``pte_top.v``, ``pte_lane.v``
+     - routed netlists with scan. The top instantiates ``pte_lane`` eight times.
+   * - ``pte_top.spef``, ``pte_lane.spef``
+     - parasitics of each level as sign-off extracted them, for all three corners
+   * - ``pte_top.func.sdc``, ``pte_top.shift.sdc``, ``pte_lane.func.sdc``, ``pte_lane.shift.sdc``
+     - the constraints of each level in functional and shift mode
+   * - ``manifest.txt``
+     - checksum of every file, the commit, and the sign-off report behind each level
 
-Timing paths into and out of the SRAMs rest on typical-only models, and figures that include
-them are estimates. Until both levels sign off, the views come from the best routed database
-and are marked as not signed off.
+``make views`` fails when an input is missing or stale. Every layout file must be the one that
+the sign-off report of its level lists, every source file named in that report or in the
+flow's stage keys must equal the commit, and no stage key may be newer than the views. The
+netlist must equal the one that sign-off wrote from the judged layout, apart from the order of
+its statements and pins. The manifest gives each level's verdict, and a level without SIGNOFF
+PASS is marked there.
+
+Before copying, ``scripts/check_gds_merge.py`` checks the merge. The ``pte_lane`` cell in
+``pte_top.gds`` must be placed as often as the netlist instantiates it, must have the size of
+the LEF, and must equal ``pte_lane.gds`` on every layer after flattening, labels included.
+On the build of e9b3530 it passed with 8 instances and 40 layers.
+
+- The ASAP7 kit has one set of extraction rules, so sign-off's SS, TT and FF parasitics are
+  one and the same file at each level. We hand off one SPEF per level, and the manifest says
+  so. In the build of e9b3530 the flow's own extraction, which the project's scripts read,
+  gave 12% more wire capacitance in the partition and 6% more at the top.
+- The kit's SRAM macros (``fakeregfile_64x64``, ``fakeram_256x128``) have no layout. Their
+  cells in ``pte_top.gds`` are empty, and the chip's merge must supply them.
+- The views hold no abstract or timing model of ``pte_top`` itself. The chip times the block
+  flat from its netlist and SPEF, with the partition's Liberty.
+- Every standard cell that both levels use holds each of its shapes twice in ``pte_top.gds``
+  (97 cells in the build of e9b3530), because the merge reads the cell library once for the
+  top and once within the partition. The merged geometry is the same, and sign-off's DRC and
+  LVS pass on this file.
 
 Clocks
 ------
@@ -60,16 +84,45 @@ Clocks
      - what the chip must provide
    * - ``core_clk``
      - middle of the south edge
-     - the acquisition PLL's 1.125 GHz clock. Insertion inside the block is at most 600 ps.
+     - the acquisition PLL's 1.125 GHz clock
    * - ``lane_clk0`` .. ``lane_clk7``
      - north edge, above each lane
-     - the CDR's forwarded clock, with its word. In shift mode, the tester's shift clock.
+     - the CDR's forwarded clock, with its word, 81 to 405 MHz. In shift mode, the tester's
+       shift clock.
    * - ``hclk``
      - south edge, west of centre
      - the fabric's 250 MHz clock
    * - ``scan_clk``
      - south edge, beside ``core_clk``
      - the tester's 100 MHz shift clock, in shift mode only
+
+The clock insertion inside the block, from the pin to the latest register clock pin, is
+measured by ``scripts/clock_report.tcl``. In the run of e9b3530:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - clock
+     - insertion SS
+     - insertion FF
+     - skew SS
+     - skew FF
+   * - ``core_clk``, functional
+     - 544 ps
+     - 310 ps
+     - 72 ps
+     - 64 ps
+   * - ``scan_clk`` on the ``core_clk`` trunk, shift
+     - 551 ps
+     - 314 ps
+     - 72 ps
+     - 64 ps
+   * - ``lane_clkN``, worst lane
+     - 242 ps
+     - 135 ps
+     - 11 ps
+     - 16 ps
 
 - The functional clocks are asynchronous to each other, and the block synchronizes every
   crossing itself.
@@ -84,6 +137,25 @@ Clocks
   pins, to avoid a short pulse at the clock roots. After shift mode the block must be reset
   before functional use, since shifting leaves every register in an arbitrary state.
 
+Constraints at chip level
+-------------------------
+
+The block's constraints define its clocks on its own pins, at the periods of the Sloop-PTE
+specification, section Clocks and modes. The functional mode holds ``test_mode`` and
+``scan_en`` at 0, and the shift mode holds both at 1.
+
+- In functional mode each clock crossing is bounded by ``set_max_delay -ignore_clock_latency``
+  of one core cycle (888 ps) with hold cut, and each reset pin by one cycle of the clock that it
+  reaches. The reason for each stands beside it in the constraints. The chip's constraints
+  must keep these bounds. Declaring the block's clocks as asynchronous clock groups would cut
+  the crossings instead of bounding them.
+- Port delays are written with ``at_mean_arrival``, a Tcl procedure that the constraints source
+  from the sign-off installation (``/opt/signoff/sdc.tcl``). Before the clock tree it stands for
+  ``-clock CLK``. Once the tree is built it adds a reference pin, so that the delay counts from
+  the mean clock arrival at the port's registers at each corner. Where the procedure is not
+  installed, write ``-clock CLK`` and add the mean arrival of the table in Port budgets for the
+  corner.
+
 Resets
 ------
 
@@ -91,15 +163,18 @@ The resets are ``core_rst_n``, ``hresetn`` and ``lane_rst_n0`` to ``lane_rst_n7`
 low. What each clears and its minimum length are in the Sloop-PTE interface, section Resets.
 
 - Each reset may be asserted at any time, in any order and alone, without reference to any
-  clock. The block synchronizes assertion and release in every domain itself.
-- Each must be held for at least its minimum length. The length of ``core_rst_n`` counts in
-  cycles of the slowest running lane clock. Counting it at the lowest lane rate is always
-  enough.
-- At power-up all resets are asserted together. After ``core_rst_n`` every lane is disabled
-  and stays in reset until software sets its enable.
+  clock. The block synchronizes assertion and release in every domain itself, so the chip
+  needs no timing on these pins.
+- A minimum length counts edges of the clocks that the reset clears, so those clocks must run
+  while it is held. A reset asserted while its clocks are stopped is held for its full length
+  after they start. The length of ``core_rst_n`` counts in cycles of the slowest running lane
+  clock, and counting it at the lowest lane rate is always enough.
+- At power-up all resets are asserted together and released in any order once the clocks have
+  run for the minimum lengths. After ``core_rst_n`` every lane is disabled and stays in reset
+  until software sets its enable.
 - An AHB-Lite access in flight when ``core_rst_n`` asserts ends with ERROR, and an access
-  while the core is in reset gets ERROR. While ``hresetn`` is low ``ahb_hreadyout`` is 1 and
-  transfers are ignored.
+  while the core is in reset gets ERROR. The first access after ``core_rst_n`` rises can still
+  get ERROR. While ``hresetn`` is low ``ahb_hreadyout`` is 1 and transfers are ignored.
 - ``lane_rst_n`` belongs to one channel and may follow that channel's reset in the front end.
   A rate change does not need it, because a lane with a nonzero error limit drops lock on code
   errors and realigns.
@@ -141,7 +216,12 @@ Port budgets
    * - ``scan_in``, ``scan_out``
      - south, east of centre
      - shift
-     - ``scan_clk``, or ``lane_clkN`` for lane N's first chain
+     - ``scan_clk``, or ``lane_clkN`` for bit 3N
+     - input and output 5.0 ns max, 0 min
+   * - every other data pin
+     - both
+     - shift
+     - ``scan_clk`` or ``lane_clkN``
      - input and output 5.0 ns max, 0 min
    * - resets
      - north and south
@@ -149,15 +229,135 @@ Port budgets
      - none
      - asynchronous, minimum length only
 
+The first five rows are the specification's limits, and the shift-mode budget of the other
+pins comes from the top's sign-off configuration. Every port is timed with a
+``BUFx4_ASAP7_75t_R`` driving it and 4 fF of load. A weaker driver or a larger load at chip
+level must be timed again. In functional mode the chains carry nothing, and ``scan_in`` is
+tied low with ``scan_en``.
+
 Port budgets count from the mean clock arrival at the port's registers, not from the clock pin.
 The clock insertion inside the block therefore does not come out of them. At chip level the
-mean insertion of those registers, which the Liberty views carry per corner, is added to the
-clock's arrival at the block's pin. The ``trig_*`` registers sit at the south-edge centre and
-are clocked within 30 ps of their mean.
+mean arrival is added to the clock's arrival at the block's pin. For ``lane_word`` the
+partition's Liberty carries it per corner. For the top's own ports, sign-off measured these:
 
-``lane_word`` is a forwarded-clock input. Besides the mean-arrival budget, the block is timed
-from the ``lane_clk`` pin edge with its own insertion, at SS and FF. The front end may
-therefore time each word against its ``lane_clk`` pin.
+.. list-table:: Mean clock arrival at the port registers, sign-off report of e9b3530
+   :header-rows: 1
+   :widths: 22 14 16 16 16 16
+
+   * - clock
+     - mode
+     - SS
+     - TT
+     - FF
+     - farthest register from the mean
+   * - ``core_clk``
+     - functional
+     - 488 ps
+     - 349 ps
+     - 270 ps
+     - 20 ps (FF)
+   * - ``hclk``
+     - functional
+     - 389 ps
+     - 291 ps
+     - 233 ps
+     - 1 ps
+   * - ``scan_clk``
+     - shift
+     - 492 ps
+     - 352 ps
+     - 272 ps
+     - 28 ps (SS)
+
+The partition's own budgets follow from the top's and stand in its constraints. They matter
+only where the top is built again.
+
+``lane_word`` from the pin edge
+-------------------------------
+
+``lane_word`` is a forwarded-clock input, and the front end launches it from the ``lane_clk``
+edge at the pins. Besides the mean-arrival budget, ``scripts/lane_word_pin_timing.tcl`` times
+the word from the ``lane_clk`` pin edge through the propagated tree, with the window of 0 to
+1.10 ns after that edge. The front end may therefore time each word against its ``lane_clk``
+pin. The hold buffers that this needs sit on the word inputs inside the partition (run record
+lane_word hold from the pin edge).
+
+.. list-table:: Worst slack from the ``lane_clk`` pin edge, run of e9b3530
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``pte_lane`` alone
+     - +1117.1 ps
+     - +83.0 ps
+     - +1252.4 ps
+     - +24.8 ps
+   * - ``pte_top``, all eight lanes
+     - +1028.3 ps
+     - +84.1 ps
+     - +1210.9 ps
+     - +21.2 ps
+
+At the top's pins the word's window thus has 21 ps of margin at its start (FF) and 1.03 ns at
+its end (SS, 405 MHz).
+
+Scan
+----
+
+The block has full scan with mux-D flops. Each partition has three chains and the top three
+more, 27 in all on ``scan_in[26:0]`` and ``scan_out[26:0]``. Bit 3N to 3N+2 are lane N's
+chains. The scan shift simulation (``tools/scanshift.mk``) shifted every chain of the routed
+netlist in the run of e9b3530, with these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 18 14 18
+
+   * - bit
+     - chain
+     - shift clock
+     - flops
+     - ``scan_out``
+   * - 3N
+     - lane N, ``lane_clk`` domain
+     - ``lane_clkN``
+     - 1,812
+     - as shifted in
+   * - 3N+1
+     - lane N, ``core_clk`` domain
+     - ``scan_clk``
+     - 1,272
+     - as shifted in
+   * - 3N+2
+     - lane N, ``core_clk`` domain
+     - ``scan_clk``
+     - 1,271
+     - inverted
+   * - 24
+     - top, ``core_clk`` domain
+     - ``scan_clk``
+     - 2,283
+     - inverted
+   * - 25
+     - top, ``core_clk`` domain
+     - ``scan_clk``
+     - 2,282
+     - as shifted in
+   * - 26
+     - top, ``hclk`` domain
+     - ``scan_clk``
+     - 163
+     - inverted
+
+- While shifting, ``test_mode`` and ``scan_en`` are high, and every clock gate is open.
+- The reset synchronizers are off the chains. The Sloop-PTE specification, section Scan,
+  gives the rules for lockup latches and chain ends.
+- The constraints time shifting only. There is no capture mode of its own, and a capture at the
+  tester's rate with ``scan_en`` low has not been timed.
 
 Timebase
 --------
@@ -168,7 +368,7 @@ Timebase
 - ``trig_time`` is the cycle in which the completing symbol was read from its elastic buffer,
   plus 16. The timebase subtracts 16 as a constant to get that cycle. It must take the time from
   ``trig_time`` and not from the arrival of ``trig_out``, whose delay grows with the deskew
-  wait.
+  wait (Sloop-PTE specification, section Latency).
 - ``trig_state`` and ``trig_time`` change with ``trig_out`` and hold until the next trigger,
   so the timebase may sample them in the pulse's cycle or later.
 - The time from the lane pins to the elastic buffer read is not in ``trig_time``. A symbol is
@@ -178,11 +378,60 @@ Timebase
 Power and IR
 ------------
 
-- The block's static IR drop is shared between its levels. A partition may drop 1.0% and the
-  top 2.0%, 3% per rail in total, measured from the block's supply pins.
-- The drop of the chip's own grid up to those pins comes on top and is the chip's to budget.
-- The top's analysis adds 2.5 mW for each 64x64 regfile and 6 mW for the 256x128 to the
-  macros' own power. The block's figure is therefore conservative.
+The supply nets are ``VDD`` and ``VSS``. The top's supply pins are its M7 straps, which cross
+the whole die 0.544 um wide, every 10.24 um for each net. Sign-off counted 74 ``VDD`` and 73
+``VSS`` pin shapes. A partition's supply pins are its M6 straps, which the top joins from M7.
+
+The block's static IR drop is shared between its levels. A partition may drop 1.0% and the top
+2.0%, 3% per rail in total, measured from the block's supply pins with every pin shape taken
+as an ideal supply. The chip's grid must therefore reach every M7 strap, and its own drop up to
+those pins comes on top.
+
+.. list-table:: Static IR drop, sign-off report of e9b3530 (TT, workload activity)
+   :header-rows: 1
+   :widths: 20 14 33 33
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - ``pte_lane``
+     - 1.0%
+     - 0.135% (0.95 mV)
+     - 0.126% (0.88 mV)
+   * - ``pte_top``
+     - 2.0%
+     - 1.136% (7.95 mV), at lane 2's regfile
+     - 1.106% (7.74 mV), at lane 5's regfile
+
+The macros' power comes from their Liberty, which is typical-only (0.70 V, 25 C). Each has
+128.9 uW of leakage and takes 1.345 pJ per edge on each clock pin and 0.013 pJ per edge on
+each other input. Sign-off adds a fixed power to each macro for power and IR alike, which makes
+the drop figure conservative.
+
+.. list-table:: Macro power, sign-off report of e9b3530 (workload, TT)
+   :header-rows: 1
+   :widths: 26 10 20 22 22
+
+   * - macro
+     - count
+     - clock pins
+     - from its Liberty
+     - added
+   * - ``fakeregfile_64x64``
+     - 8
+     - ``rclk``, ``wclk``
+     - 4.96 mW each
+     - 2.5 mW each
+   * - ``fakeram_256x128``
+     - 1
+     - ``clk``
+     - 2.90 mW
+     - 6 mW
+
+The block takes 96.7 mW in that run, 26 mW of which is this addition. The partition's
+Liberty carries no power, so the top counts each partition with the 2.03 mW of the partition's
+own run.
 
 Layers
 ------
@@ -191,3 +440,24 @@ Layers
   M7.
 - The top routes on M1 to M7, and its M7 straps are the block's supply pins. The block uses no
   layer above M7, and M8 and above are free over it.
+
+Known limitations
+-----------------
+
+The Sloop-PTE specification, section Known limitations, lists the design's own. For the chip
+they mean this:
+
+- The deskew memory may be written and read at the same address on one edge when it holds 64
+  records. A memory that replaces the kit's regfile must then return the old word.
+- Training-set triggers in DisplayPort need programmed offsets, and markers must recur at
+  least every 103 symbols. Both concern the software that sets up a trigger.
+
+The views add these:
+
+- The SRAMs have typical-only timing views, derated by 10% in the constraints, so every figure
+  on a path through them is an estimate. Their layout must come from the chip's memories.
+- One set of parasitics serves every corner (see Hand-off views).
+- The constraints need the sign-off procedure ``at_mean_arrival`` (see Constraints at chip
+  level).
+- The outline may still change. The die's aspect ratio of 7.6 is outside the specification's
+  5.4 to 6.6 and stands on the pending list.

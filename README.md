@@ -61,7 +61,7 @@ are estimates.
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list (empty) |
-| `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing |
+| `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing, GDS merge; the hand-off manifest |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
@@ -82,7 +82,7 @@ make clocks LEVEL=pte_top    # clock, gating, Vt, utilization and channel figure
 make latency                 # trigger latency probe
 make cases                   # regenerate the bench cases from the reference model
 make signoff                 # both levels from this checkout to GDS, sign-off and own scripts
-make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff
+make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest in build/handoff
 ```
 
 `make ci` runs the model's tests, checks that the committed cases equal the generator's output,
