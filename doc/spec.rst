@@ -449,8 +449,9 @@ along the top of the band, on M6, as a placed chain of large buffers (BUFx12f). 
 tap has its regional gate just below the partition's ``core_clk`` pin, and the matcher region
 gate sits near the root.
 
-The far legs, to lanes 0 and 7, take about 330 um of trunk and set the insertion delay. The
-planned leg latencies, written before CTS, are these:
+The far legs, to lanes 0 and 7, take about 290 um of trunk and set the insertion delay. The
+planned leg latencies, written before CTS of the 648 um die, are these. The root figure is the
+one measured on the 744 um die, where the clock select (an OA222) took most of it.
 
 .. list-table:: ``core_clk`` far leg at SS (planned)
    :header-rows: 1
@@ -458,16 +459,16 @@ planned leg latencies, written before CTS, are these:
 
    * - segment
      - ps
-   * - root, port buffer and scan mux
-     - 80
-   * - trunk on M6, about 330 um
-     - 170
+   * - root, port buffer and clock select
+     - 140
+   * - trunk on M6, about 290 um in three stages
+     - 160
    * - regional gate
-     - 45
+     - 40
    * - partition tree, at most
-     - 200
+     - 190
    * - total, against 600
-     - 495
+     - 530
 
 - The near legs are padded to the far legs' delay with the trunk's own buffers and wire, not
   with small delay cells. Padding of the same kind keeps its FF to SS ratio close to the
@@ -520,18 +521,21 @@ trigger and timebase block to the south. Its width is set by the channel pitch.
 
 Sizes are derived as follows:
 
-- A partition has about 3,100 flops among its 22,000 cells. After scan insertion the flops take
-  about 1,120 um² and the other cells, averaging 0.125 um², about 2,360 um². With taps that is
-  about 3,520 um², which at 58% utilization needs about 6,070 um². We use 80 x 76 um
-  (6,080 um²). The width fits the channel pitch, and the height follows from the area.
-- The band is 36 um high. It is set by the regfile, 8.36 x 28 um, which stands upright with 4 um
-  above and below it for its halo and a row of cells.
+- The partition's outline follows from its netlist after scan insertion. It holds 11,048 cells
+  of 2,294 um². The tree builder sizes up the clock gates by 1 to 2% of that area, so the core
+  is drawn at 57.5% with taps in every row, 65.8 x 61.3 um, and the routed partition's own
+  cells then fill 58% of it. With a 1.08 um margin all round the partition is 68 x 63.5 um
+  (4,315 um²). The width is chosen for the die's shape, and the height follows from the area.
+- The band is 38 um high. It is set by the regfile, 8.36 x 28 um, which stands upright on the
+  band's floor. Above it are 6 um for the clock trunk, the lane gates and the wires that pass
+  over the regfile towards the centre. With 4 um there, the first global route of the 648 um die
+  overflowed on M2 and M4 between lane 3's regfile and its south pins.
 - The matcher column is 36 um wide. The 256x128 (16.72 x 84 um, pins on its west edge) takes
-  17 um of it, and the matcher logic fills the rest along its pin edge.
-- Channels between neighbours are 8.5 um, within the 10 um limit. Eight partitions, the column
-  and eight channels make 744 um.
-- A 6 um channel separates the partitions from the band, and a 2 um strip at the north edge
-  holds the top's lane pins. The die is 744 x 120 um.
+  17 um of it, 3 um from lane 4, and the matcher logic fills the 16 um strip along its pin edge.
+- Channels between neighbours are 10 um, the most that the floorplan allows. Eight partitions,
+  the column, six channels and a 4 um edge at each end make 648 um.
+- A 4 um edge at the north holds the top's lane pins. With the band and the south edge the die
+  is 648 x 109.6 um (71,030 um²), or 5.9:1.
 
 .. list-table:: Placement (um, origin at the south-west corner)
    :header-rows: 1
@@ -542,21 +546,21 @@ Sizes are derived as follows:
      - width
      - south to north
    * - lane N, N from 0 to 3
-     - 88.5 N
-     - 80
-     - 42 to 118
+     - 4 + 78 N
+     - 68
+     - 42.2 to 105.6
    * - matcher column
-     - 354
+     - 306
      - 36
-     - 0 to 120
+     - 0 to 109.6
    * - lane N, N from 4 to 7
-     - 398.5 + 88.5 (N - 4)
-     - 80
-     - 42 to 118
+     - 342 + 78 (N - 4)
+     - 68
+     - 42.2 to 105.6
    * - band
      - 0
-     - 744
-     - 0 to 36
+     - 648
+     - 0 to 42.2
 
 Macros:
 
@@ -595,7 +599,7 @@ Macros:
        east of centre
      - 224
 
-At 151 pins on 80 um the partition's south edge has a pin every 0.5 um, which the vertical M3
+At 151 pins on 68 um the partition's south edge has a pin every 0.45 um, which the vertical M3
 and M5 tracks allow easily.
 
 Partitions route on M1 to M6 and the top on M1 to M7.
@@ -753,13 +757,13 @@ Area
      - 80 x 76 um
      - 744 x 120 um
      -
-   * - cells placed, as built
-     - 13,966
-     - 37,280
-     - 149,008
-   * - outline, as built
+   * - outline, first synthesis at 80 um width
      - 80 x 53.5 um
      - 744 x 97.7 um
+     -
+   * - outline, as built
+     - 68 x 63.5 um
+     - 648 x 109.6 um
      -
 
 - Pattern slots set the partition's size most. ``NUM_PATTERNS`` is planned at 12 and may be
@@ -815,9 +819,10 @@ The first synthesis of each level set ``NUM_PATTERNS`` and corrected the planned
 - The planned partition size is corrected to 11,600 cells after synthesis with registers kept
   (the sign-off run's figure is 11,571), and 14,800 placed cells with scan, taps, the clock tree
   and repair. The top synthesizes to about 17,400 cells of its own.
-- The partition outline follows from the scan-inserted netlist with taps at 58%. At the fixed
-  80 um width it is 80 x 54.5 um, not the first cut's 80 x 76 um, and the die is 744 x 98 um
-  (7.6:1 rather than about 6:1).
+- The partition outline follows from the scan-inserted netlist with taps at 58%. At the first
+  cut's 80 um width it came out 80 x 53.5 um and the die 744 x 97.7 um (7.6:1). The partition
+  was then narrowed to 68 um, which gives 68 x 63.5 um and a die of 648 x 109.6 um (5.9:1), the
+  strip of about 6:1 that the requirements ask for.
 - Scan chains per partition are 1,812 flops on ``lane_clk`` (chain 0) and 1,271 and 1,270 on
   ``core_clk`` (chains 1 and 2). The top's ``core_clk`` chains hold 2,283 and 2,282 flops and
   its ``hclk`` chain 163.

@@ -18,10 +18,11 @@ export VERILOG_FILES = $(sort $(wildcard $(PTE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PTE_ROOT)/constraints/pte_lane.func.sdc
 
 # FLOORPLAN
-# The outline comes from flow/outline.py, at 58% of the netlist with scan flops and taps.
-# The width is one channel pitch, so the eight copies line up along the top's north edge.
-export PARTITION_WIDTH = 80
-export TARGET_UTILIZATION = 0.58
+# The outline comes from flow/outline.py, from the netlist with scan flops and taps. The tree
+# builder sizes up the clock gates by 1 to 2% of the cell area, so the outline is drawn at 57.5%
+# to hold the routed partition's own cells at 58%. The width sets the die's aspect ratio.
+export PARTITION_WIDTH = 68
+export TARGET_UTILIZATION = 0.575
 export CORE_MARGIN_UM = 1.08
 export FOOTPRINT_TCL = $(PTE_ROOT)/flow/pte_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(PTE_ROOT)/flow/scan_swap.tcl

@@ -19,7 +19,7 @@ export SDC_FILE = $(PTE_ROOT)/constraints/pte_top.func.sdc
 export DIE_EDGE = 4
 export CHANNEL_WIDTH = 10
 export MATCHER_COLUMN = 36
-export BAND_HEIGHT = 36
+export BAND_HEIGHT = 38
 export CORE_MARGIN_UM = 1.08
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -40,7 +40,7 @@ export POST_RESIZE_TCL = $(PTE_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
 # The core_clk trunk is built by script along the top of the band, and the tree builder
-# takes the nets behind it with M6's wire values. Padding buffers zigzag over 90 um, the
+# takes the nets behind it with M6's wire values. Padding buffers zigzag over 78 um, the
 # tap pitch, so that a near leg carries as much wire per buffer as a far one. The matcher
 # and ungated legs get the padding that brings their deep trees level with the lanes', and
 # the hclk leg the padding that brings the AHB-Lite registers level with them in shift mode.
@@ -56,10 +56,10 @@ export CLOCK_LEAF_SINKS = 24
 export CLOCK_LEAF_SPAN = 16
 export CLOCK_GROUP_GAP = 20
 export CLOCK_GATE_REACH = 100
-export CLOCK_PAD_STEP = 90
+export CLOCK_PAD_STEP = 78
 export CLOCK_MATCHER_PADS = 1
 export CLOCK_UNGATED_PADS = 4
-export CLOCK_HCLK_PADS = 4
+export CLOCK_HCLK_PADS = 5
 export CLOCK_PORT_CELL = BUFx12f_ASAP7_75t_R
 export CLOCK_SRAM_CELL = BUFx4f_ASAP7_75t_R
 export CLOCK_SRAM_LEAD = 20
