@@ -7,9 +7,9 @@ SO := signoff run
 
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
-.PHONY: help ci ci-steps cases model-test bench latency clocks triage synth floorplan place abstract \
-	picture early signoff views clean
-.PHONY: ci-model ci-cases ci-triage ci-function-top ci-function-lane ci-mutants ci-place \
+.PHONY: help ci ci-steps cases model-test bench latency clocks clock-plan triage synth floorplan place \
+	abstract picture early signoff views clean
+.PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
 
 help:
@@ -19,20 +19,24 @@ help:
 	@echo "make signoff            every level from a clean checkout to GDS, then sign-off and own checks"
 	@echo "make views              the hand-off views in build/handoff"
 	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
+	@echo "make clock-plan         the clock plan's routed tables, after make clocks at both levels"
 
 # LANDING CHECKS
 ci:
 	scripts/ci_steps.sh
 
 ci-steps:
-	@echo ci-model ci-cases ci-triage ci-function-top ci-function-lane ci-mutants ci-place ci-equivalence \
-		ci-floorplan ci-early-lane ci-early-top
+	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants ci-place \
+		ci-equivalence ci-floorplan ci-early-lane ci-early-top
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
 ci-triage:
 	$(PYTHON) -m pytest -q tests/triage
+
+ci-clock-plan:
+	$(PYTHON) -m pytest -q tests/clock_plan
 
 ci-cases:
 	rm -rf build/ci/cases
@@ -166,7 +170,7 @@ clocks:
 	mkdir -p build/clocks
 	LEVEL=$(LEVEL) DESIGN=build/$(LEVEL)/final.def OUT=build/clocks/$(LEVEL) \
 		SPEF_SLOW=build/$(LEVEL)/results/6_final.spef SPEF_FAST=build/$(LEVEL)/results/6_final.spef \
-		LANE_FIGURES=build/clocks/pte_lane \
+		SPEF_TYPICAL=build/$(LEVEL)/results/6_final.spef LANE_FIGURES=build/clocks/pte_lane \
 		openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 # Every endpoint within 5% of its clock's period in the sign-off's and the flat run's path
@@ -174,6 +178,14 @@ clocks:
 triage:
 	$(PYTHON) scripts/timing_triage.py --signoff build/signoff/pte_top --signoff build/signoff/pte_lane \
 		--flat build/flat
+
+# The clock plan's routed tables from both levels' clock figures. CLOCK_RUN names the run
+# that made the databases, as the document cites it.
+CLOCK_RUN ?= make signoff on $(shell git rev-parse --short HEAD)
+clock-plan:
+	$(PYTHON) scripts/clock_plan.py --top build/clocks/pte_top --lane build/clocks/pte_lane \
+		--planned doc/clock_plan_planned.csv --limits signoff --run "$(CLOCK_RUN)" \
+		--out doc/clock_plan_figures.rst
 
 # LAYOUT
 synth floorplan place abstract:

@@ -445,7 +445,7 @@ Clock plan
 ----------
 
 ``core_clk`` enters at the middle of the south edge. One trunk runs east and west from there
-along the top of the band, on M6, as a placed chain of large buffers (BUFx12f). Each partition
+along the top of the band, on M6, as a placed chain of large buffers (BUFx16f). Each partition
 tap has its regional gate just below the partition's ``core_clk`` pin, and the matcher region
 gate sits near the root.
 
@@ -453,22 +453,10 @@ The far legs, to lanes 0 and 7, take about 290 um of trunk and set the insertion
 planned leg latencies, written before CTS of the 648 um die, are these. The root figure is the
 one measured on the 744 um die, where the clock select (an OA222) took most of it.
 
-.. list-table:: ``core_clk`` far leg at SS (planned)
+.. csv-table:: Planned leg latencies at SS
+   :file: clock_plan_planned.csv
    :header-rows: 1
-   :widths: 60 20
-
-   * - segment
-     - ps
-   * - root, port buffer and clock select
-     - 140
-   * - trunk on M6, about 290 um in three stages
-     - 160
-   * - regional gate
-     - 40
-   * - partition tree, at most
-     - 190
-   * - total, against 600
-     - 530
+   :widths: 12 8 10 50 20
 
 - The near legs are padded to the far legs' delay with the trunk's own buffers and wire, not
   with small delay cells. Padding of the same kind keeps its FF to SS ratio close to the
@@ -480,22 +468,8 @@ one measured on the 744 um die, where the clock select (an OA222) took most of i
 - Targets are insertion of 600 ps or less, skew within 100 ps block-wide and within 80 ps in a
   partition or in the band.
 
-``lane_clk`` enters each partition from the north edge directly above it.
-
-.. list-table:: ``lane_clk`` at SS (planned)
-   :header-rows: 1
-   :widths: 60 20
-
-   * - segment
-     - ps
-   * - top port buffer and stub to the partition pin
-     - 30
-   * - root gate
-     - 45
-   * - partition tree, at most
-     - 200
-   * - total, against 350
-     - 275
+``lane_clk`` enters each partition from the north edge directly above it, through a port
+buffer, a stub and the partition's root gate, as planned in the table above.
 
 The ``lane_word`` capture register hangs on the first level of this tree, close to the root
 gate. The front end launches the word against the ``lane_clk`` pin edge, while the port budget
@@ -504,8 +478,10 @@ section Port budgets). We therefore also time ``lane_word`` from the ``lane_clk`
 with propagated insertion, at SS and FF, in ``scripts/lane_word_pin_timing.tcl``. The hold
 delay that this needs goes on the data inputs.
 
-Insertion delay and skew are reported per region and per mode on the routed database by our
-own scripts, together with the share of gated ``core_clk`` flops.
+Insertion delay and skew are reported per region, mode and corner on the routed database by
+our own scripts, together with the slew at the clock pins, the slack of every gate enable and
+the share of gated ``core_clk`` flops. The Sloop-PTE clock plan gives the trees as built and
+these routed figures beside the planned legs.
 
 Floorplan
 ---------
@@ -865,10 +841,9 @@ Clock structure as built:
   mean ``core_clk`` register arrival gets one BUFx4f in front of it.
 - Clock nets between tree levels are routed on M5 to M7, whose wire values the tree builder is
   given. Leaf nets use the signal layers.
-- On the far leg (lane 0) at SS the root takes 141 ps against 80 planned, mostly in the clock
-  select, which is an OA222 cell. The trunk takes 179 ps against 170, the gate to the partition
-  pin 39 ps against 45, and the partition's own tree 167 to 181 ps against at most 200. The leg
-  totals 540 ps against 495 planned and 600 allowed.
+- On the far legs at SS the root takes well over the 80 ps planned for the 744 um die, mostly
+  in the clock select, which is an OA222 cell. The Sloop-PTE clock plan, section Leg latencies,
+  sets every segment of the routed legs beside the plan.
 
 RTL freeze
 ----------

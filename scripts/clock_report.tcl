@@ -8,7 +8,8 @@ set platform $flow_home/platforms/asap7
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report/$level"}]
 set lane_abstract [expr {[info exists ::env(LANE_ABSTRACT)] ? $::env(LANE_ABSTRACT) : "$root/build/pte_lane/abstract"}]
 set lanes {0 1 2 3 4 5 6 7}
-set sessions {func:slow func:fast shift:slow shift:fast}
+set timing_sessions {func:slow func:fast shift:slow shift:fast}
+set sessions [concat $timing_sessions {func:typical shift:typical}]
 
 # TARGETS (ps, %, um)
 set core_insertion_limit 600.0
@@ -35,7 +36,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
 
   # LIBRARIES
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS fast FF typical TT} $corner]
   foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${kit_corner}_nldm_2*.lib*]] {
     if {![string match *_250407* $file]} {
       read_liberty $file
@@ -87,7 +88,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   } elseif {$routed} {
     # Extraction of this flow's DEF annotates no wire, so a routed layout is read only with
     # the SPEF that the flow wrote for it.
-    puts "clock_report: a routed layout needs SPEF_SLOW and SPEF_FAST"
+    puts "clock_report: a routed layout needs SPEF_SLOW, SPEF_FAST and SPEF_TYPICAL"
     exit 1
   } else {
     estimate_parasitics -placement
@@ -97,6 +98,8 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   # CLOCK NETWORK
   # Sinks are found from the clock port through buffers, inverters, the scan clock select
   # and the CLK pins of clock gates. A flop's clock pin or any pin of a macro ends a branch.
+  # Each net keeps the gates above it, outermost first, and the stage input that drives it,
+  # so that a sink's path back to the port can be read. Every stage input is a tree pin.
   proc clock_pin {iterm} {
     return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
   }
@@ -118,18 +121,20 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     set sinks {}
     set widest 0
     set widest_net ""
+    set ::tree_nets($port) [dict create]
+    set ::tree_pins($port) {}
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       return [list {} 0 ""]
     }
-    set pending [list [$bterm getNet]]
-    set seen [dict create]
+    set pending [list [list [$bterm getNet] {} ""]]
     while {[llength $pending] > 0} {
-      set pending [lassign $pending net]
-      if {[dict exists $seen [$net getName]]} {
+      set pending [lassign $pending entry]
+      lassign $entry net gates stage
+      if {[dict exists $::tree_nets($port) [$net getName]]} {
         continue
       }
-      dict set seen [$net getName] 1
+      dict set ::tree_nets($port) [$net getName] [list $gates $stage]
       set loads 0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -140,21 +145,25 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
           lappend sinks $iterm
+          dict set ::sink_gates [pin_name $iterm] $gates
         } elseif {[is_gate $inst]} {
           if {[clock_pin $iterm]} {
+            lappend ::tree_pins($port) $iterm
             set gclk [[$inst findITerm GCLK] getNet]
             if {$gclk ne "NULL"} {
-              lappend pending $gclk
+              lappend pending [list $gclk [concat $gates [list [$inst getName]]] $iterm]
             }
           }
         } elseif {[has_clock_pin $inst]} {
           if {[clock_pin $iterm]} {
             lappend sinks $iterm
+            dict set ::sink_gates [pin_name $iterm] $gates
           }
         } else {
+          lappend ::tree_pins($port) $iterm
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend pending [$output getNet]
+              lappend pending [list [$output getNet] $gates $iterm]
             }
           }
         }
@@ -165,6 +174,21 @@ if {[info exists ::env(CLOCK_SESSION)]} {
       }
     }
     return [list $sinks $widest $widest_net]
+  }
+
+  # Stage inputs from the port to a sink, the port's first stage first.
+  proc stages {port iterm} {
+    set path {}
+    set net [[$iterm getNet] getName]
+    while {[dict exists $::tree_nets($port) $net]} {
+      set stage [lindex [dict get $::tree_nets($port) $net] 1]
+      if {$stage eq ""} {
+        return [lreverse $path]
+      }
+      lappend path $stage
+      set net [[$stage getNet] getName]
+    }
+    return {}
   }
 
   # A sink is gated when a clock gate lies between it and the clock port.
@@ -259,6 +283,12 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   figure tree_fanout $widest
   figure tree_fanout_net $widest_net
 
+  # The hclk tree and the scan_clk entry are traced for their pins and paths alone.
+  if {$level eq "pte_top"} {
+    set sinks_of(hclk) [lindex [clock_sinks $block hclk] 0]
+    clock_sinks $block scan_clk
+  }
+
   # GATE ENABLES
   # Every clock gate's enable is an endpoint with its own setup and hold check. An enable
   # with no check at all is a hole in the constraints, unless a tie cell drives it.
@@ -280,7 +310,9 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         }
       }
     }
+    set gate_name "[$inst getName] [[$inst getMaster] getName]"
     if {$driver_tied} {
+      figure gate_slack "{$gate_name tied tied}"
       continue
     }
     set pin [sta::find_pin [pin_name $enable]]
@@ -288,9 +320,11 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         || ![string is double -strict [lindex $slacks 0]] || ![string is double -strict [lindex $slacks 1]]
         || abs([lindex $slacks 0]) > 1e20 || abs([lindex $slacks 1]) > 1e20} {
       lappend failing "[$inst getName] unconstrained"
+      figure gate_slack "{$gate_name - -}"
       continue
     }
     lassign $slacks setup hold
+    figure gate_slack "{$gate_name $setup $hold}"
     if {$setup_worst eq "" || $setup < $setup_worst} {
       set setup_worst $setup
     }
@@ -359,6 +393,314 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
   if {$level eq "pte_lane"} {
     spread lane $sinks_of(lane)
+  }
+
+  # REGIONS
+  # The top's registers are grouped by the regional gate above them: a lane's gate or its
+  # copies at other taps, the matcher gate, or none.
+  proc region_of {gates} {
+    set outer [lindex $gates 0]
+    if {$outer eq ""} {
+      return ungated
+    } elseif {[regexp {^(u_lane_gate\d+\.|core_clk_band\d+_gate_at)} $outer]} {
+      return band
+    } elseif {[string match u_match_gate.* $outer]} {
+      return matcher
+    }
+    return local
+  }
+
+  if {$level eq "pte_top"} {
+    set regions [dict create band {} matcher {} ungated {} local {}]
+    foreach iterm $flops {
+      dict lappend regions [region_of [dict get $::sink_gates [pin_name $iterm]]] $iterm
+    }
+    dict for {region iterms} $regions {
+      if {[llength $iterms] > 0 || $region ne "local"} {
+        spread region_$region $iterms
+      }
+    }
+    set modules [dict create]
+    foreach iterm [dict get $regions ungated] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict incr modules [lindex [split [[$iterm getInst] getName] .] 0]
+      }
+    }
+    dict for {module count} $modules {
+      figure ungated_flops "{$module $count}"
+    }
+  }
+
+  # LEGS
+  # Each stage on the path from the clock port to a partition pin, with the clock's arrival
+  # at its input and output. In shift mode the path starts at scan_clk.
+  proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  proc leg {key port iterm} {
+    set path [stages $port $iterm]
+    if {[llength $path] == 0} {
+      figure ${key}_missing 1
+      return
+    }
+    foreach stage $path {
+      set inst [$stage getInst]
+      set output [output_of $inst]
+      set leaving [expr {$output eq "" ? "" : [arrival $output]}]
+      lassign [$inst getLocation] x y
+      figure ${key}_stage "{[$inst getName] [[$inst getMaster] getName] [[$stage getMTerm] getName]\
+        [arrival $stage] $leaving [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]}"
+    }
+    figure ${key}_end [arrival $iterm]
+  }
+
+  set source [expr {$level eq "pte_top" && $mode eq "shift" ? "scan_clk" : "core_clk"}]
+  if {$level eq "pte_top"} {
+    foreach lane $lanes {
+      set partition [$block findInst u_lane$lane]
+      if {$partition eq "NULL"} {
+        continue
+      }
+      leg leg$lane $source [$partition findITerm core_clk]
+      leg lane_leg$lane lane_clk$lane [$partition findITerm lane_clk]
+    }
+    set matcher_gate [$block findInst u_match_gate.u_icg]
+    if {$matcher_gate ne "NULL"} {
+      leg leg_matcher $source [$matcher_gate findITerm CLK]
+    }
+  }
+
+  # PARTITION PINS
+  # The partition's own run starts the edge at its pins, driven as the constraints say. The
+  # arrival at the first loads is that driver's share of every figure inside.
+  if {$level eq "pte_lane"} {
+    foreach port {core_clk lane_clk} {
+      set loads {}
+      foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [arrival $iterm] ne ""} {
+          lappend loads [arrival $iterm]
+        }
+      }
+      if {[llength $loads] > 0} {
+        figure ${port}_pin_load [tcl::mathfunc::max {*}$loads]
+      }
+    }
+
+    # The lane_clk root gate is the gate on the port's own net.
+    set root_gate ""
+    foreach iterm [[[$block findBTerm lane_clk] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_gate [$iterm getInst]]} {
+        set root_gate [$iterm getInst]
+      }
+    }
+    if {$root_gate ne ""} {
+      figure lane_root_gate [$root_gate getName]
+      figure lane_root_gate_in [arrival [$root_gate findITerm CLK]]
+      figure lane_root_gate_out [arrival [$root_gate findITerm GCLK]]
+      set behind {}
+      set beside {}
+      foreach iterm $sinks_of(lane) {
+        if {[lindex [dict get $::sink_gates [pin_name $iterm]] 0] eq [$root_gate getName]} {
+          lappend behind $iterm
+        } else {
+          lappend beside $iterm
+        }
+      }
+      spread lane_gated $behind
+      spread lane_ungated $beside
+    }
+  }
+
+  # SLEW
+  # Worst slew at the register and macro clock pins of each tree, and at its other pins
+  # (buffers, gates and selects). A pin that no clock reaches in this mode is passed over.
+  proc slew {iterm} {
+    set pin [sta::find_pin [pin_name $iterm]]
+    if {$pin eq "NULL" || $pin eq "" || [arrival $iterm] eq ""} {
+      return ""
+    }
+    if {[catch {get_property $pin slew_max} value] || ![string is double -strict $value] || abs($value) > 1e20} {
+      return ""
+    }
+    return $value
+  }
+
+  proc worst_slew {key iterms} {
+    set worst ""
+    set count 0
+    foreach iterm $iterms {
+      set value [slew $iterm]
+      if {$value eq ""} {
+        continue
+      }
+      incr count
+      if {$worst eq "" || $value > [lindex $worst 0]} {
+        set worst [list $value [pin_name $iterm]]
+      }
+    }
+    if {$worst ne ""} {
+      figure slew_$key "{$count $worst}"
+    }
+  }
+
+  # A net above no gate on the top's core_clk tree belongs to the ungated tree when only
+  # ungated registers lie behind it, and to the trunk otherwise.
+  proc path_nets {port iterm} {
+    set nets [list [[$iterm getNet] getName]]
+    foreach stage [stages $port $iterm] {
+      lappend nets [[$stage getNet] getName]
+    }
+    return $nets
+  }
+
+  set tree_label [dict create]
+  set sink_label [dict create]
+  if {$level eq "pte_top"} {
+    set mixed [dict create]
+    foreach iterm $sinks_of(core) {
+      set inst [$iterm getInst]
+      set kind [region_of [dict get $::sink_gates [pin_name $iterm]]]
+      if {[[$inst getMaster] getName] eq "pte_lane"} {
+        dict set sink_label [pin_name $iterm] partition_core
+      } elseif {[string match {u_*gate_en_reg*} [$inst getName]]} {
+        dict set sink_label [pin_name $iterm] gate_enable
+        set kind enable
+      } else {
+        dict set sink_label [pin_name $iterm] $kind
+      }
+      foreach net [path_nets core_clk $iterm] {
+        if {$kind ne "ungated"} {
+          dict set mixed $net 1
+        }
+      }
+    }
+    foreach port [concat scan_clk [lmap lane $lanes {string cat lane_clk $lane}] hclk core_clk] {
+      foreach {net entry} $::tree_nets($port) {
+        set gates [lindex $entry 0]
+        switch -glob $port {
+          core_clk {
+            set label [region_of $gates]
+            if {$label eq "ungated" && [dict exists $mixed $net]} {
+              set label trunk
+            }
+          }
+          hclk {set label hclk}
+          lane_clk* {set label lane_stub}
+          default {set label trunk}
+        }
+        dict set tree_label $net $label
+      }
+    }
+    foreach iterm $sinks_of(hclk) {
+      dict set sink_label [pin_name $iterm] hclk
+    }
+    set tree_ports [concat core_clk scan_clk hclk [lmap lane $lanes {string cat lane_clk $lane}]]
+  } else {
+    foreach {domain port} {core core_clk lane lane_clk} {
+      foreach net [dict keys $::tree_nets($port)] {
+        dict set tree_label $net $domain
+      }
+      foreach iterm $sinks_of($domain) {
+        dict set sink_label [pin_name $iterm] $domain
+      }
+    }
+    set tree_ports {core_clk lane_clk}
+  }
+  set groups [dict create]
+  foreach port $tree_ports {
+    foreach iterm $::tree_pins($port) {
+      set net [[$iterm getNet] getName]
+      dict set groups "[dict get $tree_label $net]_tree" [pin_name $iterm] $iterm
+    }
+  }
+  foreach domain [expr {$level eq "pte_top" ? {core hclk} : {core lane}}] {
+    foreach iterm $sinks_of($domain) {
+      set label [dict get $sink_label [pin_name $iterm]]
+      dict set groups ${label}_pins [pin_name $iterm] $iterm
+    }
+  }
+  if {$level eq "pte_top"} {
+    foreach lane $lanes {
+      foreach iterm $sinks_of(lane$lane) {
+        dict set groups partition_lane_pins [pin_name $iterm] $iterm
+      }
+    }
+  }
+  dict for {key pins} $groups {
+    worst_slew $key [dict values $pins]
+  }
+
+  # GATES
+  # Flops counted at the nearest gate above them, and the partition that a gate clocks.
+  set behind [dict create]
+  foreach domain [array names sinks_of] {
+    foreach iterm $sinks_of($domain) {
+      set gates [dict get $::sink_gates [pin_name $iterm]]
+      if {[llength $gates] == 0} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "pte_lane"} {
+        if {[[$iterm getMTerm] getName] eq "core_clk"} {
+          figure gate_partition "{[lindex $gates end] [$inst getName]}"
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        dict incr behind [lindex $gates end]
+      }
+    }
+  }
+
+  # Buffers behind each gate up to the next gate, and behind each port, with the most of them
+  # on one path.
+  set below [dict create]
+  foreach domain [array names sinks_of] {
+    set port [expr {$domain eq "core" ? "core_clk" : $domain eq "lane" ? "lane_clk" : $domain eq "hclk" ? "hclk" \
+      : "lane_clk[string range $domain 4 end]"}]
+    foreach iterm $sinks_of($domain) {
+      set owner ""
+      set buffers {}
+      set all {}
+      foreach stage [stages $port $iterm] {
+        if {[is_gate [$stage getInst]]} {
+          set owner [[$stage getInst] getName]
+          set buffers {}
+        } else {
+          lappend buffers [[$stage getInst] getName]
+          lappend all [[$stage getInst] getName]
+        }
+      }
+      foreach {key names} [list $owner $buffers $port $all] {
+        if {$key eq ""} {
+          continue
+        }
+        set known [expr {[dict exists $below $key] ? [dict get $below $key] : {{} 0}}]
+        dict set below $key [list [lsort -unique [concat [lindex $known 0] $names]] \
+          [expr {max([lindex $known 1], [llength $names])}]]
+      }
+    }
+  }
+  dict for {key entry} $below {
+    figure gate_tree "{$key [llength [lindex $entry 0]] [lindex $entry 1]}"
+  }
+
+  foreach port [array names ::tree_pins] {
+    if {$port eq "scan_clk"} {
+      continue
+    }
+    foreach iterm $::tree_pins($port) {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        set name [$inst getName]
+        set count [expr {[dict exists $behind $name] ? [dict get $behind $name] : 0}]
+        figure gate_flops "{$name $port $count}"
+      }
+    }
   }
 
   # GATED FLOPS
@@ -443,12 +785,25 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 }
 
 # SESSIONS
-# One session for each mode and corner, so that no clock's latency mixes two corners. The
-# four run side by side on one thread each.
+# One session for each mode and corner, so that no clock's latency mixes two corners. Up to
+# CLOCK_JOBS of them run side by side on one thread each. The typical corner is read for
+# slew alone, which sign-off bounds there.
 file mkdir $out
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set jobs [expr {[info exists ::env(CLOCK_JOBS)] ? $::env(CLOCK_JOBS) : 4}]
 set running {}
+
+proc wait_session {session channel} {
+  if {[catch {close $channel}]} {
+    puts "clock_report: the $session session failed, see its log in $::out"
+  }
+}
+
 foreach session $sessions {
+  if {[llength $running] >= 2 * $jobs} {
+    set running [lassign $running first channel]
+    wait_session $first $channel
+  }
   lassign [split $session :] mode corner
   set file $out/figures_${mode}_$corner.txt
   file delete $file
@@ -459,9 +814,7 @@ foreach session $sessions {
 }
 unset ::env(CLOCK_SESSION)
 foreach {session channel} $running {
-  if {[catch {close $channel}]} {
-    puts "clock_report: the $session session failed, see its log in $out"
-  }
+  wait_session $session $channel
 }
 
 proc read_figures {file} {
@@ -534,7 +887,26 @@ proc sum {a b} {
   return [expr {$a + $b}]
 }
 
-foreach session $sessions {
+# A region's insertion and skew for the clock plan, kept for the plan's figure file.
+set plan_rows {}
+
+proc region {clock name label first last sinks} {
+  lappend ::plan_rows "region $clock $name $label [value $first] [value $last] [value [difference $last $first]]\
+    [known $sinks]"
+}
+
+proc value {number} {
+  if {$number eq ""} {
+    return -
+  }
+  return [format %.1f $number]
+}
+
+proc known {text} {
+  return [expr {$text eq "" ? "-" : $text}]
+}
+
+foreach session $timing_sessions {
   lassign [split $session :] mode corner
   set label "$mode $corner"
   set figures [read_figures $out/figures_${mode}_$corner.txt]
@@ -558,6 +930,12 @@ foreach session $sessions {
     result "core_clk skew" partition $label [difference $core_max $core_min] $core_region_skew_limit "<="
     result "lane_clk insertion" partition $label $lane_max $lane_insertion_limit "<="
     result "lane_clk skew" partition $label [difference $lane_max $lane_min] $lane_skew_limit "<="
+    region core_clk partition $label $core_min $core_max [get $figures core_sinks]
+    region lane_clk partition $label $lane_min $lane_max [get $figures lane_sinks]
+    foreach group {lane_gated lane_ungated} {
+      region lane_clk $group $label [clocked $figures $group min $tree] [clocked $figures $group max $tree] \
+        [get $figures ${group}_sinks]
+    }
   } else {
     set lane_figures [read_figures [expr {[info exists ::env(LANE_FIGURES)] ? $::env(LANE_FIGURES) : ""}]/figures_${mode}_$corner.txt]
     set inside_core_min [get $lane_figures core_min]
@@ -573,6 +951,17 @@ foreach session $sessions {
     }
     result "core_clk insertion" band $label $core_max $core_insertion_limit "<="
     result "core_clk skew" band $label [difference $core_max $core_min] $core_region_skew_limit "<="
+    region core_clk band $label $core_min $core_max [get $figures core_sinks]
+    set matcher_min [clocked $figures region_matcher min $tree]
+    set matcher_max [clocked $figures region_matcher max $tree]
+    result "core_clk insertion" matcher $label $matcher_max $core_insertion_limit "<="
+    result "core_clk skew" matcher $label [difference $matcher_max $matcher_min] $core_region_skew_limit "<="
+    foreach {group name} {band band_lanes matcher matcher ungated ungated} {
+      region core_clk $name $label [clocked $figures region_$group min $tree] \
+        [clocked $figures region_$group max $tree] [get $figures region_${group}_sinks]
+    }
+    region core_clk gate_enable $label [clocked $figures gate_enable min $tree] [clocked $figures gate_enable max $tree] \
+      [get $figures gate_enable_sinks]
     if {$core_min ne ""} {
       lappend rows "note: $label band earliest [get $figures core_earliest] at [format %.1f $core_min] ps, latest [get $figures core_latest] at [format %.1f $core_max] ps"
     }
@@ -584,6 +973,7 @@ foreach session $sessions {
       set last [sum $pin $inside_core_max]
       result "core_clk insertion" partition$lane $label $last $core_insertion_limit "<="
       result "core_clk skew" partition$lane $label [difference $last $first] $core_region_skew_limit "<="
+      region core_clk partition$lane $label $first $last [get $lane_figures core_sinks]
       foreach {value} [list $first $last] {
         if {$value eq "" || $block_min eq ""} {
           set block_min ""
@@ -606,9 +996,15 @@ foreach session $sessions {
       }
       result "lane_clk insertion" partition$lane $label $last $lane_insertion_limit "<="
       result "lane_clk skew" partition$lane $label [difference $last $first] $lane_skew_limit "<="
+      region lane_clk partition$lane $label $first $last [get $lane_figures lane_sinks]
     }
     result "core_clk insertion" block $label $block_max $core_insertion_limit "<="
     result "core_clk skew" block $label [difference $block_max $block_min] $core_block_skew_limit "<="
+    set sinks -
+    if {[string is integer -strict [get $figures core_sinks]] && [string is integer -strict [get $lane_figures core_sinks]]} {
+      set sinks [expr {[get $figures core_sinks] + 8 * [get $lane_figures core_sinks]}]
+    }
+    region core_clk block $label $block_min $block_max $sinks
   }
 
   # GATE ENABLES
@@ -672,6 +1068,163 @@ if {$level eq "pte_lane"} {
     result "channel width" "lanes $channel-[expr {$channel + 1}]" - [get $figures channel$channel] $channel_limit "<=" um
   }
 }
+
+# PLAN FIGURES
+# The clock plan's tables are generated from this file. A figure that can't be measured is
+# written as "-", which the generator refuses.
+set plan [open $out/plan_figures.txt w]
+puts $plan "# Written by scripts/clock_report.tcl (make clocks LEVEL=$level)"
+puts $plan "source $level $design [known [get [read_figures $out/figures_func_slow.txt] parasitics]]"
+foreach {name limit} [list core_insertion $core_insertion_limit core_region_skew $core_region_skew_limit \
+    core_block_skew $core_block_skew_limit lane_insertion $lane_insertion_limit lane_skew $lane_skew_limit \
+    gated_share $gated_share_limit] {
+  puts $plan "limit $name $limit"
+}
+foreach row $plan_rows {
+  puts $plan $row
+}
+set lane_out [expr {[info exists ::env(LANE_FIGURES)] ? $::env(LANE_FIGURES) : ""}]
+set structure [read_figures $out/figures_func_slow.txt]
+set lane_structure [read_figures $lane_out/figures_func_slow.txt]
+foreach session $sessions {
+  lassign [split $session :] mode corner
+  set label "$mode $corner"
+  set figures [read_figures $out/figures_${mode}_$corner.txt]
+  dict for {key entries} $figures {
+    if {[string match slew_* $key]} {
+      lassign [lindex $entries 0] count worst pin
+      puts $plan "slew [string range $key 5 end] $label $count [value $worst] $pin"
+    }
+  }
+  if {$session ni $timing_sessions} {
+    if {[dict size $figures] == 0} {
+      result "session" $level $label "" 0 "<="
+      continue
+    }
+    set worst ""
+    dict for {key entries} $figures {
+      if {[string match slew_*_pins $key]} {
+        lassign [lindex $entries 0] count value pin
+        if {$worst eq "" || $value > [lindex $worst 0]} {
+          set worst [list $value $pin]
+        }
+      }
+    }
+    if {$worst ne ""} {
+      lappend rows "note: $label worst slew at a register or macro clock pin [format %.1f [lindex $worst 0]] ps, at [lindex $worst 1]"
+    }
+    continue
+  }
+
+  # Legs of the top, with the partition's tree from its own run. The root ends at the root
+  # buffer's output and the trunk at the regional gate's clock pin.
+  set lane_figures [read_figures $lane_out/figures_${mode}_$corner.txt]
+  foreach lane [expr {$level eq "pte_top" ? $lanes : {}}] {
+    set root_out ""
+    set tap ""
+    set index 0
+    foreach stage [get_all $figures leg${lane}_stage] {
+      lassign $stage name cell pin input output x y
+      puts $plan "stage $lane $label $index $name $cell $pin [value $input] [value $output] $x $y"
+      incr index
+      if {$name eq "core_clk_root"} {
+        set root_out $output
+      }
+      if {[string match ICG* $cell]} {
+        set tap $input
+      }
+    }
+    set end [get $figures leg${lane}_end]
+    set tree_min [get $lane_figures core_min]
+    set tree_max [get $lane_figures core_max]
+    puts $plan "leg $lane $label [value $root_out] [value [difference $tap $root_out]] [value [difference $end $tap]]\
+      [value $end] [value $tree_min] [value $tree_max] [value [sum $end $tree_max]]"
+
+    set stub [get $figures lane_leg${lane}_end]
+    set gate_out [get $lane_figures lane_root_gate_out]
+    puts $plan "lane_leg $lane $label [value $stub] [value $gate_out]\
+      [value [difference [get $lane_figures lane_gated_min] $gate_out]]\
+      [value [difference [get $lane_figures lane_gated_max] $gate_out]] [value [sum $stub [get $lane_figures lane_max]]]"
+  }
+  set index 0
+  foreach stage [get_all $figures leg_matcher_stage] {
+    lassign $stage name cell pin input output x y
+    puts $plan "stage matcher $label $index $name $cell $pin [value $input] [value $output] $x $y"
+    incr index
+  }
+  if {$level eq "pte_lane"} {
+    foreach port {core_clk lane_clk} {
+      puts $plan "pin_load $port $label [value [get $figures ${port}_pin_load]]"
+    }
+  }
+
+  # Every gate's enable, with the flops at the gate itself and, for a regional gate, those of
+  # the partition that it clocks.
+  set partition_of [dict create]
+  foreach entry [get_all $structure gate_partition] {
+    dict set partition_of {*}$entry
+  }
+  set flops_of [dict create]
+  foreach entry [get_all $structure gate_flops] {
+    lassign $entry name port count
+    if {[dict exists $partition_of $name]} {
+      set inside [get $lane_structure core_flops]
+      set count [expr {[string is integer -strict $inside] ? $count + $inside : "-"}]
+    }
+    dict set flops_of $name [list $port $count]
+  }
+  foreach entry [get_all $figures gate_slack] {
+    lassign $entry name cell setup hold
+    lassign [expr {[dict exists $flops_of $name] ? [dict get $flops_of $name] : {- -}}] port count
+    if {$setup ni {- tied}} {
+      set setup [value $setup]
+      set hold [value $hold]
+    }
+    puts $plan "gate $name $cell $port $count $label $setup $hold"
+  }
+}
+
+foreach entry [get_all $structure gate_tree] {
+  puts $plan "tree [join $entry]"
+}
+foreach entry [get_all $structure ungated_flops] {
+  puts $plan "ungated [join $entry]"
+}
+
+# Flops behind a gate, as in the structure figures above.
+if {$level eq "pte_top"} {
+  set lane_flops [get $lane_structure core_flops]
+  if {[string is integer -strict $lane_flops]} {
+    set gated [get $structure core_flops_gated]
+    foreach lane $lanes {
+      if {[get $structure partition${lane}_gated] eq "1"} {
+        incr gated $lane_flops
+      }
+    }
+    puts $plan "gated core_clk block [expr {[get $structure core_flops] + 8 * $lane_flops}] $gated"
+  } else {
+    puts $plan "gated core_clk block - -"
+  }
+  puts $plan "gated core_clk top [known [get $structure core_flops]] [known [get $structure core_flops_gated]]"
+} else {
+  puts $plan "gated core_clk partition [known [get $structure core_flops]] [known [get $structure core_flops_gated]]"
+  puts $plan "gated lane_clk partition [known [get $structure lane_sinks]] [known [get $structure lane_gated_sinks]]"
+}
+close $plan
+
+# Every figure of the plan must be measurable, or the plan can't be written from this run.
+set unmeasured 0
+set handle [open $out/plan_figures.txt]
+foreach line [split [read $handle] \n] {
+  if {[lsearch -exact [split $line] -] >= 0} {
+    incr unmeasured
+    if {$unmeasured <= 10} {
+      lappend rows "note: not measurable for the clock plan: $line"
+    }
+  }
+}
+close $handle
+result "unmeasurable plan lines" $level - $unmeasured 0 "<=" lines
 
 # REPORT
 set parasitics [get [read_figures $out/figures_func_slow.txt] parasitics]

@@ -79,6 +79,7 @@ make place LEVEL=pte_lane    # synthesis, floorplan, scan and placement of one l
 make -f flow/flow.mk final LEVEL=pte_lane   # on to clock tree, routing and GDS
 make bench                   # the bench on the RTL through sign-off's bench check
 make clocks LEVEL=pte_top    # clock, gating, Vt, utilization and channel figures of a routed level
+make clock-plan              # the clock plan's routed tables, from both levels' clock figures
 make latency                 # trigger latency probe
 make cases                   # regenerate the bench cases from the reference model
 make signoff                 # both levels from this checkout to GDS, sign-off and own scripts
@@ -86,6 +87,7 @@ make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF,
 ```
 
 `make ci` runs the model's tests, checks that the committed cases equal the generator's output,
+tests the clock plan's table generator on good and broken figure files,
 runs sign-off's lock, design, bench and coverage checks at both levels and the top's mutants,
 takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
