@@ -404,8 +404,8 @@ Clock gating
 - The matcher region has one gate near the root. The shared band stages (column transport and
   ``cfg`` stages), the deskew controllers and the matcher hang on it.
 - Each partition has a root gate on ``lane_clk``, just behind the pin.
-- Local gates stop register banks that change rarely, such as pattern values and table holding
-  registers.
+- In each partition, local gates stop register banks that change rarely, such as pattern
+  values. The top has no local gates.
 
 .. list-table:: Gate enables
    :header-rows: 1
@@ -437,9 +437,11 @@ Gates and synchronous resets are sequenced so that a reset always sees a clock:
   before that domain's reset ends.
 - These rules apply to the regional ``core_clk`` gate and to the ``lane_clk`` root gate.
 
-The ungated ``core_clk`` flops are the gate enable registers, the reset synchronizers, the
-timestamp counter and the core side of the AHB-Lite handshake. That is well under 2% of the
-``core_clk`` flops, against the 15% that the standby budget allows.
+The ungated ``core_clk`` flops are the top's register block (``u_regs``, including the table
+holding registers), the timestamp counter, the configuration master, the core side of the
+AHB-Lite handshake, the clock control, the reset synchronizers and the gate enable registers.
+In the routed block that is 861 of 24,927 ``core_clk`` flops (3.5%), against the 15% that the
+standby budget allows. The Sloop-PTE clock plan lists them by instance.
 
 Clock plan
 ----------
