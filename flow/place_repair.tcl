@@ -25,3 +25,54 @@ foreach region [[ord::get_db_block] getRegions] {
   }
   puts "place: $joined cells join region [$region getName]"
 }
+
+# PORT BUFFERS
+# Port buffering skips some ports (a reset input here), and a scan chain stitched after it can
+# end on a flop whose output also feeds logic. Each such port gets a buffer of its own beside
+# its pin, so that no port meets logic directly.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $port_master "port_buffer_$buffered"]
+  set port_net [odb::dbNet_create $block "port_buffer_${buffered}_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $net
+  } else {
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+  }
+  foreach pin {VDD VSS} {
+    [$inst findITerm $pin] connect [$block findNet $pin]
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "place: port [$bterm getName] buffered"
+  incr buffered
+}

@@ -69,6 +69,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PTE_ROOT)/flow/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
+# Setup repair after the tree would otherwise take port buffers out again.
+export SKIP_BUFFER_REMOVAL = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PTE_ROOT)/flow/pte_top/global_route.tcl
