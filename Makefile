@@ -85,11 +85,12 @@ so-build-lane:
 so-build-top:
 	$(MAKE) -f flow/flow.mk final LEVEL=pte_top
 
+# Sign-off runs at the release bars, so an extra bench does not count and nothing may be open.
 so-lane:
-	$(SO) signoff/pte_lane.toml -j 8 --record --out build/signoff/pte_lane
+	$(SO) signoff/pte_lane.toml -j 8 --release --record --out build/signoff/pte_lane
 
 so-top:
-	$(SO) signoff/pte_top.toml -j 8 --record --out build/signoff/pte_top
+	$(SO) signoff/pte_top.toml -j 8 --release --record --out build/signoff/pte_top
 
 so-clocks-lane:
 	$(MAKE) clocks LEVEL=pte_lane
