@@ -9,7 +9,8 @@ SO := signoff run
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
 .PHONY: help ci ci-steps cases model-test bench latency clocks clock-plan triage synth floorplan place \
 	abstract picture early signoff views clean
-.PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants ci-place \
+.PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
+	ci-mutants-lane ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
 
 help:
@@ -26,7 +27,8 @@ ci:
 	scripts/ci_steps.sh
 
 ci-steps:
-	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants ci-place \
+	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
+		ci-mutants-lane ci-place \
 		ci-equivalence ci-floorplan ci-early-lane ci-early-top
 
 ci-model:
@@ -53,6 +55,10 @@ ci-function-lane:
 
 ci-mutants:
 	$(SO) signoff/pte_top.toml --only mutants --out build/ci/top_mutants
+
+# The partition has no extra bench, so this is the count that a release takes.
+ci-mutants-lane:
+	$(SO) signoff/pte_lane.toml --only mutants --out build/ci/lane_mutants
 
 ci-place:
 	$(MAKE) -f flow/flow.mk place abstract LEVEL=pte_lane

@@ -46,56 +46,24 @@
     }
   ],
   "bench": {
-    "top": "pte_tb",
+    "top": "pte_lane_tb",
     "files": [
-      "rtl/pte_clock_mux.sv",
-      "rtl/pte_ram256x128.sv",
-      "rtl/pte_rf64x64.sv",
-      "rtl/pte_top.sv",
-      "rtl/pte_top_ahb_bridge.sv",
-      "rtl/pte_top_ahb_slave.sv",
-      "rtl/pte_top_cfg_forward.sv",
-      "rtl/pte_top_cfg_master.sv",
-      "rtl/pte_top_cfg_return.sv",
-      "rtl/pte_top_clock_ctrl.sv",
-      "rtl/pte_top_deskew_ctrl.sv",
-      "rtl/pte_top_deskew_write.sv",
-      "rtl/pte_top_gate_enable.sv",
-      "rtl/pte_top_lane_tap.sv",
-      "rtl/pte_top_matcher.sv",
-      "rtl/pte_top_predecode.sv",
-      "rtl/pte_top_regs.sv",
-      "rtl/pte_top_reset_stages.sv",
-      "rtl/pte_top_timestamp.sv",
-      "rtl/pte_top_transport.sv",
-      "rtl/pte_top_trigger.sv",
-      "models/fakeregfile_64x64.v",
-      "models/fakeram_256x128.v",
-      "tb/pte_tb_pkg.sv",
-      "tb/pte_tb_clock.sv",
-      "tb/pte_tb_lane_tx.sv",
-      "tb/pte_tb_ahb.sv",
-      "tb/pte_tb.sv"
+      "tb/lane/pte_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lane"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=usb_training",
-      "+test=dp_training",
-      "+test=skew_sweep",
-      "+test=two_links",
-      "+test=fallback",
-      "+test=lock_loss",
-      "+test=lane_resets",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=random_reset",
+      "+test=usb_traffic",
+      "+test=dp_traffic",
+      "+test=resets",
       "+test=config",
+      "+test=lock_loss",
+      "+test=ctrl_running",
+      "+test=request_held",
       "+test=workload"
     ]
   },

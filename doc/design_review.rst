@@ -6,7 +6,8 @@ only the requirements and the plan. They worked concrete cases through it step b
 area and pin counts against the floorplan, budgets across boundaries and corners, the clock and
 power plans and the design's own hazards. They reported only faults that they could show with
 a failing case. Findings R1 to R17 come from that review. A second set of cases, S1 to S6, came
-later and was handled the same way.
+later and was handled the same way. Cases numbered C were found after the release run, against the
+release bars, and are handled the same way.
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
@@ -224,3 +225,18 @@ named by their ``+test`` name. The status column gives the result of the runs na
        still present.
      - ``fallback``
      - passed (``fallback``)
+   * - C2
+     - A release counts no extra bench. The partition's mutants were caught by the top's bench,
+       which tested ``u_lane0`` in place, and by the partition testbench as an extra bench. By the
+       top's bench alone 24 of 30 were caught (80%, against 85%), so a release run of the
+       partition fails.
+     - serious
+     - The partition testbench (``tb/lane/pte_lane_tb.sv``) is the partition's own bench, with a
+       ``workload`` run at 405 MHz (8.1 Gb/s) whose activity gives the partition's power. Its
+       survivors got better tests: ``rec_train`` and ``rec_locked`` compared with the model,
+       ``LANE_STATUS`` read in full after every reset, every K code in both symbols of a word and at
+       both disparities, and pattern slots 8 to 11 enabled. The top's bench is unchanged.
+     - Sign-off mutants and coverage of the partition, which has no extra bench, so a release counts
+       them the same way. ``make ci`` runs both.
+     - 29 of 30 and 20 of 20 caught, lines 98.4%, branches 98.3% (run ``lane_bench``). The one
+       survivor changes ``rec_data`` only while ``rec_valid`` is low.

@@ -375,6 +375,9 @@ Reached through the top at ``0x1000 + 0x400*N + 4*cfg_addr`` for lane N.
      - RW
      - [8:0] value, [24:16] mask, for symbol s (0 oldest) of slot p
 
+``LANE_STATUS`` reads 0 in its lock, offset and error counter fields from the end of a datapath
+reset until the aligner first locks.
+
 ``LANE_CTRL`` is used in both of the lane's clock domains. Each takes its own copy only while its
 datapath is in reset, so a write while the lane runs applies at its next reset or enable. A write to a pattern
 register while the lane runs takes effect from the next delivered symbol, and may also apply to up to

@@ -601,6 +601,10 @@ Power and IR
   makes the drop figure conservative, and we keep it that way.
 - The SRAM Liberty is typical-only. Its paths carry a 10% derate, and any figure that rests on
   it is marked as an estimate.
+- The partition's power is taken from its own bench's ``workload`` run (see Testbenches), from
+  the first lane word to the last required record. On the release layout this gives 3.28 mW at
+  TT, against 2.03 mW when the partition took its activity from ``u_lane0`` over the top's whole
+  workload run (22.2 us, lane bring-up included).
 
 Scan
 ----
@@ -706,7 +710,8 @@ Throughput
   cycle, with no stall. The read side only idles when its buffer is empty.
 - The workload run offers all eight lanes at 405 MHz and prints ``FIGURE lane_rate_mbps``
   (20 times the lane clock in MHz times delivered over offered symbols, for the worst lane). It
-  must reach 8100, which means that no symbol is lost.
+  must reach 8100, which means that no symbol is lost. The partition bench's ``workload`` run
+  prints the same figure for its one lane.
 
 Area
 ----
@@ -750,6 +755,20 @@ Area
   per partition scan adds about 3.6 points of utilization. The outline is sized from the
   netlist after scan insertion with taps, never from the first synthesis.
 - The band is far from full. Its height is set by the regfiles, not by the top's cells.
+
+Testbenches
+-----------
+
+- Each level is signed off with its own testbench. The top's drives all eight partitions in
+  place, through the lane words and the AHB-Lite port. The partition's drives one ``pte_lane`` at
+  its ports. It compares every record, ``rec_train`` and ``rec_locked`` with the reference model's
+  cases, and every register read with the value that it must hold.
+- A level's mutants and coverage count only its own bench, as a release does, so the partition's
+  bar is met without the top's bench.
+- The partition bench's ``workload`` run sends DisplayPort traffic at 405 MHz (8.1 Gb/s), the
+  fastest lane rate, with descrambling and ten pattern slots enabled and no register accesses. Its
+  activity over the traffic gives the partition's power, and so each partition's share of the
+  top's power.
 
 Known limitations
 -----------------

@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gen_cases import SLOOP, dp_traffic, pattern, ts1, ts2, usb_u0  # noqa: E402
+from gen_cases import DP_RATE, SLOOP, dp_traffic, pattern, ts1, ts2, usb_u0  # noqa: E402
 from pte_model import codec  # noqa: E402
 from pte_model.lane import (USB, DISPLAYPORT, LaneConfig, FrontEnd, COMMA_VALUES, K28_1, K28_5,  # noqa: E402
                             K28_0, K23_7, D10_2, D11_6, TPS2, TPS3, TPS4, deliver, pack_record)
@@ -73,25 +73,28 @@ class Segment:
         self.config = config
         self.writes = writes
         self.words = words
-        self.records, (self.status_value, self.status_mask) = expect(config, words)
+        self.records, (self.status_value, self.status_mask), self.train, self.lock = expect(config, words)
         required_words = len(words) - TAIL_WORDS
         last_required = max((i for i, r in enumerate(self.records) if r["row"] < required_words), default=-1)
         self.required = int((last_required + 1) * cut)
 
 
 def expect(config, words):
-    """Records of one segment and the LANE_STATUS that holds through its tail."""
+    """Records of one segment, the LANE_STATUS that holds through its tail, and the rows in which
+    rec_train and the lock are set."""
     front = FrontEnd(config)
     written = []
     history = []
     drop_rows = []
+    train_rows = []
     for row, word in enumerate(words):
         was_locked = front.locked
-        _, out = front.word(row, word)
+        train, out = front.word(row, word)
         written.extend(out)
         if was_locked and not front.locked:
             drop_rows.append(row)
         history.append((front.locked, front.offset, min(front.errors, 255)))
+        train_rows.append(train)
     for row in drop_rows:
         check_quiet(words, row)
     # A code error is compared as the byte 00 with K clear, as the record carries it.
@@ -107,7 +110,19 @@ def expect(config, words):
     if all(entry[2] == ending[0][2] for entry in ending):
         value |= ending[0][2] << 16
         mask |= 0xFF << 16
-    return records, (value, mask)
+    lock_rows = [entry[0] for entry in history]
+    return records, (value, mask), intervals(train_rows), intervals(lock_rows)
+
+
+def intervals(rows):
+    """First and last row of every run of rows that are set."""
+    runs = []
+    for row, value in enumerate(rows):
+        if value and (not runs or runs[-1][1] != row - 1):
+            runs.append([row, row])
+        elif value:
+            runs[-1][1] = row
+    return [tuple(run) for run in runs]
 
 
 def check_quiet(words, row):
@@ -143,6 +158,12 @@ def segment(start, period_ps, config, serial, cut=1.0):
     return Segment(start, period_ps, config, writes, serial.words, cut)
 
 
+# Every valid K code four times, at both running disparities and in both symbols of a word. The
+# odd data symbol between the halves moves the second half by one symbol.
+K_CODES = [0x100 | byte for byte in codec.CONTROL_SYMBOLS]
+ALL_K = K_CODES * 2 + [codec.symbol("D21.5")] + K_CODES * 2
+
+
 # PATTERN SLOTS
 # Slot 0 matches anything, and slot 1 only a COM as the newest symbol, so both would hit at once
 # if the history did not start empty.
@@ -153,15 +174,21 @@ SLOOP_SLOT = pattern(SLOOP)
 TPS2_HEAD = pattern(TPS2[:8])
 K_ONLY = pattern([0x100, 0, 0x100, 0, 0, 0, 0, 0], [0x100, 0x100, 0x100, 0x100, 0, 0, 0, 0])
 LOW_NIBBLE = pattern([0x0A] * 8, [0x00F] * 8)
+K_TAIL = pattern(ALL_K[-8:])
+NEWEST_K = pattern([0] * 7 + [0x100], [0] * 7 + [0x100])
+EVEN_PAIR = pattern([0] * 8, [0] * 6 + [0x101, 0x101])
+COM_THEN_DATA = pattern([K28_5] + [0] * 7, [0x1FF] + [0] * 6 + [0x100])
 
 
 def usb_slots():
-    return {0: ANY, 1: NEWEST_COM, 2: SLOOP_SLOT, 3: K_ONLY, 5: LOW_NIBBLE, 7: pattern([K28_1] + [0] * 7,
-                                                                                      [0x1FF] + [0] * 7)}
+    return {0: ANY, 1: NEWEST_COM, 2: SLOOP_SLOT, 3: K_ONLY, 5: LOW_NIBBLE,
+            7: pattern([K28_1] + [0] * 7, [0x1FF] + [0] * 7), 8: K_TAIL, 9: NEWEST_K, 10: EVEN_PAIR,
+            11: COM_THEN_DATA}
 
 
 def dp_slots():
-    return {0: ANY, 1: NEWEST_SR, 2: SLOOP_SLOT, 4: TPS2_HEAD, 6: K_ONLY, 7: LOW_NIBBLE}
+    return {0: ANY, 1: NEWEST_SR, 2: SLOOP_SLOT, 4: TPS2_HEAD, 6: K_ONLY, 7: LOW_NIBBLE, 8: K_TAIL, 9: NEWEST_K,
+            10: EVEN_PAIR, 11: COM_THEN_DATA}
 
 
 def usb_stream(rng, data, skp_gap=90, training=2, sloop_at=(40, 300)):
@@ -211,6 +238,8 @@ def case_usb_traffic():
 
     config = make_config(USB, True, 32, usb_slots())
     stream = usb_stream(rng, 1800)
+    stream.add(ALL_K)
+    usb_u0(stream, rng, 120, 90)
     errors = error_positions(stream, 200, 10, rng, 83)
     flips = {index for index in range(420, 1800, 151) if not stream.values[index] & 0x100}
     tail(stream, rng, 2 * TAIL_WORDS)
@@ -235,6 +264,8 @@ def case_dp_traffic():
 
     config = make_config(DISPLAYPORT, True, 16, dp_slots())
     stream = dp_stream(rng, 1600)
+    stream.add(ALL_K)
+    dp_traffic(stream, rng, 160, 130, 4, preamble=0)
     errors = error_positions(stream, 300, 6, rng, 131)
     tail(stream, rng, 2 * TAIL_WORDS)
     segments.append(segment(START_POWER, PERIOD_405, config, Serial(stream, 0, errors)))
@@ -310,11 +341,12 @@ def case_lock_loss():
     serial = Serial(stream, 7, errors, slips={quiet + 5: -1, slipped + 3: 1})
     segments.append(segment(START_POWER, PERIOD_250, config, serial))
 
-    # An error limit of 0 never drops the lock
+    # An error limit of 0 never drops the lock. Errors on two of every three data symbols to the
+    # end hold the counter at its limit of 255 through the tail, where LANE_STATUS is read.
     config = make_config(DISPLAYPORT, True, 0, dp_slots())
     stream = dp_stream(rng, 500)
-    errors = error_positions(stream, 150, 24, rng, 5)
     tail(stream, rng, 2 * TAIL_WORDS)
+    errors = error_positions(stream, 150, len(stream), rng, 1)
     segments.append(segment(START_DISABLE, PERIOD_405, config, Serial(stream, 12, errors)))
     return segments
 
@@ -338,6 +370,18 @@ def case_request_held():
     return [first, segment(START_CORE_RESET, PERIOD_405, make_config(USB, False), Serial(stream, 9))]
 
 
+WORKLOAD_NS = 4000
+
+
+def case_workload():
+    rng = random.Random(18)
+    config = make_config(DISPLAYPORT, True, 16, dp_slots())
+    length = int(WORKLOAD_NS * DP_RATE)
+    stream = dp_stream(rng, length, bs_gap=200, training=1, sloop_at=range(100, length, 400))
+    tail(stream, rng, 2 * TAIL_WORDS)
+    return [segment(START_POWER, PERIOD_405, config, Serial(stream, 7))]
+
+
 CASES = {
     "usb_traffic": case_usb_traffic,
     "dp_traffic": case_dp_traffic,
@@ -346,6 +390,7 @@ CASES = {
     "lock_loss": case_lock_loss,
     "ctrl_running": case_ctrl_running,
     "request_held": case_request_held,
+    "workload": case_workload,
 }
 
 
@@ -358,12 +403,14 @@ def lines_of(segments):
         lines.append("%x %x %x" % (part.start, part.period_ps, len(part.writes)))
         lines.extend("%x %x" % write for write in part.writes)
         lines.append("%x %x" % (part.status_value, part.status_mask))
-        lines.append("%x %x %x" % (len(part.words), part.required, len(part.records)))
+        lines.append("%x %x %x %x %x" % (len(part.words), part.required, len(part.records), len(part.train),
+                                         len(part.lock)))
         for row in range(0, len(part.words), 8):
             lines.append(" ".join("%x" % word for word in part.words[row:row + 8]))
         for record in part.records:
             word = pack_record(dict(record, time=0))
             lines.append("%x %x" % (word & 0xFFFFFFFF, word >> 32))
+        lines.extend("%x %x" % run for run in part.train + part.lock)
     return lines
 
 

@@ -169,3 +169,13 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,656 / 2,572 um2
      - e9b3530
+   * - partition testbench as the partition's own bench (``lane_bench``)
+     - pte_lane
+     - function and power on the release layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - e9b3530 layout, bench committed with this row

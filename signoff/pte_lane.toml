@@ -145,10 +145,9 @@ what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no lane register has a field above bit 24"
 
-# PARTITION BENCH
-# Checks every record field and the cfg handshake timing at the partition's own ports.
-[[extra_bench]]
-top = "pte_lane_tb"
-files = ["tb/lane/pte_lane_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=usb_traffic", "+test=dp_traffic", "+test=resets", "+test=config", "+test=lock_loss", "+test=ctrl_running", "+test=request_held"]
+# POWER
+# The workload run's traffic at 405 MHz, from the first lane word to the last required record.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -40,8 +40,8 @@ sign-off command's reports under `build/signoff/` and the own scripts' reports.
 | static IR drop per rail | 1.0% partition, 2.0% top | 0.14% / 1.14% | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean at both levels | sign-off decks and routing |
 | trigger latency | 16 cycles plus deskew wait | at most 15 cycles less wait, all twelve runs | `scripts/trigger_latency.sh` |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 20 | sign-off mutants |
-| coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.3% / 97.3% | sign-off coverage |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 20 by the partition's own bench (run `lane_bench`) | sign-off mutants |
+| coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.4% / 98.3% (run `lane_bench`) | sign-off coverage |
 | scan shift through every chain | all chains | pass at both levels | `tools/scanshift.mk` |
 | no control output unknown after reset | none | pass | `tools/fourstate.mk` |
 
@@ -56,7 +56,7 @@ are estimates.
 | `models/` | behavioural models of the two SRAM macros |
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top-level testbench, partition bench (`tb/lane/`), four-state and scan benches |
+| `tb/` | self-checking testbenches of the top and of the partition (`tb/lane/`), four-state and scan benches |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
@@ -87,9 +87,9 @@ make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF,
 ```
 
 `make ci` runs the model's tests, checks that the committed cases equal the generator's output,
-tests the clock plan's table generator on good and broken figure files,
-runs sign-off's lock, design, bench and coverage checks at both levels and the top's mutants,
+tests the triage and the clock plan's table generator on good and broken reports,
+runs sign-off's lock, design, bench, coverage and mutants checks at both levels,
 takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
-and runs sign-off's early checks at both levels. It ends with a line `N passed, N failed`. The
-partition's mutants (about seven minutes) run in `make signoff`, not in CI.
+and runs sign-off's early checks at both levels. It ends with a line `N passed, N failed`. Each
+level is judged by its own testbench alone, as a release judges it.
