@@ -53,16 +53,19 @@ foreach bterm [$block getBTerms] {
   if {!$bare} {
     continue
   }
+  # The port keeps its net and name, and the cells move to a new net behind the buffer.
   set inst [odb::dbInst_create $block $port_master "port_buffer_$buffered"]
-  set port_net [odb::dbNet_create $block "port_buffer_${buffered}_net"]
-  $bterm disconnect
-  $bterm connect $port_net
+  set inner_net [odb::dbNet_create $block "port_buffer_${buffered}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm Y] connect $net
-  } else {
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
+    [$inst findITerm Y] connect $inner_net
+  } else {
+    [$inst findITerm A] connect $inner_net
+    [$inst findITerm Y] connect $net
   }
   foreach pin {VDD VSS} {
     [$inst findITerm $pin] connect [$block findNet $pin]
