@@ -16,8 +16,8 @@ verilator --binary --timing -Wno-fatal -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=
 }
 
 # RUNS
-# Every trigger must come within 16 cycles plus the deskew wait of its completing record,
-# so the probe's worst latency less wait is held to 16 in each run.
+# Every trigger must come within 16 cycles plus the deskew offset of its completing record,
+# the distance from its time field to the latest one in its column.
 limit=16
 failed=0
 for run in usb_training dp_training skew_sweep two_links fallback lock_loss lane_resets core_reset \
@@ -32,31 +32,33 @@ for run in usb_training dp_training skew_sweep two_links fallback lock_loss lane
   fi
 
   latency=$(sed -n 's/^FIGURE trigger_latency_cycles \([0-9]*\) over \([0-9]*\) triggers.*/\1 \2/p' "$log")
-  wait=$(sed -n 's/^FIGURE trigger_deskew_wait_cycles \([0-9]*\)$/\1/p' "$log")
-  excess=$(sed -n 's/^FIGURE trigger_latency_less_wait_cycles \(-\{0,1\}[0-9]*\) .*/\1/p' "$log")
-  field=$(sed -n 's/^FIGURE trigger_latency_less_field_wait_cycles \(-\{0,1\}[0-9]*\) (\([0-9]*\) .*/\1 \2/p' "$log")
+  offset=$(sed -n 's/^FIGURE trigger_offset_cycles \([0-9]*\)$/\1/p' "$log")
+  excess=$(sed -n 's/^FIGURE trigger_latency_less_offset_cycles \(-\{0,1\}[0-9]*\) (latency \([0-9]*\), offset \([0-9]*\))$/\1 \2 \3/p' "$log")
+  over=$(sed -n 's/^FIGURE trigger_over_limit \([0-9]*\)$/\1/p' "$log")
+  held=$(sed -n 's/^FIGURE trigger_held_columns \([0-9]*\)$/\1/p' "$log")
   matched=$(sed -n 's/^FIGURE trigger_completing_records \([0-9]*\) of .*/\1/p' "$log")
   stay=$(sed -n 's/^FIGURE deskew_shortest_stay_cycles \([0-9]*\) (taken as \([0-9]*\))$/\1 \2/p' "$log")
-  if [ -z "$latency" ] || [ -z "$wait" ] || [ -z "$excess" ] || [ -z "$field" ] || [ -z "$matched" ] \
-    || [ -z "$stay" ]; then
+  if [ -z "$latency" ] || [ -z "$offset" ] || [ -z "$excess" ] || [ -z "$over" ] || [ -z "$held" ] \
+    || [ -z "$matched" ] || [ -z "$stay" ]; then
     echo "$run: a latency figure is missing"
     failed=1
     continue
   fi
   read -r worst count <<< "$latency"
-  read -r field_excess held <<< "$field"
+  read -r worst_excess excess_latency excess_offset <<< "$excess"
   read -r shortest assumed <<< "$stay"
 
-  echo "$run: worst latency $worst cycles, worst wait $wait cycles, worst latency less wait $excess" \
-    "cycles (limit $limit), $count triggers, $matched completed by a record"
-  echo "  less the wait between time fields alone $field_excess cycles, $held triggers on a held column"
+  echo "$run: worst latency $worst cycles, worst offset $offset cycles, worst latency less offset" \
+    "$worst_excess cycles (latency $excess_latency, offset $excess_offset; limit $limit)"
+  echo "  $count triggers, $matched completed by a record, $over over the limit, $held on a column held" \
+    "longer than its offset"
   if [ "$count" -eq 0 ] || [ "$matched" -eq 0 ]; then
     echo "$run: no trigger completed by a record"
     failed=1
   elif [ "$shortest" -ne "$assumed" ]; then
     echo "$run: shortest deskew stay $shortest cycles, the probe takes $assumed"
     failed=1
-  elif [ "$excess" -gt "$limit" ]; then
+  elif [ "$over" -ne 0 ] || [ "$worst_excess" -gt "$limit" ]; then
     grep "^LATENCY over" "$log" | head -5
     failed=1
   fi

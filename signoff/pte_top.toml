@@ -103,3 +103,9 @@ reason = "chains are stitched after placement, and scan_en is low in functional 
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "htrans[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, and the slave takes SEQ as NONSEQ"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "fakeregfile_64x64"
+text = ["if (read_rise != read_fall && read_addr == waddr_in) begin", "? {64{1'bx}} : read_word"]
+reason = "the register file model's read-during-write branches are reached only by a design fault, which the model reports as an error"
