@@ -6,8 +6,9 @@ only the requirements and the plan. They worked concrete cases through it step b
 area and pin counts against the floorplan, budgets across boundaries and corners, the clock and
 power plans and the design's own hazards. They reported only faults that they could show with
 a failing case. Findings R1 to R17 come from that review. A second set of cases, S1 to S6, came
-later and was handled the same way. Cases numbered C were found after the release run, against the
-release bars, and are handled the same way.
+later and was handled the same way. Findings C1 to C7 come from a review of the signed-off design
+against the release bars, and C3 and C4 changed the top's RTL after the freeze (see the Sloop-PTE
+specification, section RTL freeze).
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
@@ -118,7 +119,8 @@ named by their ``+test`` name. The status column gives the result of the runs na
        16, rebuilt from the record's time.
      - ``workload`` checks the latency of every trigger. ``usb_training`` and ``dp_training``
        check ``trig_time`` against the model.
-     - every run: latency less deskew wait at most 15 cycles (``scripts/trigger_latency.sh``)
+     - every run: latency at most 15 cycles plus the completing record's deskew offset
+       (``scripts/trigger_latency.sh``)
    * - R11
      - About 330 um of trunk takes about 170 ps on M6 and 325 ps with the platform's stock
        clock-wire RC, not the 120 ps first written. With root, gate and partition tree the far
@@ -240,3 +242,32 @@ named by their ``+test`` name. The status column gives the result of the runs na
        them the same way. ``make ci`` runs both.
      - 29 of 30 and 20 of 20 caught, lines 98.4%, branches 98.3% (run ``lane_bench``). The one
        survivor changes ``rec_data`` only while ``rec_valid`` is low.
+   * - C3
+     - The latency probe subtracted a record's whole stay in the deskew memory. That stay counted
+       3 cycles for which the group held its first column after each alignment, because the
+       marker flag was written a cycle after its record and the group then passed through hold.
+       Measured from the time fields, which give the deskew offset, a trigger in that column came
+       18 cycles after its EB read plus the offset, against 16, once each in ``usb_training``,
+       ``dp_training`` and ``fallback``.
+     - serious
+     - Each marker flag is written with its record, and a member whose marker has just reached
+       its head counts as holding, so the first column is read as early as any later one. The
+       probe judges every trigger against 16 cycles plus the time-field offset.
+     - ``scripts/trigger_latency.sh`` on all twelve runs, with ``usb_training``,
+       ``dp_training`` and ``fallback`` for the first column after an alignment
+     - passed: at most 15 cycles plus the offset in every run, no column held beyond its offset
+   * - C4
+     - At 64 records whose head is read, the read pointer has already moved on the edge that
+       decided the read, and the write side, seeing 63, writes the head's address on the edge
+       that reads it. The macro's views state no read-during-write behaviour, and the bench's
+       model returned the old word. With a model that gives unknown data and an error, both
+       ``random_reset`` (lane 5, address 56) and a ``fallback`` step with a slower partner
+       (lane 0, address 20) failed.
+     - serious
+     - A memory is full at 63 records on both the write and the read side, so the entry of a read
+       in flight is never written. 63 records still hold the 54 that deskew needs. The model
+       reports every read and write of one address on one edge.
+     - The register file model's check in every run. ``fallback`` runs lane 0 against a slower
+       partner through repeated overflows, with markers and with programmed offsets.
+       ``random_reset``.
+     - passed (``fallback``, ``random_reset``)

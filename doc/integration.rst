@@ -368,7 +368,7 @@ Timebase
 - ``trig_time`` is the cycle in which the completing symbol was read from its elastic buffer,
   plus 16. The timebase subtracts 16 as a constant to get that cycle. It must take the time from
   ``trig_time`` and not from the arrival of ``trig_out``, whose delay grows with the deskew
-  wait (Sloop-PTE specification, section Latency).
+  offset.
 - ``trig_state`` and ``trig_time`` change with ``trig_out`` and hold until the next trigger,
   so the timebase may sample them in the pulse's cycle or later.
 - The time from the lane pins to the elastic buffer read is not in ``trig_time``. A symbol is

@@ -574,23 +574,25 @@ Deskew
   member's record of that column. Otherwise the group realigns.
 - With ``auto`` = 0 each lane drops ``DESKEW_OFFSET`` records counted from the alignment's flush, and
   the column starts once all present members have done so. Disagreeing markers start no alignment.
-- A full deskew memory (64 records) in any member stops the group's columns, flushes every member's
-  memory, sets that lane's overflow bit and event 26, and starts an alignment among the lanes still
-  present. The record that meets the full memory is lost.
+- A deskew memory is full at 63 records. The last of its 64 entries is kept free, because a column
+  read leaves its entry one cycle after the read is decided. A full memory in any member stops the
+  group's columns, flushes every member's memory, sets that lane's overflow bit and event 26, and
+  starts an alignment among the lanes still present. The record that meets the full memory is lost.
 
 Trigger latency
 ---------------
 
 The trigger pulse follows the EB read of the symbol that completed the condition by at most 16 core
-cycles plus that lane's deskew wait. The deskew wait is the number of cycles that the record stays in
-its deskew memory beyond the shortest stay of 2 cycles. Between aligned reads it equals the difference
-between the record's ``time`` field and that of the last record of its column. The first column after an
-alignment is held 3 cycles longer, and that hold is part of the wait.
-The completing record is the youngest record among the masked lanes that have one in the column. With
-none (combine rule 2 or 3 on an empty column), the time is that of a record read without waiting.
+cycles plus that record's deskew offset. The offset is the difference between the record's ``time``
+field and the latest ``time`` field among the records of its group in the same column. It counts core
+cycles, so below one symbol per core cycle it exceeds the lane's ``DESKEW_OFFSET`` in symbols. The first
+column after an alignment is read in the cycle that the last member's marker reaches the head of its
+memory, so it gets no extra wait. The completing record is the youngest record among the masked lanes
+that have one in the column. With none (combine rule 2 or 3 on an empty column), the offset is 0 and the
+time is that of a record read without waiting.
 
 ``trig_time`` is the completing record's EB read cycle plus 16, rebuilt from its 10-bit ``time``, so the
-timebase's constant is exact whatever the wait. The rebuild is exact while the record is under 1024
+timebase's constant is exact whatever the offset. The rebuild is exact while the record is under 1024
 cycles old at the trigger, which holds while ``DESKEW_CTRL.timeout`` is below 1000. A ``TIME_CTRL.clear``
 within 1024 cycles before a trigger can give a wrapped ``trig_time``.
 
@@ -655,3 +657,6 @@ Contention
      - the write is taken, and the next alignment overwrites it
    * - ``DESKEW_OFFSET`` write while ``auto`` is 0
      - applies at the lane's next rejoin or ``realign``
+   * - a record written and a column read at one deskew memory entry
+     - cannot happen, since the memory is full at 63 records and the entry of a read in flight is never
+       written (see Deskew)

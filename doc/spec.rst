@@ -151,9 +151,14 @@ Deskew
   or stall.
 - A lane leaves its group when it is disabled, in reset, unlocked or silent for the programmed
   timeout. It then shows as absent in the column.
-- A full memory stops the group, flushes every member, sets the sticky overflow bit and event
-  26, and starts an alignment among the lanes still present. Flushing only the full lane would
-  leave the others misaligned.
+- A memory is full at 63 records. A full memory stops the group, flushes every member, sets
+  the sticky overflow bit and event 26, and starts an alignment among the lanes still present.
+  Flushing only the full lane would leave the others misaligned.
+- The read decision moves the lane's read pointer on one edge, and the regfile reads the entry
+  on the next. The write side therefore counts the entry of that read as taken and never writes
+  the 64th entry, so one address is never read and written on the same edge. The macro's views
+  state no read-during-write behaviour, and the bench's model of it gives unknown data and fails
+  the run if that ever happens.
 
 The memory depth follows from the skew it must hold. At one record per cycle a lane needs room
 for these records:
@@ -163,7 +168,7 @@ for these records:
   latency table).
 - 2 records of elastic buffer crossing jitter (see Latency).
 
-That is 54 of the 64 entries, and the other 10 are kept in reserve.
+That is 54 of the 63 records that a memory may hold, and the other 9 are kept in reserve.
 
 Markers
 ~~~~~~~
@@ -183,6 +188,11 @@ every later marker, and a column in which they differ starts a new alignment. A 
 in the middle of TPS2 is therefore aligned on a true marker, never on a repeated BS. The
 alignment rules and the offsets that software sees are in the Sloop-PTE interface, section
 Deskew.
+
+Each record's marker flag is written on the edge that writes the record, and a member whose
+marker has just reached its head counts as holding it. The read of the first column after an
+alignment is therefore decided on the edge after its last record is written, as for any later
+column, and its records wait no longer than their offset.
 
 Matcher
 ~~~~~~~
@@ -247,7 +257,7 @@ Trigger and timestamp
   wait in that column would give.
 
 The rebuild is exact while the completing record is less than 1024 cycles old at the trigger
-register. A record waits at most until its own memory fills (64 records, about 445 cycles at
+register. A record waits at most until its own memory fills (63 records, about 440 cycles at
 the slowest rate) or until the timeout drops the member it waits for. ``trig_time`` is
 therefore exact for a ``DESKEW_CTRL.timeout`` below 1000 cycles, and software must keep it
 there.
@@ -627,8 +637,8 @@ Latency
 -------
 
 The limit is at most 16 core cycles from the elastic buffer read to the trigger output, plus
-the lane's deskew wait. We number core edges from the edge that registers the symbol read from
-the elastic buffer (edge 0) on the last-arriving lane of the column.
+the deskew offset of the completing record. We number core edges from the edge that registers
+the symbol read from the elastic buffer (edge 0) on the last-arriving lane of the column.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -681,25 +691,24 @@ the crossing jitter between aligned lanes, which we derive here:
   shifts its read by less than one further cycle. For aligned lanes with equal offsets the
   reads of one column land at most 2 edges apart, and the pulse comes at most 16 cycles after
   the earlier read. At lower rates the position within the word can shift a read by more. That
-  part is deskew wait, since the record waits in its regfile for it.
+  part counts in the deskew offset, since the record waits in its regfile for it.
 - A lane that leads by a programmed offset waits in its regfile for the others, and that wait
   adds to its latency cycle for cycle.
 
-For verification, the deskew wait of the completing lane is the number of cycles that its record
-stays in the deskew memory beyond the shortest stay of 2 cycles (written at edge 5, read at edge
-7). Between aligned reads this equals the difference between the record's time field and that
-of the column's last record. The first column after an alignment is read 3 cycles later than
-that, because its marker flag is written a cycle after the record and the group then passes
-through hold before it runs. Every trigger must come within 16 cycles plus that wait of its
-completing record's EB read. The completing record is chosen as in Trigger and timestamp.
+For verification, the deskew offset of the completing record is the difference between its
+time field and the latest time field among its group's records in the same column. Every trigger
+must come within 16 cycles plus that offset of its completing record's EB read. The completing
+record is chosen as in Trigger and timestamp. The first column after an alignment is held to the
+same limit, because it is read as soon as its last record is in the memory (see Markers).
 
-The probe (``scripts/trigger_latency.sh``) judges all twelve bench runs this way. Latency less
-wait is at most 15 cycles in every run. The largest latency is 34 cycles, in ``usb_training``,
-with 19 cycles of wait. Counted with the time fields alone, the first column after an alignment
-gives 18 cycles, once each in ``usb_training``, ``dp_training`` and ``fallback``.
+The probe (``scripts/trigger_latency.sh``) judges every trigger of the twelve bench runs this
+way. Latency less offset is at most 15 cycles in every run. The largest latency is 32 cycles,
+in ``usb_training``, with an offset of 17 cycles. The probe also counts the triggers whose
+record stayed in its memory longer than its offset plus the shortest stay of 2 cycles, and
+finds none.
 
 Because ``trig_time`` is rebuilt from the completing record's time field (see Trigger and
-timestamp), the timebase's constant is exact whatever the wait or the jitter.
+timestamp), the timebase's constant is exact whatever the offset or the jitter.
 
 Throughput
 ----------
@@ -779,11 +788,6 @@ Known limitations
   and TPS1 reaches the matcher as event 25 in either case.
 - Marker pairing is unambiguous only when markers recur at least every 103 symbols, which is 48
   symbols of skew each way plus synchronizer jitter, rather than the 97 of the first plan.
-- When a deskew memory holds 64 records and its head is read, the write side already sees the
-  advanced read pointer and may write the head's address on the same edge as the read. The
-  bench's memory model then returns the old record, as it did once in ``random_reset``. A real
-  1R1W memory must give the old word in that case, or the full condition must use the read
-  pointer of the previous cycle. This has not been checked against a memory other than the model.
 
 Figures from runs
 -----------------
@@ -874,5 +878,21 @@ The RTL is frozen at commit be2dbc7. Its last changes came from the partition be
 the core side of a lane only from its next reset or enable, and the configuration port serves a
 request only once it has seen it low after reset. At the freeze both levels reach 98% of lines
 and 97% of branches in sign-off's coverage check, and coverage runs in CI from here on. A later
-RTL change needs a reason from a report, a review finding or a failing test, and is made as an
-ECO on the frozen databases.
+RTL change needs a reason from a report, a review finding or a failing test.
+
+The top's RTL changed after the freeze for two findings of the Sloop-PTE design review, C3 and
+C4. Both changes lie in the deskew write side and controller (``pte_top_deskew_write`` and
+``pte_top_deskew_ctrl``) and the connections between them in ``pte_top``.
+
+- C3. The first column after an alignment was held 3 cycles longer than its records' offset,
+  because each marker flag was written a cycle after its record and the group passed through
+  hold before it ran. A trigger in that column came 18 cycles after the EB read plus the offset,
+  in ``usb_training``, ``dp_training`` and ``fallback``. Marker flags are now written with their
+  records, and a member whose marker has just reached its head counts as holding (see Markers).
+- C4. At 64 records the write side could write the entry that the read side read on the same
+  edge. A memory is now full at 63 records (see Deskew).
+
+The changes alter the deskew state machine and its full condition, so the top is rebuilt from
+the changed RTL rather than patched as an ECO. The partition's RTL is unchanged. The failing runs
+and the figures before and after are in the run record Trigger latency and the full deskew
+memory.

@@ -179,3 +179,13 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      -
      -
      - e9b3530 layout, bench committed with this row
+   * - trigger latency and the full deskew memory (``latency_deskew``), RTL only
+     - pte_top
+     - bench, coverage, mutants and latency probe on RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - edb0799 before the fix, and the fix committed with this row

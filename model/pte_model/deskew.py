@@ -1,6 +1,7 @@
 from collections import deque
 
 DEPTH = 64
+FULL = DEPTH - 1  # one entry stays free for the read in flight
 MAX_SKEW = 48
 SYNC_MARGIN = 3  # records of synchronizer jitter between members on top of the skew
 
@@ -66,7 +67,7 @@ class Group:
             self._start(cycle, "realign")
 
         # OVERFLOW
-        full = [m for m in self.members.values() if len(m.queue) >= DEPTH]
+        full = [m for m in self.members.values() if len(m.queue) >= FULL]
         if full:
             for member in full:
                 self.overflow_status |= 1 << member.lane

@@ -1,6 +1,6 @@
 import pytest
 
-from pte_model.deskew import Group, DEPTH
+from pte_model.deskew import Group, DEPTH, FULL
 
 PERIOD = 150
 FIRST_MARKER = 37
@@ -78,7 +78,23 @@ def test_overflow_flushes_and_realigns():
     assert group.alignments[-1][1] == {0: 0}
     assert not group.overflow_event
     assert max(cycle for cycle, _ in columns) > 1400
-    assert all(len(member.queue) < DEPTH for member in group.members.values())
+    assert all(len(member.queue) < FULL for member in group.members.values())
+
+
+def test_full_at_63_records():
+    group = Group([0, 1], timeout=1000)
+    longest = 0
+    for cycle in range(400):
+        arrivals = {0: [record(cycle)]}
+        if cycle < 100:
+            arrivals[1] = [record(cycle)]
+        group.step(cycle, arrivals, {0: True, 1: True})
+        if group.overflow_event:
+            break
+        longest = max(longest, len(group.members[0].queue))
+    assert group.overflow_event
+    assert FULL == DEPTH - 1 == 63
+    assert longest == FULL - 1
 
 
 def test_overflow_event_holds_until_alignment():
