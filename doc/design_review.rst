@@ -227,6 +227,18 @@ named by their ``+test`` name. The status column gives the result of the runs na
        still present.
      - ``fallback``
      - passed (``fallback``)
+   * - C1
+     - The partition synthesized at half its planned cells, and at the first cut's 80 um width
+       only its height shrank. The die came out 744 x 97.7 um, 7.6:1, against the strip of about
+       6:1 that the requirements ask for.
+     - serious
+     - The partition is 68 um wide, sized from the scan netlist with taps so that its routed own
+       cells fill 58% (68 x 63.45 um). The band is 38 um high, the tap pitch 78 um, and the die
+       648 x 109.62 um (5.91:1). The planned leg latencies were rewritten before the tree was
+       built.
+     - Sign-off goals ``die_area_um2`` and ``die_aspect_ratio`` at both levels, the clock report
+       per region, and the clock plan's routed legs beside the plan
+     - passed (run ``release_1_0``)
    * - C2
      - A release counts no extra bench. The partition's mutants were caught by the top's bench,
        which tested ``u_lane0`` in place, and by the partition testbench as an extra bench. By the
@@ -271,3 +283,28 @@ named by their ``+test`` name. The status column gives the result of the runs na
        partner through repeated overflows, with markers and with programmed offsets.
        ``random_reset``.
      - passed (``fallback``, ``random_reset``)
+   * - C5
+     - The requirements name Python for timing triage, and the project had none, so near-critical
+       endpoints were read from the path reports by hand.
+     - minor
+     - ``scripts/timing_triage.py`` sorts every endpoint within 5% of its period in the sign-off
+       and flat path reports by class, per mode and corner, and fails on an unparsed line or a
+       missing report. The flat timing writes the near-critical reports that it needs.
+     - ``tests/triage`` in CI, with bad reports that must fail. ``make signoff`` runs the triage.
+     - passed (run ``release_1_0``)
+   * - C6
+     - The release run's clone stood outside the project's folder, so sign-off found no locked
+       files to compare and reported its lock check as not applicable.
+     - minor
+     - The release clone stands beside the working checkout, where the locked files lie at the
+       same relative place, and the lock is compared in the same run.
+     - Sign-off lock check in the release run
+     - passed (run ``release_1_0``)
+   * - C7
+     - The review table gave 564 ps insertion and 85 ps block skew from closure runs, and the README
+       551 ps and 72 ps from the release run.
+     - minor
+     - Every figure in the README, the specification's figures and this table comes from the
+       final run, which is named beside it.
+     - Run record ``release_1_0``
+     - passed
