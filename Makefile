@@ -6,9 +6,10 @@ LEVEL ?= pte_lane
 SO := signoff run
 
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
-	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
-.PHONY: help ci ci-steps cases model-test bench latency clocks clock-plan triage synth floorplan place \
-	abstract picture early signoff views clean
+	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
+	so-latency-gates record record-lane record-top
+.PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
+	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 	ci-mutants-lane ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan
@@ -16,6 +17,8 @@ SO := signoff run
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
 	@echo "make bench              sign-off's bench check on the RTL of both levels"
+	@echo "make latency-gates      the latency probe on both routed netlists, every bench run"
+	@echo "make standby            power with two lanes enabled against eight, routed top at TT"
 	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
 	@echo "make signoff            every level from a clean checkout to GDS, then sign-off and own checks"
 	@echo "make views              the hand-off views in build/handoff"
@@ -83,7 +86,7 @@ signoff:
 
 signoff-steps:
 	@echo so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
-		so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency
+		so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency so-latency-gates
 
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
@@ -92,11 +95,12 @@ so-build-top:
 	$(MAKE) -f flow/flow.mk final LEVEL=pte_top
 
 # Sign-off runs at the release bars, so an extra bench does not count and nothing may be open.
+# A release compares its figures with runs/signoff.csv, which make record writes beforehand.
 so-lane:
-	$(SO) signoff/pte_lane.toml -j 8 --release --record --out build/signoff/pte_lane
+	$(SO) signoff/pte_lane.toml -j 8 --release --out build/signoff/pte_lane
 
 so-top:
-	$(SO) signoff/pte_top.toml -j 8 --release --record --out build/signoff/pte_top
+	$(SO) signoff/pte_top.toml -j 8 --release --out build/signoff/pte_top
 
 so-clocks-lane:
 	$(MAKE) clocks LEVEL=pte_lane
@@ -126,6 +130,18 @@ so-fourstate:
 	$(MAKE) -f tools/fourstate.mk fourstate
 
 so-latency: latency
+
+so-latency-gates: latency-gates
+
+# The sign-off figures of both levels into runs/signoff.csv, from the checks that make them.
+RECORD_CHECKS := design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
+record: record-lane record-top
+
+record-lane:
+	$(SO) signoff/pte_lane.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_lane
+
+record-top:
+	$(SO) signoff/pte_top.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_top
 
 # HAND-OFF VIEWS
 # Each view is copied from the build that sign-off judged. scripts/manifest.py stops before
@@ -171,6 +187,14 @@ bench:
 
 latency:
 	scripts/trigger_latency.sh
+
+# The latency probe on both routed netlists, in every bench run.
+latency-gates:
+	scripts/latency_gates.sh
+
+# Power of the routed top at TT with two lanes enabled against all eight, from gate-level activity.
+standby:
+	scripts/standby.sh
 
 # Clock, gating, Vt, utilization and gate-enable figures of a routed level, with its SPEF.
 clocks:
