@@ -98,7 +98,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - Shared band stages hang on the matcher region's gate, which is open while any lane is
        enabled or an access is under way.
      - ``config`` with only lanes 0 and 7 enabled. Gated flop listing per gate.
-     - passed (``config``), 96.5% of flops gated
+     - passed (``config``), 96.5% of flops gated (run ``release_1_0``)
    * - R9
      - With the gate enable registered at the tap, a write decoded in cycle n opens lane 3's
        gate for edge n+2, but lane 3 captures the write at n+1 and the strobe is lost.
@@ -129,7 +129,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - A placed trunk on M6, with M6's RC given to the tree builder, and the leg budget written
        as 80, 170, 45 and at most 200 ps.
      - Routed clock report per region and mode.
-     - routed: 564 ps insertion, band skew 48 ps and block skew 85 ps at SS (``runs/top_closure.rst``)
+     - routed: 528 ps insertion (584 ps in shift), band skew 50 ps and block skew 75 ps at SS (run ``release_1_0``)
    * - R12
      - In shift mode a ``scan_clk`` from the south edge reaches lane 0's north-edge mux through
        about 450 um of band and channel, about 460 ps with the lane tree, against 350.
@@ -137,7 +137,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - The ``lane_clk`` pins carry the shift clock in shift mode, forwarded by the front end.
        ``lane_clk`` has no scan mux, and ``scan_clk`` enters beside ``core_clk``.
      - Routed clock report per region and mode, shift mode.
-     - routed: 221 ps lane_clk insertion in shift
+     - routed: 239 ps lane_clk insertion (run ``release_1_0``)
    * - R13
      - The 256x128 is single-port. A table read while the matcher runs would delay a column or
        return the wrong row.
@@ -151,21 +151,21 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - minor
      - No change. The drop figure is conservative, and we keep it so.
      - Sign-off static IR drop at the top.
-     - partition 0.25%; top 1.14% with the SRAMs' own M5 straps (2.26% before)
+     - partition 0.21%; top 1.11% with the SRAMs' own M5 straps (run ``release_1_0``)
    * - R15
      - Small delay cells keep less of their SS delay at FF than long trunk wire. Near regions
        padded with them run 45 to 105 ps early at FF.
      - minor
      - Near legs are padded with the trunk's own buffers and wire.
      - Flat hold timing at FF between the centre and the far lanes.
-     - flat hold at FF +17 ps in func
+     - flat hold +17.5 ps, setup +20.2 ps (run ``release_1_0``)
    * - R16
      - Scan flops add about 3.6 points of utilization to a partition sized from the first
        synthesis.
      - minor
      - The partition is sized at 58% from the netlist after scan insertion, with taps.
      - Floorplan check in CI, utilization of the placed partition.
-     - outline at 57.9%; 59.0% at final cell sizes, listed
+     - outline drawn at 57.5%; 58.0% of own cells at final sizes (run ``release_1_0``)
    * - R17
      - The 400 ps output budget of ``trig_*`` would cap the far clock legs at about 440 ps.
      - not taken
@@ -184,7 +184,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
        ``scripts/lane_word_pin_timing.tcl``. The capture register hangs on the first level of
        the lane tree, and hold delay goes on the data.
      - ``lane_word`` pin-edge timing at SS and FF.
-     - fixed: the routed partition failed by 84 ps, now passes by 87 ps (SS) and 29 ps (FF)
+     - fixed: the routed partition failed by 84 ps; at the top it now passes by 88 ps (SS) and 24 ps (FF) (run ``release_1_0``)
    * - S2
      - The core reset synchronizer's output falls asynchronously into AHB-Lite logic that is in
        the middle of a transfer and stays live, and can leave it half reset.
@@ -252,7 +252,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
        both disparities, and pattern slots 8 to 11 enabled. The top's bench is unchanged.
      - Sign-off mutants and coverage of the partition, which has no extra bench, so a release counts
        them the same way. ``make ci`` runs both.
-     - 29 of 30 and 20 of 20 caught, lines 98.4%, branches 98.3% (run ``lane_bench``). The one
+     - 29 of 30 and 20 of 20 caught, lines 98.4%, branches 98.3% (run ``release_1_0``). The one
        survivor changes ``rec_data`` only while ``rec_valid`` is low.
    * - C3
      - The latency probe subtracted a record's whole stay in the deskew memory. That stay counted
@@ -267,7 +267,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
        probe judges every trigger against 16 cycles plus the time-field offset.
      - ``scripts/trigger_latency.sh`` on all twelve runs, with ``usb_training``,
        ``dp_training`` and ``fallback`` for the first column after an alignment
-     - passed: at most 15 cycles plus the offset in every run, no column held beyond its offset
+     - passed: at most 15 cycles plus the offset in every run, on RTL and on the routed netlists (run ``release_1_0``)
    * - C4
      - At 64 records whose head is read, the read pointer has already moved on the edge that
        decided the read, and the write side, seeing 63, writes the head's address on the edge
@@ -282,7 +282,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - The register file model's check in every run. ``fallback`` runs lane 0 against a slower
        partner through repeated overflows, with markers and with programmed offsets.
        ``random_reset``.
-     - passed (``fallback``, ``random_reset``)
+     - passed (``fallback``, ``random_reset``, run ``release_1_0``)
    * - C5
      - The requirements name Python for timing triage, and the project had none, so near-critical
        endpoints were read from the path reports by hand.

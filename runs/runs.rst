@@ -189,3 +189,13 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      -
      -
      - edb0799 before the fix, and the fix committed with this row
+   * - make signoff at the release bars on a clean clone (``release_1_0``)
+     - both
+     - sign-off, SIGNOFF PASS at the release bars
+     - +14.0 top, +161.3 partition
+     - 0
+     - +19.0 / +17.9
+     - 0
+     - 0
+     - 4,725 / 2,577 um2
+     - 329477d

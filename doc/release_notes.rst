@@ -1,0 +1,58 @@
+Sloop-PTE release notes
+=======================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 329477d. On a clean clone of that commit beside the working checkout,
+``make signoff`` rebuilt both levels from their sources and ran the sign-off command at the release
+bars on each. Both gave SIGNOFF PASS, with the locked limits compared in the same run. Every own
+script passed except the top's scan shift, whose bench met the register file model's access
+check during shift. The bench was corrected in the next commit, and the scan shift then passed on
+the same build. ``make views`` built the hand-off package from the same build. The run record is
+Release 1.0 (``runs/release_1_0.rst``).
+
+Changes since the RTL freeze
+----------------------------
+
+The RTL was frozen at be2dbc7 and first signed off on e9b3530. Since then:
+
+- Outline (design review finding C1). The partition is 68 um wide instead of 80 um and 68 x
+  63.45 um in all, sized so that its routed own cells fill 58%. The band is 38 um high and the
+  die is 648 x 109.62 um (5.91:1, against 744 x 97.74 um and 7.6:1 before). The trunk's tap pitch
+  is 78 um, and the ``hclk`` leg has five padding buffers instead of four.
+- Partition testbench (C2). ``tb/lane/pte_lane_tb.sv`` is the partition's own bench, so its
+  mutants and coverage count at a release. It gained a ``workload`` run at 8.1 Gb/s, whose
+  activity now gives the partition's power, and tests for the mutants that had survived.
+- Trigger latency (C3). Marker flags are written with their records, and the first column after
+  an alignment is read as early as any other. Latency is judged against 16 cycles plus the
+  record's deskew offset by its time fields.
+- Deskew memory full condition (C4). A deskew memory is full at 63 records, so no address is
+  read and written on the same edge. The register file model now returns unknown data and
+  reports an error in that case.
+- Timing triage (C5). ``scripts/timing_triage.py`` sorts near-critical endpoints by class.
+- Release run (C6). The release clone stands beside the working checkout, so the lock is
+  compared.
+- Figures (C7). The README, the specification and the design review table take their figures
+  from the Release 1.0 run.
+- Port buffers. Every signal port of the partition has a buffer of its own, and setup repair
+  after the tree no longer removes buffers.
+- Hand-off. ``make views`` checks each view against the sign-off reports and writes a manifest.
+  The clock plan gives the trees as built with their routed figures. The latency probe also runs
+  on the routed netlists, and the standby power of the routed top is measured.
+
+Known limitations
+-----------------
+
+Each is described in the Sloop-PTE specification, section Known limitations.
+
+- DisplayPort TPS2 and TPS3 reach the matcher only with programmed deskew offsets, because those
+  patterns carry no marker that passes the 96-symbol rule.
+- Marker pairing needs markers at least 103 symbols apart, which is the skew range plus the
+  synchronizer's jitter.
+- The SRAM Liberty is typical-only, so figures on paths through the SRAMs are estimates, and the
+  SRAMs have no layout of their own in the GDS.
+- The block holds 152,498 placed cells rather than the 192,000 of the first plan, because the
+  partition synthesized at half its planned size.
+- The top's worst setup path, from a far lane's ``rec_reset`` to the deskew controller, has
+  14 ps to spare at SS.

@@ -9,41 +9,50 @@ eight 64x64 register files and one 256x128 RAM.
 
 ![Placed top level](doc/images/pte_top.png)
 
-**Status: signed off at both levels** by `make signoff` on commit e9b3530 (run `release`): the
-sign-off command gives SIGNOFF PASS for `pte_lane` and `pte_top`, and every own script passes.
-That run stood outside the project's folder, where the command has no lock to compare, so the
-lock check was run on the same commit from the working copy and passed.
-The RTL is frozen at be2dbc7. The block holds 149,008 placed cells (13,966 in each partition,
-37,280 at the top) against the 192,000 of the first plan, because the partition came out at half
-its planned size. Known limitations are listed in the specification.
+**Release 1.0, commit 329477d: signed off at both levels at the release bars.** On a clean
+clone of 329477d beside the working checkout, `make signoff` (run `release_1_0` in `runs/`)
+rebuilt both levels, and the sign-off command gave SIGNOFF PASS at the release bars for
+`pte_lane` (28 checks) and `pte_top` (30 checks), with the locked limits compared in the same
+run. Every own script passed except the scan shift at the top, whose bench met the register
+file model's new access check during shift. The bench was corrected in the next commit and the
+scan shift then passed on the same build. `make views` built the hand-off package from that
+build. The RTL was frozen at be2dbc7 and changed since only for review findings C3 and C4 (see
+the specification, section RTL freeze, and `doc/release_notes.rst`). The block holds 152,498
+placed cells (14,161 in each partition, 39,210 at the top) against the 192,000 of the first
+plan, because the partition came out at half its planned size. Known limitations are listed in
+the specification.
 
 ## Targets and results
 
 Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
-unless stated. All come from the `make signoff` run on e9b3530 (`release` in `runs/`): the
-sign-off command's reports under `build/signoff/` and the own scripts' reports.
+unless stated. All come from run `release_1_0` on 329477d: the sign-off command's reports under
+`build/signoff/` and the own scripts' reports.
 
 | target | limit | result | check |
 |---|---|---|---|
+| die, top | 73,000 um2 or less, aspect 5.4 to 6.6 | 648 x 109.62 um, 71,034 um2, 5.91:1 | sign-off goals |
+| die, partition | 4,150 to 4,450 um2 | 68 x 63.45 um, 4,315 um2 | sign-off goals |
 | sustained lane rate, worst lane | 8100 Mb/s or more | 8100.4 | bench `workload` |
-| setup / hold slack, func and shift, SS to FF | 0 or more | top +42.6 / +11.1 ps, partition +158.4 / +11.1 ps | sign-off slack |
-| flat setup / hold across the hierarchy | 0 or more | +42.8 / +10.9 ps | `scripts/flat_timing.tcl` |
-| `core_clk` insertion | 600 ps or less | 551 ps (shift), 544 ps (func) | `scripts/clock_report.tcl` |
-| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 72 / 48 / 14 ps | `scripts/clock_report.tcl` |
-| `lane_clk` insertion / skew | 350 / 80 ps | 242 / 16 ps | `scripts/clock_report.tcl` |
-| core_clk flops behind a gate | 85% or more | 96.5% (24,066 of 24,927) | `scripts/clock_report.tcl` |
-| gate enables, setup / hold at SS and FF | met, no exception | +373 / +45 ps at the top's 14 gates, +165 / +55 ps at the partition's 135 | `scripts/clock_report.tcl` |
-| SLVT share of cells | 25% or less | 0.8% partition, 2.4% top | `scripts/clock_report.tcl` |
-| partition utilization | 58% | 58.5% of own cells at final sizes, sized at 58.0% from the scan netlist | `scripts/clock_report.tcl`, `flow/outline.py` |
+| setup / hold slack, func and shift, SS to FF | 0 or more | top +14.0 / +19.0 ps, partition +161.3 / +17.9 ps | sign-off slack |
+| flat setup / hold across the hierarchy | 0 or more | +20.2 / +17.5 ps | `scripts/flat_timing.tcl` |
+| `core_clk` insertion | 600 ps or less | 584 ps (shift), 528 ps (func) | `scripts/clock_report.tcl` |
+| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 75 / 50 / 14 ps | `scripts/clock_report.tcl` |
+| `lane_clk` insertion / skew | 350 / 80 ps | 239 / 17 ps | `scripts/clock_report.tcl` |
+| core_clk flops behind a gate | 85% or more | 96.5% | `scripts/clock_report.tcl` |
+| gate enables, setup / hold at SS and FF | met, no exception | +373 / +42 ps at the top's gates, +156 / +58 ps at the partition's 135 | `scripts/clock_report.tcl` |
+| SLVT share of cells | 25% or less | 0.7% partition, 4.8% top | `scripts/clock_report.tcl` |
+| partition utilization | 58% | 58.0% of own cells at final sizes | `scripts/clock_report.tcl` |
 | channels between partitions | 10 um or less | 10 um | `scripts/clock_report.tcl` |
-| lane_word hold from the `lane_clk` pin edge | 0 or more | +24.8 ps partition, +21.2 ps top | `scripts/lane_word_pin_timing.tcl` |
-| static IR drop per rail | 1.0% partition, 2.0% top | 0.14% / 1.14% | sign-off ir |
+| lane_word hold from the `lane_clk` pin edge | 0 or more | +24.0 ps at FF, +88.1 ps at SS | `scripts/lane_word_pin_timing.tcl` |
+| static IR drop per rail | 1.0% partition, 2.0% top | 0.21% / 1.11% | sign-off ir |
 | DRC, LVS, routing, antennas | clean | clean at both levels | sign-off decks and routing |
-| trigger latency | 16 cycles plus deskew wait | at most 15 cycles less wait, all twelve runs | `scripts/trigger_latency.sh` |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27 and 17 / 29 and 20 by the partition's own bench (run `lane_bench`) | sign-off mutants |
-| coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.4% / 98.3% (run `lane_bench`) | sign-off coverage |
-| scan shift through every chain | all chains | pass at both levels | `tools/scanshift.mk` |
+| trigger latency | 16 cycles plus the deskew offset | at most 15 plus the offset in all twelve runs, on RTL and on the routed netlists | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
+| mutants caught, top / partition | 85% and 70% | 27 of 30 and 17 of 20 / 29 of 30 and 20 of 20, each by its own bench | sign-off mutants |
+| coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.4% / 98.3% | sign-off coverage |
+| scan shift through every chain | all chains | pass at both levels (top after the bench fix) | `tools/scanshift.mk` |
 | no control output unknown after reset | none | pass | `tools/fourstate.mk` |
+| power on the workload, TT | none set | 107.1 mW top, 3.34 mW each partition | sign-off power |
+| standby, two of eight lanes enabled | disabled lanes stop | 52.1 mW against 94.0 mW, 34 uW per disabled partition | `scripts/standby.sh` |
 
 The SRAM Liberty is typical-only, so figures on paths through the SRAMs carry a 10% derate and
 are estimates.
@@ -81,6 +90,9 @@ make bench                   # the bench on the RTL through sign-off's bench che
 make clocks LEVEL=pte_top    # clock, gating, Vt, utilization and channel figures of a routed level
 make clock-plan              # the clock plan's routed tables, from both levels' clock figures
 make latency                 # trigger latency probe
+make latency-gates           # the probe on both routed netlists
+make standby                 # routed top's power with two lanes enabled against eight
+make record                  # the sign-off figures into runs/signoff.csv
 make cases                   # regenerate the bench cases from the reference model
 make signoff                 # both levels from this checkout to GDS, sign-off and own scripts
 make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest in build/handoff
