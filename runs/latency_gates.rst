@@ -112,3 +112,22 @@ Not checked
 - The polarity of ``deskew_group`` is not checked on its own. It rests on the same inverted
   ``QN`` as the timestamp and on the figures that match the RTL run.
 - The cell models come from the Liberty functions, not from the kit's Verilog models.
+
+Release 1.0
+-----------
+
+In the Release 1.0 run on 329477d (run record ``release_1_0``), with the probe that judges each
+trigger by its time-field offset, every run passed on the routed netlists of both levels. The
+figures equal those of the RTL probe.
+
+.. code-block:: text
+
+   run           triggers  records  latency   offset  less offset     over  seconds  verdict
+   usb_training        23       23       32       17           15        0       13  pass
+   dp_training        103      100       15        0           15        0       11  pass
+   fallback            46       21       15        0           15        0       25  pass
+   workload            76       76       15        0           15        0       18  pass
+   build 384 s, runs 245 s
+
+The other eight runs give 15 cycles at an offset of 0. The 18-cycle triggers of the earlier
+release, on the first column after an alignment, are gone with the C3 change.

@@ -161,3 +161,25 @@ Not checked
 - The top's combinational cells are not split by region.
 - Lanes disabled with their ``lane_clk`` stopped by the front end were not run. That case would
   take the 25 uW of the ungated ``lane_clk`` part off each disabled partition.
+
+Release 1.0
+-----------
+
+``make standby`` was run again on the working checkout at 329477d, whose routed netlists and
+DEF equal those of the Release 1.0 run (run record ``release_1_0``). Figures in uW at TT:
+
+.. code-block:: text
+
+   partition   clock tree  registers  memories      rest   leakage     total
+   lanes 0 and 1 enabled
+   top             4013.2     5439.6   34526.1    1251.4    1282.7   45230.3
+   lane0           1066.9     1530.5       0.0     724.9       7.8    3322.2
+   lane2             16.1       12.8       0.0       5.1       8.0      34.1
+   all             6243.8     8577.8   34526.1    2734.5    1346.3   52082.2
+   all eight lanes enabled
+   top             5022.3     6768.5   52812.9    2776.6    1276.8   67380.3
+   all            13556.3    19011.3   52812.9    8600.2    1339.5   93980.7
+
+A disabled partition draws 34 uW, against 3,322 uW enabled. Its regfile at the top still draws
+3.16 mW, half of an enabled one, because its read clock is the matcher's clock, which runs
+while any lane is enabled, and the model charges every clock edge.
