@@ -8,6 +8,7 @@ SO := signoff run
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
 	so-latency-gates record record-lane record-top
+.PHONY: eco-src
 .PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
@@ -217,6 +218,18 @@ clock-plan:
 	$(PYTHON) scripts/clock_plan.py --top build/clocks/pte_top --lane build/clocks/pte_lane \
 		--planned doc/clock_plan_planned.csv --limits signoff --run "$(CLOCK_RUN)" \
 		--out doc/clock_plan_figures.rst
+
+# ECO
+# The released RTL stays as it is. Each patch in eco/ is applied, in name order, to a copy of
+# it in build/eco/src, which the ECO's synthesis, sign-off and benches read.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb models $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 
 # LAYOUT
 synth floorplan place abstract:

@@ -191,7 +191,7 @@ def level_lines(level, report):
              f"signoff {report.get('version', '?')}, {bars}; not applicable: {', '.join(skipped) or 'none'}"]
 
     # The report does not list its configuration, so a later commit of it is only flagged.
-    for path in (f"signoff/{level}.toml", f"signoff/{level}.limits.toml", "signoff/pending"):
+    for path in (f"signoff/{level}.toml", f"signoff/{level}.limits.toml", "tb/pending"):
         last = git("log", "-1", "--format=%h %ct", "--", path).decode().split()
         if last and int(last[1]) > written:
             lines.append(f"{'':10} note: {path} was committed in {last[0]}, after this report, "
