@@ -8,7 +8,7 @@ SO := signoff run
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
 	so-latency-gates record record-lane record-top
-.PHONY: eco-src
+.PHONY: eco-src eco-test
 .PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
@@ -25,6 +25,7 @@ help:
 	@echo "make views              the hand-off views in build/handoff"
 	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
 	@echo "make clock-plan         the clock plan's routed tables, after make clocks at both levels"
+	@echo "make eco-test           the read clock ECO's own test, on its RTL, release 1.0's and a fault"
 
 # LANDING CHECKS
 ci:
@@ -230,6 +231,10 @@ eco-src:
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb models $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+
+# The read clock gate's own test on the patched RTL, on release 1.0's and on a deliberate fault.
+eco-test: eco-src
+	$(MAKE) -f tools/eco_test.mk eco-test
 
 # LAYOUT
 synth floorplan place abstract:
