@@ -49,6 +49,10 @@ with a regional gate at each partition tap and one gate for the matcher region n
   builder's tree for the ungated registers of the top. The top has no local gates.
 - SRAM clock pins. The tree builder balances an SRAM clock pin apart from the registers around
   it. A pin more than 20 ps ahead of the mean register arrival gets one BUFx4f in front of it.
+- Deskew read gates (release 1.1). Each regfile's read clock pin is driven by its lane's read
+  gate (``g_band[N].u_read_gate``), which takes the place of the leaf buffer, and of the
+  padding buffer where there was one, that drove the pin alone. The gate's enable is the lane's
+  regional gate enable, delayed by hold buffers beside the gate.
 - Wires. The tree builder is given M6's resistance and capacitance for clock wires. Clock nets
   between tree levels are routed on M5 to M7, and leaf nets on the signal layers.
 

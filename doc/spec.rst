@@ -431,6 +431,8 @@ Clock gating
    * - lane N ``lane_clk`` root
      - the lane enable, synchronized into ``lane_clk``, is set, or a reset of that lane's
        ``lane_clk`` side is active
+   * - lane N deskew read (from release 1.1)
+     - the lane N regional gate and the matcher region gate are both open
 
 Each regional enable comes from a register clocked by the ungated trunk at that tap and placed
 beside the gate. The enable thus keeps the gate's early clock. The ``lane_clk`` root gate's
@@ -452,6 +454,9 @@ holding registers), the timestamp counter, the configuration master, the core si
 AHB-Lite handshake, the clock control, the reset synchronizers and the gate enable registers.
 In the routed block that is 861 of 24,927 ``core_clk`` flops (3.5%), against the 15% that the
 standby budget allows. The Sloop-PTE clock plan lists them by instance.
+
+From release 1.1 each deskew memory's read clock has a gate of its own, which the section
+Deskew read clock gate gives in full.
 
 Clock plan
 ----------
@@ -900,3 +905,119 @@ The changes alter the deskew state machine and its full condition, so the top is
 the changed RTL rather than patched as an ECO. The partition's RTL is unchanged. The failing runs
 and the figures before and after are in the run record Trigger latency and the full deskew
 memory.
+
+Deskew read clock gate
+----------------------
+
+In release 1.0 each lane's 64x64 read its records on the matcher region's clock, which runs
+while any lane is enabled. A disabled lane's memory therefore drew 3.16 mW at TT, 3.03 mW of it
+on the read clock, and six disabled lanes kept 18.2 mW of the 52.1 mW standby figure. Release 1.1
+stops that clock as a functional ECO on the routed top of release 1.0.
+
+- Each lane's memory read clock passes a clock gate (``g_band[N].u_read_gate``, the same
+  ``pte_clock_gate`` wrapper as every other gate) on the matcher region's clock.
+- Its enable is the registered enable of the lane's regional gate (``lane_gate_en[N]``), so the
+  read clock runs exactly while the lane's write clock runs and the matcher's clock runs. No new
+  register is needed, and the existing sequencing of the regional gate covers the reads.
+- Its test enable is ``scan_en``, as for every other gate. In shift mode the gate passes
+  ``scan_clk``. The memory is on no chain, so the shift clocks at its read port do no harm. In
+  capture the enable comes from the regional gate's enable register, which is a scan flop, as
+  the regional gate's does.
+
+Reads against the gate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The deskew controller reads a lane only while the lane is eligible, which needs ``lane_run``.
+When ``LANE_ENABLE`` bit N is cleared, the clock control moves lane N from on to sleep and
+drops ``lane_run`` on the same edge (edge 0 here). The controller's last read enable is
+registered on edge 1, and the memory takes that read on edge 2. The regional gate stays open for
+the 16-cycle sleep hold and its enable register, so ``lane_gate_en`` falls on edge 18 and the
+read gate passes its last edge at 18. Every read in flight at a disable therefore gets its edge
+with 16 edges to spare.
+
+When the bit is set again, the lane goes from off to wake, and ``lane_gate_en`` rises one edge
+later. ``lane_run`` rises 8 cycles after that, at the end of the wake hold. The write side
+leaves reset only with ``lane_run``, so the first record is written, and the first read of it is
+made, at least 8 cycles after the read clock has started. The read data register holds the last
+word read before the disable until then, and nothing reads it, because the column registers take
+read data only in the cycle after a read enable.
+
+A configuration access to a disabled lane holds its regional gate open, and the read gate with
+it, for the access. The controller issues no read then, so only the clock power of those cycles
+is spent. When no lane is enabled the matcher gate closes, and every read clock stops with it.
+
+Place in the tree and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.0 tree drove each memory's read clock pin through buffers that served that pin
+alone: the leaf buffer (BUFx16f) for lane 0, and for every other lane a leaf buffer and the
+padding buffer (BUFx4f) that the pin got for being more than 20 ps early. The gate takes the
+place of that chain, on the net that fed it, so that its own delay replaces the chain's. Its
+size (ICGx2 to ICGx5) is the one that brings the pin's arrival nearest to release 1.0's.
+
+- The enable leaves the regional gate's enable register, clocked at the trunk tap at about
+  310 ps at SS, and is captured by the read gate at the matcher region's leaf level, about
+  150 ps later. It therefore needs hold delay. The ECO adds BUFx2 buffers in front of each
+  gate's enable until its hold slack meets the flow's 20 ps margin at SS and FF. Setup has
+  more than 700 ps to spare.
+- The memory's read data launches on the gated read clock into the deskew controller's column
+  registers. A later pin would cost that path setup, and an earlier one would cost hold at the
+  memory's read address and enable pins. The ECO therefore keeps every pin's arrival near
+  release 1.0's, and sign-off times both paths at SS and FF.
+- The gates and their enables meet setup and hold at SS and FF with no exception.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.0
+     - release 1.1
+   * - each disabled lane's 64x64, lanes 0 and 1 enabled, TT
+     - 3.16 mW
+     - 0.20 mW or less
+   * - whole block, lanes 0 and 1 enabled, TT
+     - 52.1 mW
+     - 35.0 mW or less
+   * - whole block, all eight lanes enabled, TT
+     - 94.0 mW
+     - 94.9 mW or less
+   * - top setup slack at SS, and flat setup
+     - +14.0, +20.2 ps
+     - no lower
+   * - hold, every mode and corner, top and flat
+     - +19.0, +17.5 ps
+     - 0 or more
+   * - ``core_clk`` insertion, both modes
+     - 584 ps
+     - 600 ps or less
+   * - ``core_clk`` skew, block, band, partition
+     - 75, 50, 14 ps
+     - 100, 80, 80 ps or less
+   * - read gate enables, setup and hold at SS and FF
+     - none
+     - met, no exception
+
+The ECO
+~~~~~~~
+
+The released RTL, benches and scripts stay as they are, so ``make`` rebuilds release 1.0's
+database. The RTL change and the ECO's own test are one patch in ``eco/``, which
+``make eco-src`` applies to a copy in ``build/eco/src``. ``flow/eco.mk`` synthesizes the patched
+copy for sign-off's equivalence check, and ``flow/eco.tcl`` edits release 1.0's routed top:
+
+- It removes each lane's buffer chain and places the gate on its spot, legalized with every
+  other cell locked.
+- It sizes the gates, adds the enables' hold buffers beside them, and routes the touched nets
+  incrementally.
+- It lays the fillers again and writes the database, from which the flow's final report
+  extracts the SPEF and merges the GDS.
+
+The partition is not rebuilt, so its GDS and abstracts are release 1.0's. The ECO has its own
+sign-off configuration, ``signoff/pte_top_eco.toml``, with the top's limits, a ``[frozen]``
+table that holds ports, pins, pin order, outline and the placement of every release 1.0 cell
+(the removed buffers listed with the reason), and the setup, hold and insertion targets as
+goals. ``make eco-test`` runs the ECO's own test, which fails on release 1.0's RTL, and
+``make signoff`` runs every own script on the ECO's database as well.
