@@ -17,6 +17,46 @@ proc read_clock_pin {lane} {
   return [get_pins "g_band\\\[$lane\\\].u_deskew_rf.u_macro/rclk"]
 }
 
+proc buffered_from_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The test enable comes from the scan enable pin nearest to the gate, so that the net which
+# gains the gate as a load, and is routed again, lies in the band rather than by the trunk.
+proc nearest_test_net {location} {
+  lassign $location x y
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![buffered_from_port [$iterm getNet] scan_en]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list [$iterm getNet] $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
 proc pin_net {inst_name pin_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -63,7 +103,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set feed_net $net
   set location [[lindex $chain 0] getLocation]
   set enable_net [pin_net "u_lane_gate$lane.u_icg" ENA]
-  set test_net [pin_net "u_lane_gate$lane.u_icg" SE]
+  set test_net [nearest_test_net $location]
   foreach driver $chain {
     puts "eco: lane $lane removes [$driver getName] ([[$driver getMaster] getName]) at [$driver getLocation]"
     set output_net [[$driver findITerm Y] getNet]
@@ -89,6 +129,21 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend touched_nets $read_net $feed_net $enable_net $test_net
 }
 global_connect
+
+# SETUP RECOVERY
+# Cells named in ECO_RESIZE take a larger size on their own spot, into free sites beside them.
+# The new enable wires beside lane 0's regional gate cost the block's worst path, from lane
+# 0's rec_reset to the deskew controller, about 0.1 ps at sign-off, and one repeater of that
+# path gains it back.
+foreach entry $::env(ECO_RESIZE) {
+  lassign [split $entry :] name cell
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name to resize"
+  }
+  puts "eco: $name [[$inst getMaster] getName] to $cell at [$inst getLocation]"
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+}
 
 # LEGAL PLACES
 # Only new cells move. Every cell of the start database is locked where it stands.
@@ -165,7 +220,7 @@ foreach corner {slow fast} {
 }
 
 # ROUTING
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
