@@ -13,7 +13,7 @@ SO := signoff run
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 	ci-mutants-lane ci-place \
-	ci-equivalence ci-early-lane ci-early-top ci-floorplan
+	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -34,7 +34,7 @@ ci:
 ci-steps:
 	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 		ci-mutants-lane ci-place \
-		ci-equivalence ci-floorplan ci-early-lane ci-early-top
+		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -64,6 +64,11 @@ ci-mutants:
 # The partition has no extra bench, so this is the count that a release takes.
 ci-mutants-lane:
 	$(SO) signoff/pte_lane.toml --only mutants --out build/ci/lane_mutants
+
+# The ECO's patch applies, its own test passes on the patched RTL and fails on release 1.0's
+# and on the fault, and the locked bench passes on the patched RTL.
+ci-eco: eco-test
+	$(SO) signoff/pte_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 
 ci-place:
 	$(MAKE) -f flow/flow.mk place abstract LEVEL=pte_lane

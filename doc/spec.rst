@@ -952,18 +952,26 @@ Place in the tree and timing
 The release 1.0 tree drove each memory's read clock pin through buffers that served that pin
 alone: the leaf buffer (BUFx16f) for lane 0, and for every other lane a leaf buffer and the
 padding buffer (BUFx4f) that the pin got for being more than 20 ps early. The gate takes the
-place of that chain, on the net that fed it, so that its own delay replaces the chain's. Its
-size (ICGx2 to ICGx5) is the one that brings the pin's arrival nearest to release 1.0's.
+place of that chain, on the net that fed it, so that its own delay replaces the chain's.
 
+- Sizes run from ICGx2 to ICGx8DC. Each gate takes the size that brings its pin's arrival
+  nearest to release 1.0's, among the sizes that leave the pin no more slew than release 1.0
+  did. Sign-off holds clock pins to 60 ps at TT, and ICGx3, the nearest in arrival, left the
+  pins of lanes 1 to 7 at 62 to 66 ps. Lanes 1 to 7 therefore take ICGx5, which clocks their
+  memories about 25 ps earlier than release 1.0, and lane 0 takes ICGx8DC, about 7 ps later.
+- A later pin costs setup on the read data into the deskew controller's column registers and
+  hold at the memory's read address and enable pins. An earlier pin costs setup at those pins
+  and hold on the read data. Sign-off times both at SS and FF.
 - The enable leaves the regional gate's enable register, clocked at the trunk tap at about
-  310 ps at SS, and is captured by the read gate at the matcher region's leaf level, about
-  150 ps later. It therefore needs hold delay. The ECO adds BUFx2 buffers in front of each
-  gate's enable until its hold slack meets the flow's 20 ps margin at SS and FF. Setup has
-  more than 700 ps to spare.
-- The memory's read data launches on the gated read clock into the deskew controller's column
-  registers. A later pin would cost that path setup, and an earlier one would cost hold at the
-  memory's read address and enable pins. The ECO therefore keeps every pin's arrival near
-  release 1.0's, and sign-off times both paths at SS and FF.
+  320 ps at SS, and is captured by the read gate at the matcher region's leaf level, 130 to
+  185 ps later. It therefore needs hold delay. The ECO adds BUFx2 buffers in front of each
+  gate's enable until its hold slack on the placement estimate reaches 30 ps. That is 10 ps
+  above the flow's margin, because the estimate read the enables about 6 ps better than
+  sign-off's extraction. Setup has about 600 ps to spare at SS.
+- The ECO's enable wires pass lane 0's regional gate, beside the block's worst path (lane 0's
+  ``rec_reset`` to the deskew controller), and took 0.1 ps from it at sign-off. One repeater
+  of that path (``rebuffer9023``) is upsized in place, into free sites beside it, to gain it
+  back.
 - The gates and their enables meet setup and hold at SS and FF with no exception.
 
 Targets of release 1.1
@@ -1010,8 +1018,8 @@ copy for sign-off's equivalence check, and ``flow/eco.tcl`` edits release 1.0's 
 
 - It removes each lane's buffer chain and places the gate on its spot, legalized with every
   other cell locked.
-- It sizes the gates, adds the enables' hold buffers beside them, and routes the touched nets
-  incrementally.
+- It sizes the gates, adds the enables' hold buffers beside them, upsizes the repeater named
+  above, and routes the touched nets incrementally.
 - It lays the fillers again and writes the database, from which the flow's final report
   extracts the SPEF and merges the GDS.
 

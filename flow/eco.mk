@@ -41,19 +41,23 @@ ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FIL
 # (23.1 against 17.6 ps at FF on lane 6), so they get 10 ps more than the flow's margin.
 ENABLE_HOLD_MARGIN := $(shell echo $$(( $(HOLD_SLACK_MARGIN) + 10 )))
 
+ECO_GATE_CELLS := ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R \
+	ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+ECO_HOLD_CELL := BUFx2_ASAP7_75t_R
+
 # Setup recovery on the block's worst path, as instance:cell; each grows into free sites.
 ECO_RESIZE := rebuffer9023:BUFx12f_ASAP7_75t_SL
 
 $(B)/keys/eco_layout.key: $(START)/final.def FORCE
-	$(call write_key,$(START)/final.def $(ROOT)/flow/eco.tcl $(ROOT)/flow/pte_top/global_route.tcl \
-		$(SDC_FUNC) $(wildcard $(ROOT)/eco/*.patch),$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(ENABLE_HOLD_MARGIN) $(ECO_RESIZE))
+	$(call write_key,$(START)/final.def $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco.mk $(ROOT)/flow/pte_top/global_route.tcl \
+		$(SDC_FUNC) $(wildcard $(ROOT)/eco/*.patch),$(LAYOUT_VERSION) $(SLOW_LIBS) $(FAST_LIBS))
 
 $(RESULTS)/6_1_fill.odb: $(B)/keys/eco_layout.key $(B)/synth.v
 	@mkdir -p $(RESULTS) $(B)/logs $(B)/reports
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' START_DB=$(START)/results/6_final.odb \
 		TIMING_SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) GLOBAL_ROUTE_TCL=$(ROOT)/flow/pte_top/global_route.tcl \
-		ECO_GATE_CELLS='ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R' \
-		ECO_RESIZE='$(ECO_RESIZE)' HOLD_BUFFER_CELL=BUFx2_ASAP7_75t_R HOLD_SLACK_MARGIN=$(ENABLE_HOLD_MARGIN) \
+		ECO_GATE_CELLS='$(ECO_GATE_CELLS)' \
+		ECO_RESIZE='$(ECO_RESIZE)' HOLD_BUFFER_CELL=$(ECO_HOLD_CELL) HOLD_SLACK_MARGIN=$(ENABLE_HOLD_MARGIN) \
 		MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 		FILL_CELLS='$(ECO_FILL_CELLS)' REPORTS=$(B)/reports OUT_DB=$@.new OUT_SDC=$(RESULTS)/6_1_fill.sdc \
 		$(run_layout) $(ROOT)/flow/eco.tcl > $(B)/logs/eco.log 2>&1 || { tail -20 $(B)/logs/eco.log; exit 1; }

@@ -72,8 +72,10 @@ proc pin_net {inst_name pin_name} {
 # enable, so the pin's arrival stays close to release 1.0's.
 estimate_parasitics -placement
 set start_arrival {}
+set start_slew {}
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend start_arrival [get_property [read_clock_pin $lane] arrival_max_rise]
+  lappend start_slew [get_property [read_clock_pin $lane] slew_max]
 }
 source $::env(GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -118,7 +120,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     }
   }
 
-  set gate [odb::dbInst_create $block $gate_master "g_band\[$lane\].u_read_gate.u_icg"]
+  set gate [odb::dbInst_create $block $gate_master "g_band\\\[$lane\\\].u_read_gate.u_icg"]
   [$gate findITerm CLK] connect $feed_net
   [$gate findITerm GCLK] connect $read_net
   [$gate findITerm ENA] connect $enable_net
@@ -168,25 +170,38 @@ foreach gate $new_gates {
 place_new_cells
 
 # GATE SIZES
-# Each gate takes the size that brings its pin's arrival nearest to release 1.0's.
+# Each gate takes the size that brings its pin's arrival nearest to release 1.0's among the
+# sizes that give the pin no more slew than release 1.0 did. The smaller gates meet the arrival
+# but leave the pin over sign-off's 60 ps clock slew bar at TT.
 foreach gate $new_gates {
-  set lane [string index [$gate getName] 7]
+  set lane [lindex [regexp -inline {\[([0-7])\\\]} [$gate getName]] 1]
   set best ""
+  set sharpest ""
   foreach cell $::env(ECO_GATE_CELLS) {
     $gate swapMaster [[ord::get_db] findMaster $cell]
     estimate_parasitics -placement
-    set offset [expr {abs([get_property [read_clock_pin $lane] arrival_max_rise] - [lindex $start_arrival $lane])}]
-    if {$best eq "" || $offset < [lindex $best 1]} {
+    set pin [read_clock_pin $lane]
+    set offset [expr {abs([get_property $pin arrival_max_rise] - [lindex $start_arrival $lane])}]
+    set slew [get_property $pin slew_max]
+    if {$slew <= [lindex $start_slew $lane] && ($best eq "" || $offset < [lindex $best 1])} {
       set best [list $cell $offset]
     }
+    if {$sharpest eq "" || $slew < [lindex $sharpest 1]} {
+      set sharpest [list $cell $slew]
+    }
+  }
+  if {$best eq ""} {
+    set best $sharpest
   }
   $gate swapMaster [[ord::get_db] findMaster [lindex $best 0]]
 }
 place_new_cells
-for {set lane 0} {$lane < 8} {incr lane} {
-  puts [format "eco: lane %d %s, read clock %.1f ps against %.1f ps in release 1.0 (placement estimate, SS)" \
-    $lane [[[[ord::get_db_block] findInst "g_band\[$lane\].u_read_gate.u_icg"] getMaster] getName] \
-    [get_property [read_clock_pin $lane] arrival_max_rise] [lindex $start_arrival $lane]]
+foreach gate $new_gates {
+  set lane [lindex [regexp -inline {\[([0-7])\\\]} [$gate getName]] 1]
+  set pin [read_clock_pin $lane]
+  puts [format "eco: lane %d %s, read clock %.1f ps and slew %.1f ps against %.1f and %.1f ps in release 1.0 (placement estimate, SS)" \
+    $lane [[$gate getMaster] getName] [get_property $pin arrival_max_rise] [get_property $pin slew_max] \
+    [lindex $start_arrival $lane] [lindex $start_slew $lane]]
 }
 
 # ENABLE HOLD
@@ -195,12 +210,13 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set margin $::env(HOLD_SLACK_MARGIN)
 foreach gate $new_gates {
   set name [$gate getName]
+  set lane [lindex [regexp -inline {\[([0-7])\\\]} $name] 1]
   for {set count 0} {$count < 12} {incr count} {
     set slack [get_property [get_pins $name/ENA] slack_min]
     if {$slack >= $margin} {
       break
     }
-    set buffer "[string range $name 0 end-6].enable_hold$count"
+    set buffer "read_gate${lane}_enable_hold$count"
     set location [$gate getLocation]
     set inst [insert_buffer -buffer_cell $::env(HOLD_BUFFER_CELL) -load_pins [list $name/ENA] \
       -buffer_name $buffer -net_name ${buffer}_net \
