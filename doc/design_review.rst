@@ -8,7 +8,9 @@ power plans and the design's own hazards. They reported only faults that they co
 a failing case. Findings R1 to R17 come from that review. A second set of cases, S1 to S6, came
 later and was handled the same way. Findings C1 to C7 come from a review of the signed-off design
 against the release bars, and C3 and C4 changed the top's RTL after the freeze (see the Sloop-PTE
-specification, section RTL freeze).
+specification, section RTL freeze). Findings E1 to E6 come from the review of the release 1.1
+ECO, the deskew read clock gate, by a reviewer who had only the requirements, the specification
+and the change (see the specification, section Deskew read clock gate).
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
@@ -308,3 +310,52 @@ named by their ``+test`` name. The status column gives the result of the runs na
        final run, which is named beside it.
      - Run record ``release_1_0``
      - passed
+   * - E1
+     - The gates were sized for the arrival nearest release 1.0's alone, which chose ICGx3. The
+       read clock pins of lanes 1 to 7 then had 62 to 66 ps of slew at TT, over sign-off's 60 ps
+       bar for clock pins, against 48 to 50 ps in release 1.0.
+     - serious
+     - The size is chosen among those that leave the pin no more slew than release 1.0 did, and
+       only then by arrival. Lanes 1 to 7 take ICGx5 and lane 0 ICGx8DC.
+     - Sign-off clocks check of ``pte_top_eco``. The ECO's log lists each pin's slew against
+       release 1.0's.
+     - passed (run ``release_1_1``)
+   * - E2
+     - The enables' hold was judged on the placement estimate, which read lane 4's enable at
+       20.7 ps at FF while the routed database gave 12.3 ps. The specification claimed the
+       flow's 20 ps margin.
+     - minor
+     - The enables get buffers up to 30 ps on the estimate, 10 ps above the flow's margin, and
+       the specification gives the routed figures.
+     - Sign-off slack of ``pte_top_eco`` at SS and FF, and the clock report's gate enable
+       figures
+     - passed (run ``release_1_1``)
+   * - E3
+     - The specification said that an earlier read clock pin costs hold at the memory's address
+       and enable pins. It costs setup there, and a later pin costs that hold.
+     - minor
+     - Sentence corrected.
+     - Specification, section Deskew read clock gate
+     - fixed
+   * - E4
+     - The specification gave more than 700 ps of setup on the enables at SS. The database gave
+       601 to 702 ps.
+     - minor
+     - Figure corrected to about 600 ps.
+     - Clock report's gate enable figures
+     - passed (run ``release_1_1``)
+   * - E5
+     - Lane 0's read clock came 27 ps later than in release 1.0 with the largest size offered
+       (ICGx5), which took 27 ps from its read data setup.
+     - minor
+     - ICGx6p67DC and ICGx8DC are offered too. Lane 0 takes ICGx8DC, about 7 ps later than in
+       release 1.0 on the estimate, and the specification states it.
+     - Sign-off slack of ``pte_top_eco``, the ECO's log
+     - passed (run ``release_1_1``)
+   * - E6
+     - The ECO layout's key left out ``flow/eco.mk`` and the settings made there, so a new gate
+       list would have left the old database in place.
+     - minor
+     - ``flow/eco.mk`` is part of the key.
+     - ``make -f flow/eco.mk eco`` after a change of a setting
+     - fixed

@@ -1,6 +1,10 @@
 Release 1.0: make signoff at the release bars
 =============================================
 
+Release 1.0 is commit f74c4b6, the first commit on which every step of ``make signoff``
+passed. The run on 329477d below failed its scan shift at the top, and the scan bench was
+corrected in b245638. The second section records the run on f74c4b6.
+
 ``make signoff`` was run on a clean clone of commit 329477d, cloned beside the working checkout so
 that the locked limits lie at the same relative place, with an empty build folder. It rebuilt
 both levels from their sources (partition 69 s, top 142 s), ran the sign-off command at the
@@ -84,3 +88,27 @@ enabled against 94.0 mW with all eight at TT. A disabled partition draws 34 uW (
 regfile still draws 3.2 mW at the top, because the read clock is the matcher's clock.
 
 Not run: a second seed of the gate-level latency probe.
+
+Repeat on f74c4b6
+-----------------
+
+``make signoff`` was run again on a clean clone of f74c4b6, cloned beside the working checkout
+with an empty build folder, as the release run of 329477d was. All 14 steps passed in 80
+minutes: the partition's build (74 s) and the top's (128 s), sign-off of the partition (339 s)
+and of the top (2,332 s), and every own script.
+
+.. code-block:: text
+
+   SIGNOFF PASS pte_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN PASS 27 chains, 39504 scan flops, 256 pattern bits each
+   XCHECK PASS no control output unknown after reset
+   TRIGGER LATENCY PASS
+   GATE LATENCY PASS
+   14 passed, 0 failed
+
+Every sign-off figure equals the run on 329477d: top setup +14.0 ps and hold +19.0 ps,
+partition +161.3 / +17.9 ps, power 107.05 and 3.34 mW, mutants 27 of 30 and 17 of 20 at the
+top and 29 of 30 and 20 of 20 in the partition, IR drop 1.11% and 0.21%. The commits between
+329477d and f74c4b6 change the scan bench and records only, so the layouts are the same.
+Not run in this clone: ``make views``, whose package from 329477d stands.
