@@ -1,7 +1,8 @@
 # Run from the repository: make -f tools/fourstate.mk fourstate
 # LANE_NETLIST or TOP_NETLIST put a level's netlist in place of its RTL, and LANE_DB or
 # TOP_DB write that netlist from a layout database. RTL_OVERRIDE names files that replace
-# the RTL files of the same name.
+# the RTL files of the same name. SOURCE names another copy of rtl/, models/ and tb/, such as
+# the ECO's patched one.
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(ROOT)/tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,15 +15,16 @@ TOP_DB ?=
 LANE_NETLIST ?= $(if $(LANE_DB),$(OUT)/pte_lane.v)
 TOP_NETLIST ?= $(if $(TOP_DB),$(OUT)/pte_top.v)
 RTL_OVERRIDE ?=
+SOURCE ?= $(ROOT)
 
 # SOURCES
-RTL_ALL := $(ROOT)/rtl/pte_pkg.sv $(filter-out %/pte_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
-RTL_LANE := $(filter $(ROOT)/rtl/pte_lane%,$(RTL_ALL))
-RTL_TOP := $(filter $(ROOT)/rtl/pte_top%,$(RTL_ALL))
+RTL_ALL := $(SOURCE)/rtl/pte_pkg.sv $(filter-out %/pte_pkg.sv,$(sort $(wildcard $(SOURCE)/rtl/*.sv)))
+RTL_LANE := $(filter $(SOURCE)/rtl/pte_lane%,$(RTL_ALL))
+RTL_TOP := $(filter $(SOURCE)/rtl/pte_top%,$(RTL_ALL))
 RTL := $(filter-out $(if $(LANE_NETLIST),$(RTL_LANE)) $(if $(TOP_NETLIST),$(RTL_TOP)),$(RTL_ALL))
 RTL := $(foreach file,$(RTL),$(or $(filter %/$(notdir $(file)),$(RTL_OVERRIDE)),$(file)))
-MODELS := $(ROOT)/models/fakeregfile_64x64.v $(ROOT)/models/fakeram_256x128.v
-BENCH := $(ROOT)/tb/pte_xcheck_tb.sv
+MODELS := $(SOURCE)/models/fakeregfile_64x64.v $(SOURCE)/models/fakeram_256x128.v
+BENCH := $(SOURCE)/tb/pte_xcheck_tb.sv
 
 # CELL MODELS
 # The kit has RVT models only. The LVT and SLVT copies are the same models under their
@@ -38,6 +40,7 @@ fourstate:
 	rm -rf $(OUT)
 	mkdir -p $(OUT)/cells
 	test -n "$(CELL_FILES)" || { echo "fourstate: FAIL, no cell models in $(CELL_DIR)"; exit 1; }
+	test -f $(SOURCE)/rtl/pte_top.sv || { echo "fourstate: FAIL, no RTL in $(SOURCE)/rtl"; exit 1; }
 	cat $(CELL_FILES) > $(CELLS_R)
 
 	@# NETLISTS

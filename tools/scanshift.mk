@@ -13,12 +13,14 @@ TIMEOUT_pte_top := 3600
 # NETLISTS
 # The partition's routed netlist is bound into every lane of the top. The top's database is
 # the newest of its stages, and its netlist is written from it. NETLIST or DB replace the
-# level's own, and RUN then names the build folder.
+# level's own, and RUN then names the build folder. TOP_BUILD names another build of the top,
+# such as the ECO's, whose stitching record is in its logs.
 LANE_RESULTS := $(ROOT)/build/pte_lane/results
-TOP_RESULTS := $(ROOT)/build/pte_top/results
+TOP_BUILD ?= $(ROOT)/build/pte_top
+TOP_RESULTS := $(TOP_BUILD)/results
 LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 LANE_RECORD := $(ROOT)/build/pte_lane/logs/3_3_place_gp.log
-TOP_RECORD := $(ROOT)/build/pte_top/logs/3_3_place_gp.log
+TOP_RECORD ?= $(TOP_BUILD)/logs/3_3_place_gp.log
 TOP_STAGES := $(wildcard $(addprefix $(TOP_RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb))
 DB_pte_top = $(firstword $(shell ls -t $(TOP_STAGES) 2>/dev/null))
 DB ?= $(DB_$(LEVEL))
@@ -49,6 +51,7 @@ scanshift:
 	@# The stitching record must be no newer than the database, or the top is being placed
 	@# again and the two need not match.
 ifeq ($(LEVEL),pte_top)
+	@test -f $(TOP_RECORD) || { echo "scanshift: FAIL, no stitching record $(TOP_RECORD)"; exit 1; }
 	cp $(TOP_RECORD) $(OUT)/top_record.log
 endif
 ifeq ($(NETLIST),$(OUT)/pte_top.v)
