@@ -8,7 +8,9 @@ SO := signoff run
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
 	so-latency-gates record record-lane record-top
-.PHONY: eco-src eco-test
+.PHONY: eco-src eco-test record-eco signoff-eco-steps so-eco-build so-eco so-eco-clocks so-eco-lane-word \
+	so-eco-scan so-eco-flat so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates \
+	so-eco-standby
 .PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
@@ -21,8 +23,8 @@ help:
 	@echo "make latency-gates      the latency probe on both routed netlists, every bench run"
 	@echo "make standby            power with two lanes enabled against eight, routed top at TT"
 	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
-	@echo "make signoff            every level from a clean checkout to GDS, then sign-off and own checks"
-	@echo "make views              the hand-off views in build/handoff"
+	@echo "make signoff            every level and the ECO's top from a clean checkout to GDS, then sign-off and own checks"
+	@echo "make views              the hand-off views in build/handoff (VIEWS_TOP=pte_top for Release 1.0's)"
 	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
 	@echo "make clock-plan         the clock plan's routed tables, after make clocks at both levels"
 	@echo "make eco-test           the read clock ECO's own test, on its RTL, release 1.0's and a fault"
@@ -87,13 +89,17 @@ ci-early-top:
 	$(SO) signoff/pte_top.toml --early build/pte_top/synth.v --out build/ci/top_early
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, then the own checks.
+# Every level from its sources to GDS, the sign-off command on each, then the own checks, and
+# the same for the ECO's top.
 signoff:
-	scripts/ci_steps.sh signoff-steps
+	scripts/ci_steps.sh signoff-steps signoff-eco-steps
 
 signoff-steps:
 	@echo so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
 		so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency so-latency-gates
+
+signoff-eco-steps:
+	@echo $(SIGNOFF_ECO_STEPS)
 
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
@@ -140,9 +146,66 @@ so-latency: latency
 
 so-latency-gates: latency-gates
 
+# ECO SIGN-OFF
+# The ECO's top is built on Release 1.0's routed top and keeps Release 1.0's partition. Its own
+# checks read the ECO's database, sign-off run and patched RTL, and write to folders of their
+# own. The latency probes run with two seeds.
+SIGNOFF_ECO_STEPS := so-eco-build so-eco so-eco-clocks so-eco-lane-word so-eco-scan so-eco-flat \
+	so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates so-eco-standby
+ECO_TOP := build/pte_top_eco
+ECO_SIGNOFF := build/signoff/pte_top_eco
+ECO_DESIGN := designs/pte_top_eco.json
+ECO_SEEDS := 1 2
+
+so-eco-build:
+	$(MAKE) -f flow/eco.mk
+
+so-eco:
+	$(SO) signoff/pte_top_eco.toml -j 8 --release --out $(ECO_SIGNOFF)
+
+# The clock plan's tables of the ECO go beside its figures, not into the documents.
+so-eco-clocks:
+	$(MAKE) clocks LEVEL=pte_top CLOCK_BUILD=$(ECO_TOP) CLOCK_OUT=build/clocks/pte_top_eco READ_GATE=u_read_gate
+	$(MAKE) clock-plan CLOCK_TOP=build/clocks/pte_top_eco CLOCK_PLAN_OUT=build/clocks/pte_top_eco/clock_plan_figures.rst \
+		CLOCK_RUN="ECO top of make signoff on $(shell git rev-parse --short HEAD)"
+
+so-eco-lane-word:
+	LEVEL=pte_top DESIGN=$(ECO_TOP)/final.def SPEF_SLOW=$(ECO_TOP)/results/6_final.spef \
+		SPEF_FAST=$(ECO_TOP)/results/6_final.spef \
+		openroad -exit -no_init -no_splash scripts/lane_word_pin_timing.tcl
+
+# The chains are release 1.0's, so their stitching record is the top's placement log.
+so-eco-scan:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_top RUN=pte_top_eco TOP_BUILD=$(abspath $(ECO_TOP)) \
+		TOP_RECORD=$(abspath build/pte_top/logs/3_3_place_gp.log)
+
+so-eco-flat:
+	FLAT_OUT=$(abspath build/flat_eco) FLAT_TOP_RESULTS=$(abspath $(ECO_TOP)/results) FLAT_TOP_STAGE=routed \
+		openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+so-eco-triage:
+	$(PYTHON) scripts/timing_triage.py --signoff $(ECO_SIGNOFF) --flat build/flat_eco
+
+so-eco-fourstate: eco-src
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_eco SOURCE=$(abspath $(ECO_SRC))
+
+so-eco-latency: eco-src
+	OUT=build/latency_eco DESIGN=$(ECO_DESIGN) PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" \
+		scripts/trigger_latency.sh
+
+so-eco-latency-gates: eco-src
+	OUT=build/latency_gates_eco TOP_NETLIST=$(ECO_TOP)/results/6_final.v DESIGN=$(ECO_DESIGN) \
+		PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" scripts/latency_gates.sh
+
+# Targets at TT: each disabled lane's 64x64 and the whole block with lanes 0 and 1 enabled, and
+# the whole block with all eight enabled.
+so-eco-standby: eco-src
+	OUT=build/standby_eco TOP_NETLIST=$(ECO_TOP)/results/6_final.v TOP_SPEF=$(ECO_TOP)/results/6_final.spef \
+		DESIGN=$(ECO_DESIGN) DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=35.0 ALL_LANES_MW=94.9 scripts/standby.sh
+
 # The sign-off figures of both levels into runs/signoff.csv, from the checks that make them.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
-record: record-lane record-top
+record: record-lane record-top record-eco
 
 record-lane:
 	$(SO) signoff/pte_lane.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_lane
@@ -150,16 +213,21 @@ record-lane:
 record-top:
 	$(SO) signoff/pte_top.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_top
 
+record-eco:
+	$(SO) signoff/pte_top_eco.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_top_eco
+
 # HAND-OFF VIEWS
 # Each view is copied from the build that sign-off judged. scripts/manifest.py stops before
 # copying when an input is missing or differs from what sign-off and the flow's keys recorded,
-# and otherwise writes build/handoff/manifest.txt.
+# and otherwise writes build/handoff/manifest.txt. The top's views come from the sign-off
+# configuration and build that VIEWS_TOP names, the ECO's unless pte_top is given.
 HANDOFF := build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_TOP ?= pte_top_eco
 VIEWS := \
-	pte_top.gds=build/pte_top/final.gds \
-	pte_top.v=build/pte_top/results/6_final.v \
-	pte_top.spef=build/signoff/pte_top/parasitics/SS.spef \
+	pte_top.gds=build/$(VIEWS_TOP)/final.gds \
+	pte_top.v=build/$(VIEWS_TOP)/results/6_final.v \
+	pte_top.spef=build/signoff/$(VIEWS_TOP)/parasitics/SS.spef \
 	pte_top.func.sdc=constraints/pte_top.func.sdc \
 	pte_top.shift.sdc=constraints/pte_top.shift.sdc \
 	pte_lane.gds=build/pte_lane/final.gds \
@@ -175,11 +243,11 @@ VIEWS := \
 views:
 	rm -rf $(HANDOFF) $(HANDOFF).partial build/checks/gds_merge.txt
 	mkdir -p build/checks
-	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top build/pte_top/final.gds \
-		--partition build/pte_lane/final.gds --block pte_lane --netlist build/pte_top/results/6_final.v \
+	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top build/$(VIEWS_TOP)/final.gds \
+		--partition build/pte_lane/final.gds --block pte_lane --netlist build/$(VIEWS_TOP)/results/6_final.v \
 		--lef build/pte_lane/abstract/pte_lane.lef --empty fakeregfile_64x64 --empty fakeram_256x128 \
 		--report build/checks/gds_merge.txt
-	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --level pte_top --level pte_lane \
+	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --level pte_top=$(VIEWS_TOP) --level pte_lane \
 		--gds-report build/checks/gds_merge.txt $(VIEWS)
 
 # MODEL AND BENCH
@@ -204,11 +272,16 @@ standby:
 	scripts/standby.sh
 
 # Clock, gating, Vt, utilization and gate-enable figures of a routed level, with its SPEF.
+# CLOCK_BUILD names another build of the level, and READ_GATE the deskew memories' read clock
+# gates, which are then reported and judged one by one.
+CLOCK_BUILD ?= build/$(LEVEL)
+CLOCK_OUT ?= build/clocks/$(LEVEL)
+READ_GATE ?=
 clocks:
 	mkdir -p build/clocks
-	LEVEL=$(LEVEL) DESIGN=build/$(LEVEL)/final.def OUT=build/clocks/$(LEVEL) \
-		SPEF_SLOW=build/$(LEVEL)/results/6_final.spef SPEF_FAST=build/$(LEVEL)/results/6_final.spef \
-		SPEF_TYPICAL=build/$(LEVEL)/results/6_final.spef LANE_FIGURES=build/clocks/pte_lane \
+	LEVEL=$(LEVEL) DESIGN=$(CLOCK_BUILD)/final.def OUT=$(CLOCK_OUT) READ_GATE=$(READ_GATE) \
+		SPEF_SLOW=$(CLOCK_BUILD)/results/6_final.spef SPEF_FAST=$(CLOCK_BUILD)/results/6_final.spef \
+		SPEF_TYPICAL=$(CLOCK_BUILD)/results/6_final.spef LANE_FIGURES=build/clocks/pte_lane \
 		openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 # Every endpoint within 5% of its clock's period in the sign-off's and the flat run's path
@@ -220,10 +293,12 @@ triage:
 # The clock plan's routed tables from both levels' clock figures. CLOCK_RUN names the run
 # that made the databases, as the document cites it.
 CLOCK_RUN ?= make signoff on $(shell git rev-parse --short HEAD)
+CLOCK_TOP ?= build/clocks/pte_top
+CLOCK_PLAN_OUT ?= doc/clock_plan_figures.rst
 clock-plan:
-	$(PYTHON) scripts/clock_plan.py --top build/clocks/pte_top --lane build/clocks/pte_lane \
+	$(PYTHON) scripts/clock_plan.py --top $(CLOCK_TOP) --lane build/clocks/pte_lane \
 		--planned doc/clock_plan_planned.csv --limits signoff --run "$(CLOCK_RUN)" \
-		--out doc/clock_plan_figures.rst
+		--out $(CLOCK_PLAN_OUT)
 
 # ECO
 # The released RTL stays as it is. Each patch in eco/ is applied, in name order, to a copy of

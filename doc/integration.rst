@@ -20,7 +20,10 @@ Hand-off views
 --------------
 
 ``make views`` collects the views from the build that ``make signoff`` made and writes them
-with a manifest to ``build/handoff``. None of them is kept in the repository.
+with a manifest to ``build/handoff``. None of them is kept in the repository. The top's views
+come from the ECO's database (``build/pte_top_eco``) and its own sign-off run, and the
+partition's from Release 1.0, which the ECO keeps. ``make views VIEWS_TOP=pte_top`` builds
+the package of Release 1.0's top instead.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the steps that a make target lists, one after another, and counts them.
+# Runs the steps that make targets list, one after another, and counts them.
 set -u
 cd "$(dirname "$0")/.."
 out=build/ci
@@ -24,9 +24,12 @@ step() {
   fi
 }
 
-list=${1:-ci-steps}
-for target in $(make -s "$list"); do
-  step "$target" make -s "$target"
+# Each argument names a target that lists steps, and the lists run in the order given.
+lists=${*:-ci-steps}
+for list in $lists; do
+  for target in $(make -s "$list"); do
+    step "$target" make -s "$target"
+  done
 done
 
 echo

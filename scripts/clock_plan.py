@@ -30,6 +30,7 @@ FIELDS = {
     "tree": 3,
     "pin_load": 4,
     "ungated": 2,
+    "read_gate": 10,
 }
 
 PLANNED_SEGMENTS = {
@@ -122,10 +123,13 @@ class Figures:
     @staticmethod
     def split(kind, fields):
         keys = {"source": 3, "limit": 1, "region": 4, "slew": 3, "leg": 3, "lane_leg": 3, "stage": 4,
-                "gate": 1, "gated": 2, "tree": 1, "pin_load": 3, "ungated": 1}[kind]
+                "gate": 1, "gated": 2, "tree": 1, "pin_load": 3, "ungated": 1}.get(kind)
         if kind == "gate":
             name, cell, port, flops, mode, corner, setup, hold = fields
             return (unescape(name), mode, corner), (cell, port, flops, setup, hold)
+        if kind == "read_gate":
+            lane, name, cell, mode, corner, setup, hold, clock, pin, offset = fields
+            return (lane, mode, corner), (unescape(name), cell, setup, hold, clock, pin, offset)
         key = tuple(unescape(field) for field in fields[:keys])
         return key, tuple(unescape(field) for field in fields[keys:])
 
@@ -434,6 +438,25 @@ GATE_HEADER = ["gate", "cell", "clock", "flops at the gate", "buffers behind, in
                "setup FF (ps)", "hold SS (ps)", "hold FF (ps)", "shift hold (ps)"]
 
 
+def read_gate_table(top):
+    """The deskew memories' read clock gates, where the top's figures have them."""
+    if not top.records["read_gate"]:
+        return []
+    rows = []
+    for lane in range(8):
+        slow = top.get("read_gate", str(lane), "func", "slow")
+        row = [str(lane), f"``{slow[0]}``", slow[1].replace("_ASAP7_75t", "")]
+        for index, what in ((2, "setup"), (3, "hold"), (5, "read clock pin"), (6, "offset")):
+            for corner in CORNERS:
+                row.append(ps(top.value("read_gate", (str(lane), "func", corner), index,
+                                        f"{what} of the read gate of lane {lane}")))
+        rows.append(row)
+    header = ["lane", "gate", "cell"]
+    for what in ("enable setup", "enable hold", "read clock pin", "against the region's mean"):
+        header += [f"{what} {CORNER_NAMES[corner]} (ps)" for corner in CORNERS]
+    return table("Read clock gates of the deskew memories, functional mode", header, rows)
+
+
 def trees_of(figures):
     return {key[0]: value for key, value in figures.records["tree"].items()}
 
@@ -537,6 +560,7 @@ def generate(arguments):
     lane_gates = sorted(lane_level.gate_order, key=lambda name: (not name.startswith("u_lane_clock_gate"),
                                                                  name.count("["), natural(name)))
     lines += table("Gates of the partition, enable slack", GATE_HEADER, gate_rows(lane_level, lane_trees, lane_gates))
+    lines += read_gate_table(top)
     lines += gated_table(top, lane_level)
     lines += ungated_table(top)
     return "\n".join(lines).rstrip() + "\n"

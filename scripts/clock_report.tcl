@@ -296,6 +296,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   set setup_worst ""
   set hold_worst ""
   set failing {}
+  set enable_slack [dict create]
   foreach inst [$block getInsts] {
     if {![is_gate $inst]} {
       continue
@@ -313,6 +314,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     set gate_name "[$inst getName] [[$inst getMaster] getName]"
     if {$driver_tied} {
       figure gate_slack "{$gate_name tied tied}"
+      dict set enable_slack [$inst getName] {tied tied}
       continue
     }
     set pin [sta::find_pin [pin_name $enable]]
@@ -321,10 +323,12 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         || abs([lindex $slacks 0]) > 1e20 || abs([lindex $slacks 1]) > 1e20} {
       lappend failing "[$inst getName] unconstrained"
       figure gate_slack "{$gate_name - -}"
+      dict set enable_slack [$inst getName] {- -}
       continue
     }
     lassign $slacks setup hold
     figure gate_slack "{$gate_name $setup $hold}"
+    dict set enable_slack [$inst getName] $slacks
     if {$setup_worst eq "" || $setup < $setup_worst} {
       set setup_worst $setup
     }
@@ -428,6 +432,57 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     }
     dict for {module count} $modules {
       figure ungated_flops "{$module $count}"
+    }
+  }
+
+  # READ GATES
+  # READ_GATE names the gate in front of each lane's deskew memory read clock, in the band as
+  # g_band[n].READ_GATE.u_icg. Each must clock that memory's read clock pin and nothing else.
+  # The pin's arrival is set against the mean arrival at the matcher region's registers, whose
+  # region it stays in.
+  proc plain {name} {
+    return [string map [list \\ {}] $name]
+  }
+
+  if {$level eq "pte_top" && [info exists ::env(READ_GATE)] && $::env(READ_GATE) ne ""} {
+    set total 0.0
+    set count 0
+    foreach iterm [dict get $regions matcher] {
+      set value [arrival $iterm]
+      if {![[[$iterm getInst] getMaster] isBlock] && $value ne ""} {
+        set total [expr {$total + $value}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      figure matcher_register_mean [expr {$total / $count}]
+    }
+    foreach lane $lanes {
+      set gate ""
+      foreach name [dict keys $enable_slack] {
+        if {[plain $name] eq "g_band\[$lane\].$::env(READ_GATE).u_icg"} {
+          set gate [$block findInst $name]
+        }
+      }
+      if {$gate eq ""} {
+        continue
+      }
+      set name [$gate getName]
+      figure read_gate$lane "{$name [[$gate getMaster] getName] [dict get $enable_slack $name]}"
+      figure read_gate${lane}_clk [arrival [$gate findITerm CLK]]
+      set loads 0
+      foreach iterm $sinks_of(core) {
+        if {[lsearch -exact [dict get $::sink_gates [pin_name $iterm]] $name] < 0} {
+          continue
+        }
+        incr loads
+        if {[plain [[$iterm getInst] getName]] eq "g_band\[$lane\].u_deskew_rf.u_macro"} {
+          figure read_gate${lane}_pin "{[pin_name $iterm] [arrival $iterm]}"
+        } else {
+          figure read_gate${lane}_stray "{[pin_name $iterm]}"
+        }
+      }
+      figure read_gate${lane}_loads $loads
     }
   }
 
@@ -1023,6 +1078,50 @@ foreach session $timing_sessions {
   }
   result "gate enable setup" "[get $figures gates] gates" $label $gate_setup 0 ">="
   result "gate enable hold" "[get $figures gates] gates" $label $gate_hold 0 ">="
+
+  # READ GATES
+  # A read gate must exist for every lane, clock its own lane's read clock pin alone, and meet
+  # setup and hold on its enable.
+  if {$level eq "pte_top" && [info exists ::env(READ_GATE)] && $::env(READ_GATE) ne ""} {
+    set mean [get $figures matcher_register_mean]
+    foreach lane $lanes {
+      set entry [get $figures read_gate$lane]
+      if {$entry eq ""} {
+        lappend rows "note: $label no read gate g_band\[$lane\].$::env(READ_GATE).u_icg"
+        result "read gate loads" "lane $lane" $label "" 0 "<=" pins
+        result "read gate enable setup" "lane $lane" $label "" 0 ">="
+        result "read gate enable hold" "lane $lane" $label "" 0 ">="
+        lappend plan_rows "read_gate $lane - - $label - - - - -"
+        continue
+      }
+      lassign $entry name cell setup hold
+      lassign [get $figures read_gate${lane}_pin] pin pin_arrival
+      set stray [get_all $figures read_gate${lane}_stray]
+      foreach load [lrange $stray 0 4] {
+        lappend rows "note: $label read gate $name also clocks $load"
+      }
+      if {$pin eq ""} {
+        lappend rows "note: $label read gate $name clocks no read clock pin of lane $lane's memory"
+      }
+      result "read gate loads" "lane $lane" $label [expr {$pin eq "" ? "" : [llength $stray]}] 0 "<=" pins
+      if {$setup in {- tied}} {
+        lappend rows "note: $label read gate $name enable is [expr {$setup eq "tied" ? "tied" : "unconstrained"}]"
+        set setup ""
+        set hold ""
+      }
+      result "read gate enable setup" "lane $lane" $label $setup 0 ">="
+      result "read gate enable hold" "lane $lane" $label $hold 0 ">="
+      set clock [expr {$tree ? [get $figures read_gate${lane}_clk] : ""}]
+      set pin_arrival [expr {$tree ? $pin_arrival : ""}]
+      set offset [difference $pin_arrival $mean]
+      if {$offset ne ""} {
+        lappend rows "note: $label lane $lane read clock pin $pin at [format %.1f $pin_arrival] ps,\
+          [format %+.1f $offset] ps against the matcher region's mean register arrival of [format %.1f $mean] ps"
+      }
+      lappend plan_rows "read_gate $lane $name $cell $label [value $setup] [value $hold] [value $clock]\
+        [value $pin_arrival] [value $offset]"
+    }
+  }
 }
 
 # STRUCTURE

@@ -3,10 +3,10 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$root/build/flat"}]
 set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : "all"}]
-set threads 4
+set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 4}]
 set lanes {0 1 2 3 4 5 6 7}
 set lane_results $root/build/pte_lane/results
-set top_results $root/build/pte_top/results
+set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_RESULTS) : "$root/build/pte_top/results"}]
 
 proc fail {message} {
   puts "flat: FAIL $message"
@@ -259,18 +259,19 @@ if {$step eq "time"} {
 # The routed top brings its own netlist and SPEF. Until then the top is timed from its newest
 # placed DEF, with wires estimated from placement.
 # FLAT_TOP_STAGE set to routed or placed overrides that choice, and FLAT_LANE_NETLIST and
-# FLAT_LANE_SPEF replace the partition's files.
+# FLAT_LANE_SPEF replace the partition's files. FLAT_TOP_RESULTS names another results folder
+# of the top, such as an ECO's, which may hold the routed stage alone.
 file mkdir $out
 set lane_netlist [expr {[info exists ::env(FLAT_LANE_NETLIST)] ? $::env(FLAT_LANE_NETLIST) : "$lane_results/6_final.v"}]
 set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? $::env(FLAT_LANE_SPEF) : "$lane_results/6_final.spef"}]
-require [list $lane_netlist $lane_spef $top_results/3_place.odb]
 set stage [expr {[info exists ::env(FLAT_TOP_STAGE)] ? $::env(FLAT_TOP_STAGE) : "newest"}]
-set routed [expr {[file exists $top_results/6_final.v] && [file exists $top_results/6_final.spef] &&
-                  [file mtime $top_results/6_final.spef] >= [file mtime $top_results/3_place.odb]}]
 if {$stage eq "routed"} {
+  require [list $lane_netlist $lane_spef]
   set routed 1
-} elseif {$stage eq "placed"} {
-  set routed 0
+} else {
+  require [list $lane_netlist $lane_spef $top_results/3_place.odb]
+  set routed [expr {$stage ne "placed" && [file exists $top_results/6_final.v] && [file exists $top_results/6_final.spef]
+                    && [file mtime $top_results/6_final.spef] >= [file mtime $top_results/3_place.odb]}]
 }
 if {$routed} {
   require [list $top_results/6_final.v $top_results/6_final.spef]

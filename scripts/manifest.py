@@ -105,6 +105,8 @@ def check_level(level, view_sources, problems, tracked):
         problems.append(f"missing: {report_path}, so no sign-off run stands behind {level}")
         return None
     report = json.load(open(report_path))
+    if committed_sha256(f"signoff/{level}.toml") is None:
+        problems.append(f"stale: signoff/{level}.toml, the configuration of {level}, is not in the commit")
     if not report.get("inputs"):
         problems.append(f"{report_path} lists no inputs, so its run can't be tied to the views")
 
@@ -153,6 +155,13 @@ def check_parasitics(source, problems):
     problems.append(f"{os.path.dirname(source)} holds different SPEF per corner ({', '.join(digests)}); "
                     "hand each corner off as its own view")
     return None
+
+
+def check_layout(source, level, report, problems):
+    """A layout handed off must be a file that sign-off read, by its content."""
+    judged = {digest for path, digest in report.get("inputs", {}).items() if path.endswith(".gds")}
+    if os.path.exists(source) and sha256(source) not in judged:
+        problems.append(f"stale: {source} is no GDS that the sign-off of {level} read")
 
 
 def check_netlist(source, level, problems):
@@ -204,13 +213,16 @@ def level_lines(level, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--level", action="append", required=True)
+    parser.add_argument("--level", action="append", required=True,
+                        help="LEVEL, or LEVEL=CONFIG where the level's views come from another sign-off "
+                             "configuration and build, such as an ECO's")
     parser.add_argument("--gds-report", required=True, help="summary of the GDS merge check")
     parser.add_argument("views", nargs="+", help="NAME=SOURCE")
     args = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
     views = [tuple(view.split("=", 1)) for view in args.views]
+    configs = dict(level.split("=", 1) if "=" in level else (level, level) for level in args.level)
     problems = []
     tracked = set()
 
@@ -222,19 +234,21 @@ def main():
             problems.append(f"stale: {source} in the tree differs from the commit")
     if not os.path.exists(args.gds_report):
         problems.append(f"missing: {args.gds_report}")
-    reports = {level: check_level(level, [source for _, source in views], problems, tracked)
-               for level in args.level}
+    reports = {config: check_level(config, [source for _, source in views], problems, tracked)
+               for config in configs.values()}
     spef_corners = {}
     for name, source in views:
-        level = next((level for level in args.level if name.startswith(level)), None)
+        level = next((level for level in configs if name.startswith(level)), None)
         if level is None:
-            problems.append(f"{name} belongs to no level of {', '.join(args.level)}")
+            problems.append(f"{name} belongs to no level of {', '.join(configs)}")
         elif not os.path.exists(source):
             continue
         elif name.endswith(".spef"):
             spef_corners[name] = check_parasitics(source, problems)
         elif source.endswith("/results/6_final.v"):
-            check_netlist(source, level, problems)
+            check_netlist(source, configs[level], problems)
+        elif name.endswith(".gds") and reports[configs[level]] is not None:
+            check_layout(source, configs[level], reports[configs[level]], problems)
 
     if problems:
         for problem in problems:

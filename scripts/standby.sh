@@ -14,9 +14,11 @@ top_netlist=${TOP_NETLIST:-build/pte_top/results/6_final.v}
 lane_netlist=${LANE_NETLIST:-build/pte_lane/results/6_final.v}
 top_spef=${TOP_SPEF:-build/pte_top/results/6_final.spef}
 lane_spef=${LANE_SPEF:-build/pte_lane/results/6_final.spef}
+design=${DESIGN:-designs/pte_top.json}
+threads=${THREADS:-4}
 rm -rf "$out"
 mkdir -p "$out"
-for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef"; do
+for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" "$design"; do
   [ -r "$file" ] || fail "can't read $file"
 done
 started=$(date +%s)
@@ -28,12 +30,14 @@ python3 scripts/liberty_cells.py --platform "$platform" --netlist "$top_netlist"
 # BUILD
 # The gate-level bench of the latency runs, with SAIF tracing. Instance names such as _10971_
 # are traced only with --trace-underscore.
-bench=$(python3 -c "import json; d = json.load(open('designs/pte_top.json')); print(' '.join(d['bench']['files']))")
+bench=$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['bench']['files']))" "$design")
+package=$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(f for f in d['files'] if f.endswith('/pte_pkg.sv')))" "$design")
+[ -n "$package" ] || fail "no pte_pkg.sv among the files of $design"
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --trace-saif --trace-underscore --cc --main --exe --prefix Vbench --top-module pte_tb -o bench \
   --output-groups 4 --output-split-cfuncs 1000 --Mdir "$out/obj" "$out/cells.sv" "$lane_netlist" \
-  "$top_netlist" models/fakeregfile_64x64.v models/fakeram_256x128.v rtl/pte_pkg.sv $bench \
+  "$top_netlist" models/fakeregfile_64x64.v models/fakeram_256x128.v $package $bench \
   tb/pte_activity_dump.sv > "$out/build.log" 2>&1 ||
   ! make -s -C "$out/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1; then
   grep -m 20 "%Error\|error:" "$out/build.log" || tail -20 "$out/build.log"
@@ -74,7 +78,7 @@ sessions=()
 for run in two_lanes all_lanes; do
   ACTIVITY="$out/$run.saif" OUT="$out/$run.tsv" TOP_NETLIST="$top_netlist" LANE_NETLIST="$lane_netlist" \
     TOP_SPEF="$top_spef" LANE_SPEF="$lane_spef" MACRO_LIBS="$out/libs" \
-    sta -exit -no_init -no_splash -threads 4 scripts/standby_power.tcl > "$out/$run.power.log" 2>&1 &
+    sta -exit -no_init -no_splash -threads "$threads" scripts/standby_power.tcl > "$out/$run.power.log" 2>&1 &
   sessions+=($!)
 done
 status=0
@@ -86,8 +90,15 @@ for run in two_lanes all_lanes; do
 done
 [ "$status" -eq 0 ] || fail "power analysis failed, see $out/*.power.log"
 
-python3 scripts/standby_report.py --two "$out/two_lanes.tsv" --all "$out/all_lanes.tsv" --out "$out/summary.txt" ||
-  fail "the figures do not hold, see $out/summary.txt"
+# TARGETS
+# Each limit in mW is judged where it is given: a disabled lane's 64x64, and the whole block
+# with lanes 0 and 1 enabled and with all eight.
+limits=()
+[ -z "${DISABLED_REGFILE_MW:-}" ] || limits+=(--disabled-regfile-mw "$DISABLED_REGFILE_MW")
+[ -z "${TWO_LANES_MW:-}" ] || limits+=(--two-lanes-mw "$TWO_LANES_MW")
+[ -z "${ALL_LANES_MW:-}" ] || limits+=(--all-lanes-mw "$ALL_LANES_MW")
+python3 scripts/standby_report.py --two "$out/two_lanes.tsv" --all "$out/all_lanes.tsv" "${limits[@]}" \
+  --out "$out/summary.txt" || fail "the figures do not hold, see $out/summary.txt"
 finished=$(date +%s)
 echo "build $((built - started)) s, runs $((simulated - built)) s, power $((finished - simulated)) s" >> "$out/summary.txt"
 cat "$out/windows.txt" "$out/summary.txt"

@@ -214,5 +214,26 @@ foreach key [lsort [dict keys $totals]] {
   puts $table [join [concat $key [dict get $totals $key]] \t]
 }
 close $table
+
+# MEMORY CLOCK PINS
+# A memory model charges its clock pin's energy on every edge that the pin sees. A pin that
+# takes the clock's own rate (origin clock) is charged whether or not a gate above it is shut.
+set table [open [file rootname $out].clocks.tsv w]
+puts $table "instance\tpin\tclock\tdensity_per_ns\tduty\torigin"
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical] || ![string match fake* [get_property $inst ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    lassign [get_property $pin activity] density duty origin
+    puts $table [join [list [get_full_name $inst] [lindex [split [get_full_name $pin] /] end] \
+      [clock_names [get_property $pin clocks]] [format %.4f [expr {$density * 1e-9}]] [format %.3f $duty] \
+      $origin] \t]
+  }
+}
+close $table
 report_power > [file rootname $out].report
 puts "standby_power: $instances cells in [dict size $totals] groups written to $out"

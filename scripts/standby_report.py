@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
+from pathlib import Path
 
 PARTITIONS = ["top"] + [f"lane{lane}" for lane in range(8)]
 ENABLED = ["lane0", "lane1"]
@@ -10,6 +12,8 @@ DISABLED = [f"lane{lane}" for lane in range(2, 8)]
 # A gated clock tree keeps its leakage and the internal power of cells whose inputs are held.
 # Its dynamic power in a disabled lane must stay below this share of an enabled lane's.
 STOPPED_SHARE = 0.01
+
+LANE_REGFILE = re.compile(r"^g_band\\?\[(\d+)\\?\]\.u_deskew_rf\.u_macro$")
 
 
 def fail(message):
@@ -98,11 +102,70 @@ def top_tables(two, all_lanes):
     return lines
 
 
+def memory_clocks(path):
+    """Clock pins of the memories, as standby_power.tcl writes them beside the group table."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    rows = list(csv.DictReader(open(path), delimiter="\t"))
+    if not rows:
+        fail(f"no memory clock pins in {path}")
+    lines = ["Memory clock pins, lanes 0 and 1 enabled (edges per ns)", "",
+             f"{'pin':<40} {'clock':<10} {'edges':>7} {'duty':>6}  origin"]
+    for row in rows:
+        try:
+            density = float(row["density_per_ns"])
+            duty = float(row["duty"])
+        except (KeyError, TypeError, ValueError):
+            fail(f"unparsed row in {path}: {row}")
+        lines.append(f"{row['instance'] + '/' + row['pin']:<40} {row['clock']:<10} {density:7.3f} {duty:6.3f}  "
+                     f"{row['origin']}")
+    return lines
+
+
+def regfile_power(rows):
+    """Power of each lane's 64x64 at the top, in uW, by lane."""
+    found = {}
+    for row in rows:
+        match = LANE_REGFILE.match(row["clock"])
+        if row["partition"] == "top" and row["group"] == "memories" and match:
+            found[int(match.group(1))] = row["total_w"] * 1e6
+    missing = [lane for lane in range(8) if lane not in found]
+    if missing:
+        fail(f"no 64x64 found for lanes {missing}")
+    return found
+
+
+def targets(args, two, all_lanes):
+    """Lines of the targets that were given, and whether all of them are met."""
+    lines = []
+    met = True
+
+    def judge(label, value_mw, limit_mw):
+        nonlocal met
+        verdict = "PASS" if value_mw <= limit_mw else "FAIL"
+        met = met and verdict == "PASS"
+        lines.append(f"target {label}: {value_mw:.3f} mW, at most {limit_mw:.3f} mW, {verdict}")
+
+    if args.disabled_regfile_mw is not None:
+        regfiles = regfile_power(two)
+        for lane in sorted(int(name[4:]) for name in DISABLED):
+            judge(f"lane {lane} 64x64, lane disabled", regfiles[lane] / 1000.0, args.disabled_regfile_mw)
+    if args.two_lanes_mw is not None:
+        judge("block, lanes 0 and 1 enabled", power(two, PARTITIONS) * len(PARTITIONS) / 1000.0, args.two_lanes_mw)
+    if args.all_lanes_mw is not None:
+        judge("block, all eight lanes enabled", power(all_lanes, PARTITIONS) * len(PARTITIONS) / 1000.0,
+              args.all_lanes_mw)
+    return lines, met
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--two", required=True)
     parser.add_argument("--all", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--disabled-regfile-mw", type=float, help="limit for each disabled lane's 64x64")
+    parser.add_argument("--two-lanes-mw", type=float, help="limit for the block with lanes 0 and 1 enabled")
+    parser.add_argument("--all-lanes-mw", type=float, help="limit for the block with all eight lanes enabled")
     args = parser.parse_args()
 
     two = read(args.two)
@@ -120,6 +183,7 @@ def main():
     lines += split_table("All eight lanes enabled (uW)", all_lanes) + [""]
     lines += lane_table(two, all_lanes) + [""]
     lines += top_tables(two, all_lanes) + [""]
+    lines += memory_clocks(Path(args.two).with_suffix(".clocks.tsv")) + [""]
 
     # GATE CHECK
     stopped = max(dynamic(two, [lane], "clock_tree", "core_clk") for lane in DISABLED)
@@ -127,10 +191,15 @@ def main():
     verdict = "stopped" if running > 0 and stopped < STOPPED_SHARE * running else "NOT STOPPED"
     lines.append(f"core_clk tree dynamic power: at most {stopped:.2f} uW in a disabled lane, at least "
                  f"{running:.2f} uW in an enabled one ({verdict}, limit {STOPPED_SHARE:.0%})")
+
+    # TARGETS
+    target_lines, met = targets(args, two, all_lanes)
+    if target_lines:
+        lines += [""] + target_lines + [f"standby targets: {'PASS' if met else 'FAIL'}"]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if verdict != "stopped":
+    if verdict != "stopped" or not met:
         sys.exit(1)
 
 

@@ -448,14 +448,17 @@ def incomplete_groups(paths, periods):
 
 
 # SOURCES
+# The level is the design's top as the report names it, so that a configuration of its own,
+# such as an ECO's, is read as the level that it signs off.
 def read_signoff(folder, constraints_folder):
-    level = folder.name
-    if level not in ("pte_top", "pte_lane"):
-        fail(f"{folder}: sign-off folder of an unknown level (pte_top or pte_lane expected)")
     report = folder / "report.json"
     if not report.is_file():
         fail(f"missing report {report}")
-    figures = json.loads(report.read_text()).get("figures", {})
+    content = json.loads(report.read_text())
+    level = content.get("top")
+    if level not in ("pte_top", "pte_lane"):
+        fail(f"{report}: sign-off of an unknown level {level!r} (pte_top or pte_lane expected)")
+    figures = content.get("figures", {})
     results = []
     for mode in MODES:
         constraints = constraint_periods(constraints_folder / f"{level}.{mode}.sdc")
@@ -476,7 +479,7 @@ def read_signoff(folder, constraints_folder):
                     fail(f"{source}: worst slack {reported:.4f} ns differs from the sign-off's {figure:.4f} ns")
                 near = near_critical(paths, periods, scale)
                 note = incomplete_groups(paths, periods)
-                results.append((f"{level} sign-off", level, mode, corner, check, periods, scale, near, note))
+                results.append((f"{folder.name} sign-off", level, mode, corner, check, periods, scale, near, note))
     return results
 
 

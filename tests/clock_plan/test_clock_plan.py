@@ -89,3 +89,41 @@ def test_missing_level_fails(tmp_path):
     assert result.returncode == 1
     assert "make clocks LEVEL=pte_lane" in result.stderr
     assert not out.exists()
+
+
+# READ GATES
+# An ECO's top adds a gate in front of each deskew memory's read clock, which the report gives
+# one line per lane, mode and corner.
+def read_gate_lines(skip=None):
+    lines = []
+    for lane in range(8):
+        for mode in ("func", "shift"):
+            for corner in ("slow", "fast"):
+                if (lane, mode, corner) == skip:
+                    continue
+                lines.append(f"read_gate {lane} g_band\\[{lane}\\].u_read_gate.u_icg ICGx1_ASAP7_75t_R {mode} "
+                             f"{corner} 402.5 51.2 471.0 498.3 -12.4\n")
+    return "".join(lines)
+
+
+def test_read_gate_table(tmp_path):
+    result, out = run(tmp_path, edit=("pte_top", lambda text: text + read_gate_lines()))
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert "Read clock gates of the deskew memories, functional mode (generated)" in text
+    assert "``g_band[7].u_read_gate.u_icg``" in text
+
+
+def test_read_gate_missing_corner_fails(tmp_path):
+    result, out = run(tmp_path, edit=("pte_top", lambda text: text + read_gate_lines(skip=(3, "func", "fast"))))
+    assert result.returncode == 1
+    assert "no read_gate figure for 3 func fast" in result.stderr
+    assert not out.exists()
+
+
+def test_read_gate_unmeasured_fails(tmp_path):
+    lines = read_gate_lines().replace("read_gate 5 g_band\\[5\\].u_read_gate.u_icg ICGx1_ASAP7_75t_R func slow 402.5",
+                                      "read_gate 5 g_band\\[5\\].u_read_gate.u_icg ICGx1_ASAP7_75t_R func slow -")
+    result, out = run(tmp_path, edit=("pte_top", lambda text: text + lines))
+    assert result.returncode == 1
+    assert "clock_plan: FAIL" in result.stderr

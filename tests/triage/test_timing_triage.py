@@ -206,7 +206,7 @@ def write_tree(root):
             (run / "hold.rpt").write_text(HOLD_REPORT)
             figures[f"setup_slack_{mode}_{corner}_ns"] = 0.0176
             figures[f"hold_slack_{mode}_{corner}_ns"] = -0.0012
-    (signoff / "report.json").write_text(json.dumps({"figures": figures}))
+    (signoff / "report.json").write_text(json.dumps({"top": "pte_top", "figures": figures}))
 
     flat = root / "flat"
     for mode in ("func", "shift"):
@@ -318,3 +318,22 @@ def test_unknown_macro_instance_fails(tree):
     result = run_triage(*tree)
     assert result.returncode == 1
     assert "does not fit the known fakeram_256x128 instances" in result.stderr
+
+
+def test_unknown_level_fails(tree):
+    constraints, signoff, flat = tree
+    report = signoff / "report.json"
+    report.write_text(report.read_text().replace('"top": "pte_top"', '"top": "pte_other"'))
+    result = run_triage(*tree)
+    assert result.returncode == 1
+    assert "unknown level 'pte_other'" in result.stderr
+
+
+# A configuration of its own, such as an ECO's, is read as the level that its report names.
+def test_own_configuration_reads_as_its_level(tree):
+    constraints, signoff, flat = tree
+    eco = signoff.parent / "pte_top_eco"
+    signoff.rename(eco)
+    result = run_triage(constraints, eco, flat)
+    assert result.returncode == 0, result.stderr
+    assert counts(result.stdout, "pte_top_eco sign-off, func, SS, setup:")["matcher loop (256x128)"] == 1

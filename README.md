@@ -94,8 +94,9 @@ make latency-gates           # the probe on both routed netlists
 make standby                 # routed top's power with two lanes enabled against eight
 make record                  # the sign-off figures into runs/signoff.csv
 make cases                   # regenerate the bench cases from the reference model
-make signoff                 # both levels from this checkout to GDS, sign-off and own scripts
+make signoff                 # both levels and the ECO's top from this checkout to GDS, sign-off and own scripts
 make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest in build/handoff
+make views VIEWS_TOP=pte_top # the same with Release 1.0's top in place of the ECO's
 ```
 
 `make ci` runs the model's tests, checks that the committed cases equal the generator's output,
