@@ -214,7 +214,7 @@ record-top:
 	$(SO) signoff/pte_top.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_top
 
 record-eco:
-	$(SO) signoff/pte_top_eco.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_top_eco
+	$(SO) signoff/pte_top_eco.toml -j 8 --only $(RECORD_CHECKS),clocks --record --out build/record/pte_top_eco
 
 # HAND-OFF VIEWS
 # Each view is copied from the build that sign-off judged. scripts/manifest.py stops before

@@ -30,3 +30,18 @@ pte_top,setup_slack_ns,0.013969
 pte_top,synth_cells,18356
 pte_top,timed_endpoints,21366
 pte_top,wire_length_um,388757
+pte_top_eco,bench_lane_rate_mbps,8100.4
+pte_top_eco,cell_area_um2,4725.61
+pte_top_eco,core_area_um2,69402
+pte_top_eco,die_area_um2,71033.8
+pte_top_eco,die_aspect_ratio,5.91133
+pte_top_eco,excepted_endpoints,316
+pte_top_eco,exceptions,22
+pte_top_eco,hold_slack_ns,0.019191
+pte_top_eco,max_delays_ns,4.888
+pte_top_eco,period_ns,0.888
+pte_top_eco,power_mw,101.165
+pte_top_eco,setup_slack_ns,0.014257
+pte_top_eco,synth_cells,18321
+pte_top_eco,timed_endpoints,21382
+pte_top_eco,wire_length_um,388929
