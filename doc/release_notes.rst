@@ -1,16 +1,41 @@
 Sloop-PTE release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 stops the read clock of a disabled lane's deskew memory. It is a functional ECO on
+release 1.0's routed top, and the partition is release 1.0's.
+
+- Each lane's 64x64 reads on its own gate (``g_band[N].u_read_gate``), enabled by the lane's
+  regional gate enable, so the read clock runs only while the lane's write clock runs. The
+  sequencing of the regional gate covers a read in flight at a disable (16 edges to spare) and
+  the first read after an enable (8 edges of clock before it). The specification's section
+  Deskew read clock gate gives the design, and review findings E1 to E6 its review.
+- The RTL change and the ECO's own test are a patch in ``eco/``. ``make eco-test`` shows no read
+  clock edge at a disabled lane's memory and checks every read against the writes. It fails on
+  release 1.0's RTL and on a gate enabled by ``lane_run``.
+- ``flow/eco.mk`` and ``flow/eco.tcl`` edit release 1.0's routed database. The gates replace the
+  buffers that drove each read clock pin alone, the enables get hold buffers, and one repeater
+  of the worst path is upsized in place. ``signoff/pte_top_eco.toml`` holds the top's limits, a
+  frozen table of release 1.0's ports, pins, outline and placement, and the ECO's targets.
+- ``make signoff`` rebuilds release 1.0, signs off both levels, applies the ECO and signs it
+  off, and runs every own script on both tops. ``make views`` now hands off the ECO's top.
+
+The release run, its figures and the standby power before and after are in the run record
+Release 1.1 (``runs/release_1_1.rst``).
+
 Release 1.0
 -----------
 
-Release 1.0 is commit 329477d. On a clean clone of that commit beside the working checkout,
-``make signoff`` rebuilt both levels from their sources and ran the sign-off command at the release
-bars on each. Both gave SIGNOFF PASS, with the locked limits compared in the same run. Every own
-script passed except the top's scan shift, whose bench met the register file model's access
-check during shift. The bench was corrected in the next commit, and the scan shift then passed on
-the same build. ``make views`` built the hand-off package from the same build. The run record is
-Release 1.0 (``runs/release_1_0.rst``).
+Release 1.0 is commit f74c4b6. On a clean clone of that commit beside the working checkout,
+``make signoff`` rebuilt both levels from their sources, ran the sign-off command at the release
+bars on each, and ran every own script. Both levels gave SIGNOFF PASS, with the locked limits
+compared in the same run, and all 14 steps passed. An earlier run on 329477d had passed
+sign-off at both levels, but the top's scan shift failed there, because its bench met the
+register file model's access check during shift. The bench was corrected in b245638.
+``make views`` built the hand-off package from the run on 329477d, whose layouts are the same.
+The run record is Release 1.0 (``runs/release_1_0.rst``).
 
 Changes since the RTL freeze
 ----------------------------

@@ -9,53 +9,57 @@ eight 64x64 register files and one 256x128 RAM.
 
 ![Placed top level](doc/images/pte_top.png)
 
-**Release 1.0, commit 329477d: signed off at both levels at the release bars.** On a clean
-clone of 329477d beside the working checkout, `make signoff` (run `release_1_0` in `runs/`)
-rebuilt both levels, and the sign-off command gave SIGNOFF PASS at the release bars for
-`pte_lane` (28 checks) and `pte_top` (30 checks), with the locked limits compared in the same
-run. Every own script passed except the scan shift at the top, whose bench met the register
-file model's new access check during shift. The bench was corrected in the next commit and the
-scan shift then passed on the same build. `make views` built the hand-off package from that
-build. The RTL was frozen at be2dbc7 and changed since only for review findings C3 and C4 (see
-the specification, section RTL freeze, and `doc/release_notes.rst`). The block holds 152,498
-placed cells (14,161 in each partition, 39,210 at the top) against the 192,000 of the first
-plan, because the partition came out at half its planned size. Known limitations are listed in
-the specification.
+**Release 1.1, commit 19db514: signed off at the release bars.** Release 1.1 stops the read
+clock of a disabled lane's deskew memory, as a functional ECO on release 1.0's routed top (see
+the specification, section Deskew read clock gate, and `doc/release_notes.rst`). On a clean
+clone of 19db514 beside the working checkout, `make signoff` (run `release_1_1` in `runs/`)
+rebuilt release 1.0 and signed off `pte_lane` and `pte_top`, applied the ECO and signed off its
+configuration `pte_top_eco`, all with SIGNOFF PASS at the release bars and the locked limits
+compared, and ran every own script on both tops. `make views` built the hand-off package from
+the ECO's top. Release 1.0 is commit f74c4b6, on which every step of `make signoff` passed
+(run `release_1_0`). The block holds 152,507 placed cells (14,161 in each partition, 39,219 at
+the top) against the 192,000 of the first plan, because the partition came out at half its
+planned size. Known limitations are listed in the specification.
 
 ## Targets and results
 
 Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
-unless stated. All come from run `release_1_0` on 329477d: the sign-off command's reports under
-`build/signoff/` and the own scripts' reports.
+unless stated. All come from run `release_1_1` on 19db514, the top's from the ECO's database:
+the sign-off command's reports under `build/signoff/` and the own scripts' reports. Release 1.0's
+figures are in its run record.
 
 | target | limit | result | check |
 |---|---|---|---|
 | die, top | 73,000 um2 or less, aspect 5.4 to 6.6 | 648 x 109.62 um, 71,034 um2, 5.91:1 | sign-off goals |
 | die, partition | 4,150 to 4,450 um2 | 68 x 63.45 um, 4,315 um2 | sign-off goals |
 | sustained lane rate, worst lane | 8100 Mb/s or more | 8100.4 | bench `workload` |
-| setup / hold slack, func and shift, SS to FF | 0 or more | top +14.0 / +19.0 ps, partition +161.3 / +17.9 ps | sign-off slack |
-| flat setup / hold across the hierarchy | 0 or more | +20.2 / +17.5 ps | `scripts/flat_timing.tcl` |
-| `core_clk` insertion | 600 ps or less | 584 ps (shift), 528 ps (func) | `scripts/clock_report.tcl` |
-| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 75 / 50 / 14 ps | `scripts/clock_report.tcl` |
-| `lane_clk` insertion / skew | 350 / 80 ps | 239 / 17 ps | `scripts/clock_report.tcl` |
+| setup / hold slack, func and shift, SS to FF | 0 or more; ECO's setup no lower than 1.0's +14.0 ps | top +14.3 / +19.2 ps, partition +161.3 / +17.9 ps | sign-off slack and goals |
+| flat setup / hold across the hierarchy | 0 or more; ECO's setup no lower than 1.0's +20.2 ps | +20.2 / +17.6 ps | `scripts/flat_timing.tcl` |
+| `core_clk` insertion | 600 ps or less | 583.8 ps (shift), 528.2 ps (func) | `scripts/clock_report.tcl` |
+| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 75.2 / 50.3 / 13.9 ps | `scripts/clock_report.tcl` |
+| `lane_clk` insertion / skew | 350 / 80 ps | 240.7 / 16.7 ps | `scripts/clock_report.tcl` |
 | core_clk flops behind a gate | 85% or more | 96.5% | `scripts/clock_report.tcl` |
-| gate enables, setup / hold at SS and FF | met, no exception | +373 / +42 ps at the top's gates, +156 / +58 ps at the partition's 135 | `scripts/clock_report.tcl` |
+| gate enables, setup / hold at SS and FF | met, no exception | +345 / +22.3 ps at the top's 20 gates (read gates +579 / +22.3 ps), +156 / +58 ps at the partition's 135 | `scripts/clock_report.tcl` |
 | SLVT share of cells | 25% or less | 0.7% partition, 4.8% top | `scripts/clock_report.tcl` |
 | partition utilization | 58% | 58.0% of own cells at final sizes | `scripts/clock_report.tcl` |
 | channels between partitions | 10 um or less | 10 um | `scripts/clock_report.tcl` |
 | lane_word hold from the `lane_clk` pin edge | 0 or more | +24.0 ps at FF, +88.1 ps at SS | `scripts/lane_word_pin_timing.tcl` |
-| static IR drop per rail | 1.0% partition, 2.0% top | 0.21% / 1.11% | sign-off ir |
-| DRC, LVS, routing, antennas | clean | clean at both levels | sign-off decks and routing |
-| trigger latency | 16 cycles plus the deskew offset | at most 15 plus the offset in all twelve runs, on RTL and on the routed netlists | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
+| static IR drop per rail | 1.0% partition, 2.0% top | 0.21% / 1.00% | sign-off ir |
+| DRC, LVS, routing, antennas | clean | clean at both levels and on the ECO | sign-off decks and routing |
+| ECO frozen: ports, pins, pin order, outline, 1.0's placement | unchanged | 24 cells added, 15 buffers removed (listed), 1 resized, 0 moved | sign-off frozen |
+| trigger latency | 16 cycles plus the deskew offset | at most 15 plus the offset in all twelve runs, seeds 1 and 2, on the patched RTL and on the routed netlists | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
 | mutants caught, top / partition | 85% and 70% | 27 of 30 and 17 of 20 / 29 of 30 and 20 of 20, each by its own bench | sign-off mutants |
 | coverage, lines / branches | 90% | top 98.9% / 97.9%, partition 98.4% / 98.3% | sign-off coverage |
-| scan shift through every chain | all chains | pass at both levels (top after the bench fix) | `tools/scanshift.mk` |
+| scan shift through every chain | all chains | pass at both levels and on the ECO, 27 chains at the top | `tools/scanshift.mk` |
 | no control output unknown after reset | none | pass | `tools/fourstate.mk` |
-| power on the workload, TT | none set | 107.1 mW top, 3.34 mW each partition | sign-off power |
-| standby, two of eight lanes enabled | disabled lanes stop | 52.1 mW against 94.0 mW, 34 uW per disabled partition | `scripts/standby.sh` |
+| power on the workload, TT | none set | 101.2 mW top (107.1 mW in 1.0), 3.34 mW each partition | sign-off power |
+| each disabled lane's 64x64, lanes 0 and 1 enabled, TT | 0.20 mW or less | 0.129 mW (3.16 mW in 1.0) | `scripts/standby.sh` |
+| whole block, lanes 0 and 1 enabled, TT | 35.0 mW or less | 33.7 mW (52.1 mW in 1.0) | `scripts/standby.sh` |
+| whole block, all eight lanes enabled, TT | 94.9 mW or less | 93.9 mW (94.0 mW in 1.0) | `scripts/standby.sh` |
+| no read clock edge at a disabled lane's memory, reads across disable and rejoin | none, every read correct | pass; fails on 1.0's RTL and on a `lane_run` gate | `make eco-test` |
 
 The SRAM Liberty is typical-only, so figures on paths through the SRAMs carry a 10% derate and
-are estimates.
+are estimates. Nothing stands open in `tb/pending`.
 
 ## Layout of the repository
 
@@ -65,11 +69,12 @@ are estimates.
 | `models/` | behavioural models of the two SRAM macros |
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbenches of the top and of the partition (`tb/lane/`), four-state and scan benches |
+| `tb/` | self-checking testbenches of the top and of the partition (`tb/lane/`), four-state and scan benches; `tb/pending` lists open items |
+| `eco/` | the release 1.1 ECO's RTL and test patch, which `make eco-src` applies to a copy in `build/eco/src` |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings; the ECO stage (`eco.mk`, `eco.tcl`) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list (empty) |
+| `signoff/` | sign-off configurations of both levels and of the ECO, and the specification's limits |
 | `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing, GDS merge; the hand-off manifest |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -92,7 +97,9 @@ make clock-plan              # the clock plan's routed tables, from both levels'
 make latency                 # trigger latency probe
 make latency-gates           # the probe on both routed netlists
 make standby                 # routed top's power with two lanes enabled against eight
-make record                  # the sign-off figures into runs/signoff.csv
+make record                  # the sign-off figures of both levels and the ECO into runs/signoff.csv
+make -f flow/eco.mk          # the ECO on release 1.0's routed top, in build/pte_top_eco
+make eco-test                # the ECO's own test on its RTL, release 1.0's and a fault
 make cases                   # regenerate the bench cases from the reference model
 make signoff                 # both levels and the ECO's top from this checkout to GDS, sign-off and own scripts
 make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest in build/handoff
@@ -104,5 +111,6 @@ tests the triage and the clock plan's table generator on good and broken reports
 runs sign-off's lock, design, bench, coverage and mutants checks at both levels,
 takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
-and runs sign-off's early checks at both levels. It ends with a line `N passed, N failed`. Each
+runs sign-off's early checks at both levels, and runs the ECO's own test and the locked bench on
+the ECO's RTL. It ends with a line `N passed, N failed`. Each
 level is judged by its own testbench alone, as a release judges it.
