@@ -188,6 +188,8 @@ so-eco-triage:
 
 so-eco-fourstate: eco-src
 	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_eco SOURCE=$(abspath $(ECO_SRC))
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_eco_netlist SOURCE=$(abspath $(ECO_SRC)) \
+		TOP_NETLIST=$(abspath $(ECO_TOP)/results/6_final.v) LANE_NETLIST=$(abspath build/pte_lane/results/6_final.v)
 
 so-eco-latency: eco-src
 	OUT=build/latency_eco DESIGN=$(ECO_DESIGN) PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" \
