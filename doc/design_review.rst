@@ -341,7 +341,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - The specification gave more than 700 ps of setup on the enables at SS. The database gave
        601 to 702 ps.
      - minor
-     - Figure corrected to about 600 ps.
+     - Figure corrected to the routed 579 ps or more.
      - Clock report's gate enable figures
      - passed (run ``release_1_1``)
    * - E5

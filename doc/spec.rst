@@ -967,7 +967,8 @@ place of that chain, on the net that fed it, so that its own delay replaces the 
   185 ps later. It therefore needs hold delay. The ECO adds BUFx2 buffers in front of each
   gate's enable until its hold slack on the placement estimate reaches 30 ps. That is 10 ps
   above the flow's margin, because the estimate read the enables about 6 ps better than
-  sign-off's extraction. Setup has about 600 ps to spare at SS.
+  sign-off's extraction. On the routed database the enables have at least 36 ps of hold at
+  SS and 22 ps at FF, and at least 579 ps of setup at SS.
 - The ECO's enable wires pass lane 0's regional gate, beside the block's worst path (lane 0's
   ``rec_reset`` to the deskew controller), and took 0.1 ps from it at sign-off. One repeater
   of that path (``rebuffer9023``) is upsized in place, into free sites beside it, to gain it

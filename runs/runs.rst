@@ -199,3 +199,43 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,725 / 2,577 um2
      - 329477d
+   * - make signoff again on a clean clone, every step passed (``release_1_0``)
+     - both
+     - sign-off, SIGNOFF PASS at the release bars
+     - +14.0 top, +161.3 partition
+     - 0
+     - +19.0 / +17.9
+     - 0
+     - 0
+     - 4,725 / 2,577 um2
+     - f74c4b6
+   * - read clock gate ECO, first sign-off (``eco_read_clock_gate``, ``so_eco1``)
+     - pte_top_eco
+     - sign-off slack, frozen, clocks
+     - +13.85 (below 1.0's +13.97)
+     - 0
+     - +17.6
+     - 0
+     - 0 (router)
+     - 17 cells added
+     - 855f6c5
+   * - read clock gate ECO, all checks (``eco_read_clock_gate``, ``so_eco_full``)
+     - pte_top_eco
+     - sign-off, 29 checks passed
+     - +14.3
+     - 0
+     - +19.2
+     - 0
+     - 0
+     - 24 cells added, 15 removed
+     - 5152a95
+   * - make signoff with the ECO on a clean clone (``release_1_1``)
+     - both and pte_top_eco
+     - sign-off at the release bars, every own script
+     - +14.3 ECO top, +161.3 partition
+     - 0
+     - +19.2 / +17.9
+     - 0
+     - 0
+     - 4,726 / 2,577 um2
+     - 19db514
