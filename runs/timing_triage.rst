@@ -1,6 +1,39 @@
 Timing triage of the release run
 ================================
 
+Release 1.1
+-----------
+
+``make signoff`` on 19db514 (run ``release_1_1``) ran the triage on release 1.0's reports
+(``so-triage``) and on the ECO's sign-off and flat reports (``so-eco-triage``, reading
+``build/signoff/pte_top_eco`` and ``build/flat_eco``). Every report was read. On the ECO's top:
+
+- Setup at SS has five endpoints within 5% of the period, all on the partition boundary, the
+  worst being lane 0's ``rec_reset`` to ``u_deskew_ctrl.most[2][4]`` at +14.3 ps. In the flat
+  run the same path gives +27.6 ps, and the worst flat setup (+20.2 ps) is the matcher loop
+  from the 256x128's read data to ``u_matcher.count_next``, as in release 1.0.
+- The read gates' enables are the only new class member. The worst is lane 4's, with +36.4 ps
+  of hold at SS and +22.3 ps at FF in the flat run. Every other class keeps its release 1.0
+  worst path.
+- Hold at FF is set by scan paths (+17.6 ps flat, +19.2 ps at sign-off) and the ``lane_word``
+  ports, as before.
+
+.. code-block:: text
+
+   pte_top_eco sign-off, func, SS, setup: 5+ endpoints
+       partition boundary               5+      14.3  u_lane0/rec_reset -> u_deskew_ctrl.most[2][4]$_DFFE_PP_/D
+   flat, func, SS, setup: 54 endpoints
+       partition boundary              17      27.6  u_lane0/u_reset.rec_reset$_DFF_P_/QN -> u_deskew_ctrl.most[2][4]$_DFFE_PP_/D
+       matcher loop (256x128)          27      20.2  u_matcher.u_table.u_macro/rd_out[42] -> u_matcher.count_next[0]$_DFFE_PP_/D
+   flat, func, FF, hold: 56972 endpoints
+       gate enables                   168      22.3  u_lane_gate_en_reg4.enable$_DFF_P_/QN -> g_band[4].u_read_gate.u_icg/ENA
+       scan                         39096      18.2  g_band[6].u_tap.cfg_wdata[23]$_DFF_P_/QN -> u_cfg_east2.wdata_out[15]$_DFF_P_/SI
+
+The sections below record the first triage, on the release run of e9b3530.
+
+First triage, e9b3530
+---------------------
+
 The margin that is left after closure sits in a few places that the clock plan and the floorplan
 name: the partitions, their boundary, the band's transport stages, the matcher's loop through
 the 256x128, the other SRAM pins, the regional and local gate enables, the crossings held by
@@ -10,7 +43,7 @@ per mode and corner, each class's count and worst path. ``make triage`` runs it 
 ``build/signoff/pte_top``, ``build/signoff/pte_lane`` and ``build/flat``.
 
 What was read
--------------
+~~~~~~~~~~~~~
 
 - The sign-off's path reports (``setup.rpt`` and ``hold.rpt``) of both levels from the release
   run on e9b3530 (Release runs, section "Second run, e9b3530"), for func and shift at SS and FF, with each
@@ -58,7 +91,7 @@ summary form of ``report_checks`` for each clock's own group and in full for the
 groups, and close with a line ``end``.
 
 Classes
--------
+~~~~~~~
 
 A path falls into the first class in this order whose rule it meets.
 
@@ -93,7 +126,7 @@ A path falls into the first class in this order whose rule it meets.
 Each macro's instance name must agree with its cell, or the run fails.
 
 Results
--------
+~~~~~~~
 
 Setup has one near-critical endpoint in each analysis, both in the top's own ``core_clk``
 logic and outside every class::
@@ -193,7 +226,7 @@ figures, for example ``scan 11+ 11.1 g_band[2].u_transport_centre.fields_out[9] 
 u_clock_ctrl.lane_run[0]/SI`` at the top in func at FF.
 
 Not classified
---------------
+~~~~~~~~~~~~~~
 
 The endpoints outside every class are the top's own logic between the named structures: the
 deskew controller, the matcher's registers away from the table, the register file, the
@@ -208,7 +241,7 @@ The shift constraints bound only the request and the access fields with ``set_ma
 this path is an ordinary single-clock path there.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Each of these copies of the release run's reports makes the triage exit 1 with one line:
 
@@ -227,7 +260,7 @@ the same cases on short excerpts written for the test, and ``make ci`` runs it a
 ``ci-triage``.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The sign-off's hold counts are lower bounds, and its setup counts are complete only because
   each group's fifth path lies beyond the limit. The flat run gives the full counts.
