@@ -795,7 +795,7 @@ Known limitations
   symbols of skew each way plus synchronizer jitter, rather than the 97 of the first plan.
 - The SRAM Liberty is typical-only, so every figure on a path through an SRAM is an estimate, and
   the kit's SRAMs have no layout of their own in the GDS.
-- The block holds about 149,000 placed cells rather than the 192,000 of the first plan, because
+- The block holds 152,507 placed cells rather than the 192,000 of the first plan, because
   the partition synthesized at half its planned size (see Area).
 
 Figures from runs
