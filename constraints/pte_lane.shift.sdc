@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# CORE_CLK PERIOD
+# lane_rst_n keeps its functional bound below, which follows the core_clk cycle: 888 ps in
+# release 1.1, and the speed grade's period when its constraints set core_clk_period, in ps,
+# before they read this file.
+if {![info exists core_clk_period]} {
+    set core_clk_period 888
+}
+
 # CLOCKS
 # The top's clock mux puts scan_clk on the partition's core_clk pin in shift mode, and the
 # front end forwards the tester's shift clock on lane_clk.
@@ -56,7 +64,7 @@ set_output_delay {*}$scan_outside -min 0 $core_outputs
 
 # lane_rst_n is asynchronous. test_mode blocks it at the synchronizers, and any path left is
 # held to the functional bound.
-set_max_delay -ignore_clock_latency 700 -from [get_ports lane_rst_n]
+set_max_delay -ignore_clock_latency [expr {$core_clk_period - 188}] -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # LANE_CLK AND SCAN_CLK

@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# CORE_CLK PERIOD
+# Release 1.1 runs core_clk at 888 ps (1.125 GHz). A speed grade's constraints set
+# core_clk_period, in ps, before they read this file, and every budget below that follows the
+# core_clk cycle is derived from it.
+if {![info exists core_clk_period]} {
+    set core_clk_period 888
+}
+
 # CLOCKS
-create_clock -name core_clk -period 888 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 foreach lane {0 1 2 3 4 5 6 7} {
     create_clock -name lane_clk$lane -period 2469 [get_ports lane_clk$lane]
@@ -42,18 +50,19 @@ foreach lane {0 1 2 3 4 5 6 7} {
 
 # The lane resets are asynchronous pins of the front end. Each is held to one core cycle into
 # the synchronizers of both domains of its partition.
-set_max_delay -ignore_clock_latency 888 -from [get_ports lane_rst_n*]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports lane_rst_n*]
 set_false_path -hold -from [get_ports lane_rst_n*]
 
 # CORE INTERFACE
 set core_outside [at_mean_arrival core_clk]
 set trigger_outputs [get_ports {trig_out trig_state[*] trig_time[*]}]
-set_output_delay {*}$core_outside -max 400 $trigger_outputs
+# The chip takes the trigger outputs 45% of the core cycle after the mean edge (400 ps at 888).
+set_output_delay {*}$core_outside -max [expr {round(0.45 * $core_clk_period)}] $trigger_outputs
 set_output_delay {*}$core_outside -min 0 $trigger_outputs
 
 # core_rst_n is asserted at any time. It is held to one core cycle into the core_clk and
 # hclk synchronizers.
-set_max_delay -ignore_clock_latency 888 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # AHB-LITE INTERFACE
@@ -100,11 +109,11 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[26]}]
 # An access crosses as a four-phase request whose address and write data are held until the
 # acknowledge returns. One core cycle bounds the request and the held fields, so they settle
 # before the synchronized request is seen.
-set_max_delay -ignore_clock_latency 888 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # CORE_CLK TO HCLK
 # The acknowledge enters hclk through a synchronizer and qualifies the read data and response
 # held beside it. One core cycle bounds them as in the other direction.
-set_max_delay -ignore_clock_latency 888 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

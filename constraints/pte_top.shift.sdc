@@ -1,5 +1,12 @@
 source /opt/signoff/sdc.tcl
 
+# CORE_CLK PERIOD
+# The functional bounds below follow the core_clk cycle: 888 ps in release 1.1, and the speed
+# grade's period when its constraints set core_clk_period, in ps, before they read this file.
+if {![info exists core_clk_period]} {
+    set core_clk_period 888
+}
+
 # CLOCKS
 # test_mode puts scan_clk on the core_clk and hclk roots. The front end forwards the tester's
 # shift clock on each lane_clk pin.
@@ -76,13 +83,13 @@ set_output_delay {*}$scan_outside -min 0 $scan_data_outputs
 # routed netlist, which shows that no D path reaches a flop while shifting.
 set ahb_launch [get_cells {u_ahb_slave.*}]
 set ahb_capture [get_pins {u_ahb_bridge.access_*/D u_ahb_bridge.u_req_sync.meta*/D}]
-set_max_delay -ignore_clock_latency 888 -from $ahb_launch -to $ahb_capture
+set_max_delay -ignore_clock_latency $core_clk_period -from $ahb_launch -to $ahb_capture
 set_false_path -hold -from $ahb_launch -to $ahb_capture
 
 # RESETS
 # The resets are asynchronous. test_mode blocks them at the synchronizers, and any path left
 # is held to its functional bound.
-set_max_delay -ignore_clock_latency 888 -from [get_ports {core_rst_n lane_rst_n*}]
+set_max_delay -ignore_clock_latency $core_clk_period -from [get_ports {core_rst_n lane_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n*}]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]

@@ -1,0 +1,42 @@
+include = ["signoff/pte_top_1200.limits.toml", "signoff/pte_top.common.toml"]
+design = "designs/pte_top_1200.json"
+
+# The 1.2 GHz grade: release 1.1's function (the released RTL with the read clock gate patch),
+# implemented anew with core_clk at 833 ps, on release 1.0's partition layout.
+[files]
+synth = "build/pte_top_1200/synth.v"
+def = "build/pte_top_1200/final.def"
+gds = "build/pte_top_1200/final.gds"
+
+# The grade drops into release 1.1's place on the chip.
+[frozen]
+start = "build/pte_top_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# TARGETS OF THE GRADE
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.600
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pte_top_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pte_top_1200.shift.sdc"]
+
+# PARTITION
+[[macro]]
+name = "pte_lane"
+lef = "build/pte_lane/abstract/pte_lane.lef"
+gds = "build/pte_lane/final.gds"
+lib = { slow = "build/pte_lane/abstract/pte_lane_slow.lib", typical = "build/pte_lane/abstract/pte_lane_typical.lib", fast = "build/pte_lane/abstract/pte_lane_fast.lib" }
