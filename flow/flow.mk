@@ -1,4 +1,9 @@
 LEVEL ?= pte_lane
+# GRADE names a speed grade of the level (1200 for core_clk at 833 ps). Its build folder,
+# constraints and sign-off configuration carry the grade in their names, and its settings come
+# from flow/LEVEL/grade_GRADE.mk after the level's own.
+GRADE ?=
+export GRADE
 THREADS ?= 8
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -6,13 +11,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include $(ROOT)/tools/tools.mk
 
 DESIGN_NAME := $(LEVEL)
+NAME := $(LEVEL)$(if $(GRADE),_$(GRADE))
 CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+GRADE_CONFIG := $(if $(GRADE),$(ROOT)/flow/$(LEVEL)/grade_$(GRADE).mk)
 DESIGN_CONFIG := $(CONFIG)
 include $(CONFIG)
-B := $(ROOT)/build/$(LEVEL)
+B := $(ROOT)/build/$(NAME)
 RESULTS := $(B)/results
 LANE_ABSTRACT := $(ROOT)/build/pte_lane/abstract
-SDC_FUNC := $(ROOT)/constraints/$(LEVEL).func.sdc
+SDC_FUNC := $(ROOT)/constraints/$(NAME).func.sdc
 PYTHON ?= python3
 
 # LIBRARIES
@@ -32,7 +39,9 @@ LAYOUT_GDS_pte_top := $(ROOT)/build/pte_lane/final.gds
 SYNTH_LIBS := $(call vt_libs,RVT LVT,SS) $(MACRO_LIBS_$(LEVEL)) $(call LANE_VIEW_$(LEVEL),slow)
 SYNTH_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
               $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS_$(LEVEL))
-SYNTH_RTL := $(ROOT)/rtl/pte_pkg.sv $(filter-out %/pte_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+# A grade may take its RTL from the copy with the ECO patches applied (RTL_DIR in its settings).
+RTL_DIR ?= $(ROOT)/rtl
+SYNTH_RTL := $(RTL_DIR)/pte_pkg.sv $(filter-out %/pte_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_BLACKBOXES_pte_top := pte_lane
 SYNTH_BLACKBOXES := $(SYNTH_BLACKBOXES_$(LEVEL))
 SYNTH_NETLIST := $(B)/synth/$(DESIGN_NAME).v
@@ -41,6 +50,14 @@ corner_libs = $(call vt_libs,RVT LVT SLVT,$(1)) $(MACRO_LIBS_$(LEVEL))
 SLOW_LIBS := $(call corner_libs,SS) $(call LANE_VIEW_$(LEVEL),slow)
 FAST_LIBS := $(call corner_libs,FF) $(call LANE_VIEW_$(LEVEL),fast)
 TYPICAL_LIBS := $(call corner_libs,TT) $(call LANE_VIEW_$(LEVEL),typical)
+
+# The patched copy of the RTL is made by the project's make eco-src.
+ifneq ($(RTL_DIR),$(ROOT)/rtl)
+$(RTL_DIR)/pte_top.sv: $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/eco/*.patch)
+	$(MAKE) -C $(ROOT) eco-src
+
+$(B)/keys/synth.key: $(RTL_DIR)/pte_top.sv
+endif
 
 # ORFS
 # Each stage runs ORFS's do- steps, which don't look at dates, and flow.mk decides what to
@@ -78,19 +95,20 @@ abstract: $(B)/abstract/$(DESIGN_NAME).lef
 
 # SYNTHESIS
 $(B)/keys/synth.key: FORCE
-	$(call write_key,$(SYNTH_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(CONFIG) \
-		$(filter $(ROOT)/%,$(SYNTH_LIBS)),$(SYNTH_VERSION) $(LAYOUT_VERSION) $(SYNTH_LIBS) $(SYNTH_EFFORT))
+	$(call write_key,$(SYNTH_RTL) $(SDC_FUNC) $(SDC_BASE) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(CONFIG) \
+		$(GRADE_CONFIG) $(filter $(ROOT)/%,$(SYNTH_LIBS)),$(SYNTH_VERSION) $(LAYOUT_VERSION) $(SYNTH_LIBS) $(SYNTH_EFFORT))
 
 $(RESULTS)/1_synth.odb: $(B)/keys/synth.key
 	@mkdir -p $(B)/synth $(B)/logs $(B)/reports $(RESULTS)
 	$(call run_synthesis,$(B)/reports,$(SYNTH_NETLIST),$(B)/logs/1_0_synth.log)
 	@grep -h "FLOW-040" $(B)/logs/1_0_synth.log || true
 	cp $(SYNTH_NETLIST) $(B)/synth.v
+	$(if $(SDC_BASE),cp $(SDC_BASE) $(RESULTS)/)
 	$(ORFS) do-yosys do-1_synth
 	$(call write_def,1_synth)
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(CONFIG) $(ROOT)/flow/outline.py \
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(CONFIG) $(GRADE_CONFIG) $(ROOT)/flow/outline.py \
 	$(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/tapcell.tcl $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl) \
 	$(filter $(ROOT)/%,$(MACRO_LEFS_$(LEVEL)))
 
@@ -114,7 +132,7 @@ OUTLINE_ARGS_pte_top = --level top --lef $(LANE_ABSTRACT)/pte_lane.lef --block p
 # PLACEMENT
 $(B)/keys/place.key: $(RESULTS)/2_floorplan.odb FORCE
 	$(call write_key,$(B)/keys/floorplan.key $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/place_repair.tcl \
-		$(ROOT)/flow/check_place.tcl $(SDC_MODES),$(LAYOUT_VERSION))
+		$(ROOT)/flow/check_place.tcl $(SDC_MODES) $(SDC_BASE),$(LAYOUT_VERSION))
 
 $(RESULTS)/3_place.odb: $(B)/keys/place.key
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
@@ -130,7 +148,10 @@ $(RESULTS)/3_place.odb: $(B)/keys/place.key
 
 # The placed design fails on a query of the SDC that matches nothing, an endpoint without a
 # timing check, a macro out of place and a supply pin off its net.
-SDC_MODES := $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(wildcard $(ROOT)/constraints/$(LEVEL).*.sdc))
+SDC_MODES := $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(wildcard $(ROOT)/constraints/$(NAME).*.sdc))
+# A grade's constraints read the level's own from their folder, so these count among its inputs
+# and go beside the flow's copy of the grade's file.
+SDC_BASE := $(if $(GRADE),$(wildcard $(ROOT)/constraints/$(LEVEL).*.sdc))
 
 define check_place
 	@LIBS='$(SLOW_LIBS)' DB=$(RESULTS)/3_place.odb SDC=$(1) CHECK_LAYOUT=$(2) OUT=$(B)/reports \
@@ -212,7 +233,7 @@ check: $(RESULTS)/3_place.odb
 image: $(B)/final.def
 	@mkdir -p $(ROOT)/doc/images
 	QT_QPA_PLATFORM=offscreen LEFS='$(LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$(LEVEL))' \
-		DEF=$(B)/final.def IMAGE=$(ROOT)/doc/images/$(DESIGN_NAME).png WIDTH=1440 \
+		DEF=$(B)/final.def IMAGE=$(ROOT)/doc/images/$(NAME).png WIDTH=1440 \
 		openroad -exit -no_init -no_splash $(ROOT)/flow/picture.tcl > $(B)/logs/image.log 2>&1
 
 clean:

@@ -82,3 +82,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export SCAN_CHAINS = 24:core_clk 25:core_clk 26:hclk
 export SCAN_CLOCK_PORTS = core_clk hclk
 export SCAN_SYNC_FIRST = *.meta*
+
+# SPEED GRADE
+# A grade's settings follow the level's own and replace those that it names.
+ifneq ($(GRADE),)
+include $(PTE_ROOT)/flow/pte_top/grade_$(GRADE).mk
+endif
