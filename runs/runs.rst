@@ -239,3 +239,13 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,726 / 2,577 um2
      - 19db514
+   * - timing triage of release 1.1's reports at 833 ps (``grade_1200``)
+     - both
+     - plan before the first layout
+     - -40.7 top, -34.8 flat (re-targeted)
+     -
+     - +19.2 / +17.9 (as reported)
+     -
+     -
+     -
+     - 19db514 reports, script of this row

@@ -274,3 +274,25 @@ Open items
 - The summary form of ``report_checks`` prints the endpoint's cell beside the startpoint, so a
   startpoint at an SRAM is recognized by its name alone.
 - The shift hold reports of the flat run are about 12 MB each.
+
+Re-targeting to another period
+------------------------------
+
+``--period CLOCK=PS`` reads the reports as if that clock ran at another period, to plan a speed
+grade from a released layout. The old period is read from each run's constraints as read (the
+flat run's from its clock lines). Every setup path captured by the clock, and every path under a
+``set_max_delay`` equal to its old period, loses the difference, and the clock's limit becomes
+5% of the new period. Hold slack is shown as reported, because it does not depend on the period.
+
+A port delay on the clock and a ``set_max_delay`` that is no clock's period can't be derived
+from the reports. A path that meets one fails the run until the grade's value is given with
+``--port-delay [LEVEL:]PORTS=PS`` or ``--max-delay [LEVEL:]PORTS=PS``, whose old value is read
+from the constraints. The flat run takes its port delays from a ``pte_top`` sign-off read in the
+same command. A clock that the reports don't have, a malformed option, a rule that fits no port
+and a crossing between the clock and another one without a bound also fail the run.
+
+The reports list paths only down to some slack, so after the shift a listing may end inside the
+new limit. The counts are then marked as lower bounds, with the slack at which each group's
+listing ends. ``tests/triage`` covers the shift, the trigger outputs' new delay, a bound that is
+no period, and the bad inputs. The run on release 1.1's reports at 833 ps is in the run record
+Release 1.2: the 1.2 GHz speed grade, section Plan before the first layout.

@@ -65,6 +65,15 @@ NO_PATHS = "No paths found."
 NEAR_CLOCK = re.compile(r"^clock (\S+) period (\d+(?:\.\d+)?)$")
 NEAR_GROUP = re.compile(r"^group (.+) limit (\d+(?:\.\d+)?)$")
 CREATE_CLOCK = re.compile(r"create_clock\s.*-name\s+(\S+)\s.*-period\s+(\d+(?:\.\d+)?)")
+PORT_DELAY = re.compile(
+    r"^set_(input|output)_delay (-?\d+(?:\.\d+)?) -clock \[get_clocks \{(\S+)\}\] (-min |-max )?"
+    r"-add_delay (?:-reference_pin \[get_pins \{[^}]*\}\] )?\[get_ports \{([^}]*)\}\]$"
+)
+GET_PORTS = re.compile(r"\[get_ports \{([^}]*)\}\]")
+PERIOD_OPTION = re.compile(r"^([A-Za-z_]\w*)=(\d+(?:\.\d+)?)$")
+BUDGET_OPTION = re.compile(r"^(?:(pte_top|pte_lane):)?([^=:]+)=(\d+(?:\.\d+)?)$")
+# Two periods or bounds in ps are taken as equal within half a ps, as the reports round them.
+SAME_PS = 0.5
 
 
 class TriageError(Exception):
@@ -86,6 +95,7 @@ class TimingPath:
         self.end_pin = None
         self.end_cell = None
         self.gating = False
+        self.launch = None
         self.clock = None
         self.bound = None
         self.slack = None
@@ -206,7 +216,7 @@ def parse_full(lines, source, first_line, check):
                 pins = []
                 arrival_seen = False
                 path.start = name
-                path.start_port = bool(description and description.startswith("input port"))
+                set_startpoint(path, description)
             else:
                 if path is None or path.end is not None:
                     fail(f"{where}: endpoint without a startpoint")
@@ -217,7 +227,7 @@ def parse_full(lines, source, first_line, check):
         continuation = CONTINUATION.match(text)
         if continuation and last_header:
             if last_header == "Startpoint":
-                path.start_port = continuation.group(1).startswith("input port")
+                set_startpoint(path, continuation.group(1))
             else:
                 set_endpoint(path, continuation.group(1))
             last_header = None
@@ -258,6 +268,14 @@ def parse_full(lines, source, first_line, check):
     if path is not None:
         close(path, pins)
     return paths
+
+
+def set_startpoint(path, description):
+    if description is None:
+        return
+    path.start_port = description.startswith("input port")
+    clock = re.search(r"clocked by (\S+?)'?$", description)
+    path.launch = clock.group(1) if clock else None
 
 
 def set_endpoint(path, description):
@@ -303,7 +321,8 @@ def parse_near(path_file, check):
                 if path.group != group:
                     fail(f"{path.where()}: path of group {path.group} under the heading of {group}")
             paths += section
-    return clocks, paths
+    listed = {group: limit for group, limit, _, _ in sections}
+    return clocks, paths, listed
 
 
 def parse_summary(lines, source, first_line, group, limit):
@@ -322,6 +341,10 @@ def parse_summary(lines, source, first_line, group, limit):
         path = TimingPath(source, number)
         path.group = group
         path.clock = group
+        # The summary names no launch clock. Every crossing of the design is under set_max_delay
+        # or false, and those groups are listed in full, so a clock's own group is taken as
+        # launched by that clock.
+        path.launch = group
         path.start_pin = start
         path.start_port = row.group(2) == "input"
         path.start = start if path.start_port else instance_of(start)
@@ -430,24 +453,99 @@ def near_critical(paths, periods, scale):
                 worst[path.end_pin] = path
     for path in worst.values():
         path.slack_ps = path.slack * scale
+        path.reported_ps = path.reported * scale
     return list(worst.values())
 
 
-def incomplete_groups(paths, periods):
-    # A group whose every listed path is within its limit may have more that were left out.
-    widest = NEAR_FRACTION * max(periods.values())
-    largest = defaultdict(lambda: float("-inf"))
-    for path in paths:
-        largest[path.group] = max(largest[path.group], path.slack)
-    incomplete = []
-    for group, slack in largest.items():
-        limit = NEAR_FRACTION * periods[group] if group in periods else widest
-        if slack < limit:
-            incomplete.append(group)
-    return sorted(incomplete)
+# A sign-off group whose every listed path is within its limit may have more that were left out,
+# and so may a flat group whose listing limit falls below its limit after re-targeting.
+def incomplete_groups(block, retarget, reduction):
+    widest = NEAR_FRACTION * max(block.periods.values())
+    if block.listed is None:
+        listed = defaultdict(lambda: float("-inf"))
+        for path in block.paths:
+            listed[path.group] = max(listed[path.group], path.reported)
+    else:
+        listed = block.listed
+    incomplete = {}
+    for group, slack in listed.items():
+        if retarget and block.check == "setup" and (group == retarget.clock or group not in block.periods):
+            slack -= reduction / block.scale
+        limit = NEAR_FRACTION * block.periods[group] if group in block.periods else widest
+        if slack < limit - 0.06 / block.scale:
+            incomplete[group] = slack * block.scale
+    return incomplete
+
+
+# CONSTRAINTS AS READ
+def port_budgets(path, scale):
+    delays = defaultdict(list)
+    bounds = {}
+    command = ""
+    for number, text in enumerate(path.read_text().splitlines(), start=1):
+        command += text.rstrip("\\").strip() + " "
+        if text.endswith("\\"):
+            continue
+        command, line = "", command.strip()
+        if line.startswith(("set_input_delay", "set_output_delay")):
+            match = PORT_DELAY.match(line)
+            if not match:
+                fail(f"{path}:{number}: unparsed port delay: {line}")
+            direction, value, clock, kind, names = match.groups()
+            if kind != "-min ":
+                for name in names.split():
+                    delays[(name, direction)].append((clock, float(value) * scale))
+        elif line.startswith("set_max_delay"):
+            origin = re.search(r" -from (.*?)(?: -to | -through |$)", line)
+            value = line.split()[-1]
+            if not re.fullmatch(r"\d+(?:\.\d+)?", value):
+                fail(f"{path}:{number}: unparsed max_delay: {line}")
+            if origin:
+                for names in GET_PORTS.findall(origin.group(1)):
+                    for name in names.split():
+                        bounds[name] = float(value) * scale
+    return dict(delays), bounds
 
 
 # SOURCES
+class Folder:
+    def __init__(self, title, design):
+        self.title = title
+        self.design = design
+        self.periods = {}
+        self.ports = {}
+        self.bounds = {}
+
+    def add_periods(self, mode, periods, scale, where):
+        in_ps = {name: period * scale for name, period in periods.items()}
+        if self.periods.setdefault(mode, in_ps) != in_ps:
+            fail(f"{where}: clock periods differ from the other corners of {mode}")
+
+    def add_budgets(self, mode, delays, bounds, where):
+        if self.ports.setdefault(mode, delays) != delays or self.bounds.setdefault(mode, bounds) != bounds:
+            fail(f"{where}: port delays or max_delay bounds differ from the other corners of {mode}")
+
+    def all_periods(self):
+        return [period for periods in self.periods.values() for period in periods.values()]
+
+
+class Block:
+    def __init__(self, folder, level, mode, corner, check, periods, scale, paths, listed):
+        self.folder = folder
+        self.level = level
+        self.mode = mode
+        self.corner = corner
+        self.check = check
+        self.periods = periods
+        self.scale = scale
+        self.paths = paths
+        # Each group's listing limit in the flat run's reports. The sign-off's reports list a
+        # fixed number of paths per group instead.
+        self.listed = listed
+        for path in paths:
+            path.reported = path.slack
+
+
 # The level is the design's top as the report names it, so that a configuration of its own,
 # such as an ECO's, is read as the level that it signs off.
 def read_signoff(folder, constraints_folder):
@@ -459,13 +557,16 @@ def read_signoff(folder, constraints_folder):
     if level not in ("pte_top", "pte_lane"):
         fail(f"{report}: sign-off of an unknown level {level!r} (pte_top or pte_lane expected)")
     figures = content.get("figures", {})
-    results = []
+    source_folder = Folder(f"{folder.name} sign-off", level)
+    blocks = []
     for mode in MODES:
         constraints = constraint_periods(constraints_folder / f"{level}.{mode}.sdc")
         for corner in CORNERS:
             run = folder / "timing" / mode / corner
             periods = effective_periods(run / "effective.sdc")
             scale = unit_scale(periods, constraints, run / "effective.sdc")
+            source_folder.add_periods(mode, periods, scale, run / "effective.sdc")
+            source_folder.add_budgets(mode, *port_budgets(run / "effective.sdc", scale), run / "effective.sdc")
             for check, delay in CHECKS:
                 source = run / f"{check}.rpt"
                 paths = parse_full(read_lines(source), source, 1, delay)
@@ -477,14 +578,13 @@ def read_signoff(folder, constraints_folder):
                 reported = min(path.slack for path in paths) * scale / 1000.0
                 if abs(reported - figure) > 0.0001:
                     fail(f"{source}: worst slack {reported:.4f} ns differs from the sign-off's {figure:.4f} ns")
-                near = near_critical(paths, periods, scale)
-                note = incomplete_groups(paths, periods)
-                results.append((f"{folder.name} sign-off", level, mode, corner, check, periods, scale, near, note))
-    return results
+                blocks.append(Block(source_folder, level, mode, corner, check, periods, scale, paths, None))
+    return blocks
 
 
 def read_flat(folder, constraints_folder):
-    results = []
+    source_folder = Folder("flat", "pte_top")
+    blocks = []
     for mode in MODES:
         constraints = constraint_periods(constraints_folder / f"pte_top.{mode}.sdc")
         for corner in CORNERS:
@@ -498,17 +598,184 @@ def read_flat(folder, constraints_folder):
             wns = {"setup": float(fields[2]), "hold": float(fields[4])}
             for check, _ in CHECKS:
                 source = run / f"{check}_near.rpt"
-                periods, paths = parse_near(source, check)
+                periods, paths, listed = parse_near(source, check)
                 scale = unit_scale(periods, constraints, source)
-                near = near_critical(paths, periods, scale)
-                listed = min((path.slack for path in paths), default=None)
+                source_folder.add_periods(mode, periods, scale, source)
+                listed_slack = min((path.slack for path in paths), default=None)
                 smallest_limit = NEAR_FRACTION * min(periods.values())
-                if listed is not None and listed < wns[check] - 0.1:
-                    fail(f"{source}: listed slack {listed} is below the run's WNS {wns[check]}")
-                if wns[check] < smallest_limit and (listed is None or abs(listed - wns[check]) > 0.1):
+                if listed_slack is not None and listed_slack < wns[check] - 0.1:
+                    fail(f"{source}: listed slack {listed_slack} is below the run's WNS {wns[check]}")
+                if wns[check] < smallest_limit and (listed_slack is None or abs(listed_slack - wns[check]) > 0.1):
                     fail(f"{source}: the run's worst {check} slack {wns[check]} ps is not listed")
-                results.append(("flat", "flat", mode, corner, check, periods, scale, near, []))
-    return results
+                blocks.append(Block(source_folder, "flat", mode, corner, check, periods, scale, paths, listed))
+    return blocks
+
+
+# RE-TARGETING
+class Budget:
+    def __init__(self, text):
+        match = BUDGET_OPTION.match(text)
+        if not match:
+            raise argparse.ArgumentTypeError(f"{text!r} is not [pte_top:|pte_lane:]PORTS=PS, such as trig_*=375")
+        self.text = text
+        self.design = match.group(1)
+        self.names = match.group(2)
+        self.patterns = [re.compile(re.escape(name.strip()).replace(r"\*", ".*")) for name in self.names.split(",")]
+        self.value = float(match.group(3))
+        self.old = set()
+
+    def matches(self, design, port):
+        return self.design in (None, design) and any(pattern.fullmatch(port) for pattern in self.patterns)
+
+    def label(self):
+        return f"{self.design or 'both levels'} {self.names}"
+
+
+def period_option(text):
+    match = PERIOD_OPTION.match(text)
+    if not match or float(match.group(2)) <= 0:
+        raise argparse.ArgumentTypeError(f"{text!r} is not CLOCK=PS, such as core_clk=833")
+    return match.group(1), float(match.group(2))
+
+
+class Retarget:
+    def __init__(self, clock, period, port_rules, bound_rules):
+        self.clock = clock
+        self.period = period
+        self.port_rules = port_rules
+        self.bound_rules = bound_rules
+        self.tables = {}
+        self.largest = 0.0
+        self.old = {}
+
+    def old_period(self, folder):
+        found = {round(periods[self.clock], 3) for periods in folder.periods.values() if self.clock in periods}
+        if not found:
+            known = sorted({name for periods in folder.periods.values() for name in periods})
+            fail(f"clock {self.clock} is in none of the constraints of the {folder.title} reports "
+                 f"({', '.join(known)})")
+        if len(found) > 1:
+            fail(f"clock {self.clock} has more than one period in the {folder.title} reports")
+        return found.pop()
+
+    def apply(self, blocks):
+        for block in blocks:
+            folder = block.folder
+            if folder.ports:
+                for mode, delays in folder.ports.items():
+                    if self.tables.setdefault((folder.design, mode), delays) != delays:
+                        fail(f"{folder.title}: port delays differ from another {folder.design} sign-off")
+        for block in blocks:
+            old = self.old_period(block.folder)
+            self.old[block.folder.title] = old
+            if self.clock in block.periods:
+                block.periods = dict(block.periods)
+                block.periods[self.clock] = self.period / block.scale
+            if block.check != "setup":
+                continue
+            for path in block.paths:
+                reduction, bound = self.shift(path, block, old)
+                path.slack = path.reported - reduction / block.scale
+                if bound is not None:
+                    path.bound = bound / block.scale
+                self.largest = max(self.largest, reduction)
+        self.check_rules(blocks)
+
+    def shift(self, path, block, old):
+        change = old - self.period
+        if path.bound is not None:
+            bound = path.bound * block.scale
+            rules = [rule for rule in self.bound_rules if path.start_port and rule.matches(block.folder.design, path.start)]
+            if len(rules) > 1:
+                fail(f"{path.where()}: {path.start} matches more than one --max-delay")
+            if rules:
+                rules[0].old.add(round(bound, 1))
+                return bound - rules[0].value, rules[0].value
+            if abs(bound - old) < SAME_PS:
+                return change, self.period
+            if any(abs(bound - period) < SAME_PS for period in block.folder.all_periods()):
+                return 0.0, None
+            fail(f"{path.where()}: max_delay of {bound:g} ps from {path.start} is the period of no clock, so "
+                 f"its bound at {self.clock} {self.period:g} ps is not known; give it with --max-delay")
+        if self.clock not in (path.launch, path.clock):
+            return 0.0, None
+        if path.launch != path.clock:
+            fail(f"{path.where()}: setup path from {path.launch or 'an unclocked start'} to {path.clock} "
+                 f"without a max_delay, which re-targeting can't shift")
+        reduction = change
+        if path.start_port:
+            reduction -= self.port_change(path, block, path.start, "input", old)
+        if path.end_port:
+            reduction -= self.port_change(path, block, path.end, "output", old)
+        return reduction, None
+
+    def port_change(self, path, block, port, direction, old):
+        design = block.folder.design
+        table = block.folder.ports.get(block.mode) or self.tables.get((design, block.mode))
+        if table is None:
+            fail(f"{path.where()}: the {direction} delay of {port} is unknown, because no {design} "
+                 f"sign-off was read for {block.mode}")
+        delays = [delay for clock, delay in table.get((port, direction), []) if clock == self.clock]
+        if len(delays) != 1:
+            fail(f"{path.where()}: {port} has {len(delays)} {direction} delays on {self.clock}, not one")
+        rules = [rule for rule in self.port_rules if rule.matches(design, port)]
+        if len(rules) > 1:
+            fail(f"{path.where()}: {port} matches more than one --port-delay")
+        if not rules:
+            fail(f"{path.where()}: the {direction} delay of {port} is {delays[0]:g} ps at {old:g} ps, and at "
+                 f"{self.period:g} ps it is not known; give it with --port-delay")
+        return delays[0] - rules[0].value
+
+    # A rule that fits no port of the constraints as read is a typing error or a wrong level.
+    def check_rules(self, blocks):
+        folders = {id(block.folder): block.folder for block in blocks}.values()
+        for rule in self.port_rules:
+            for folder in folders:
+                for delays in folder.ports.values():
+                    for (port, _), entries in delays.items():
+                        if rule.matches(folder.design, port):
+                            rule.old.update(round(delay, 1) for clock, delay in entries if clock == self.clock)
+            if not rule.old:
+                fail(f"--port-delay {rule.text} fits no port delay on {self.clock} in the constraints as read")
+        for rule in self.bound_rules:
+            for folder in folders:
+                for bounds in folder.bounds.values():
+                    rule.old.update(round(bound, 1) for port, bound in bounds.items()
+                                    if rule.matches(folder.design, port))
+            if not rule.old:
+                fail(f"--max-delay {rule.text} fits no port under a max_delay in the constraints as read")
+
+    # The listings stop at a slack, so after the shift they are complete only below that slack
+    # less the largest reduction that any path can get.
+    def reduction(self):
+        largest = max([self.largest] + [old - self.period for old in self.old.values()])
+        for rule in self.port_rules:
+            largest = max([largest] + [old - self.period + rule.value - delay
+                                       for old in self.old.values() for delay in rule.old])
+        for rule in self.bound_rules:
+            largest = max([largest] + [bound - rule.value for bound in rule.old])
+        return largest
+
+    def header(self):
+        by_period = defaultdict(list)
+        for title, old in self.old.items():
+            by_period[old].append(title)
+        lines = [f"Re-targeted to {self.clock} at {self.period:g} ps, from the period in the reports' "
+                 f"own constraints: " + "; ".join(f"{old:g} ps in {', '.join(titles)}"
+                                                  for old, titles in sorted(by_period.items()))]
+        changes = sorted({old - self.period for old in self.old.values()})
+        lines.append(f"Setup slack is {' or '.join(f'{change:.1f}' for change in changes)} ps less on every path "
+                     f"captured by {self.clock} and under every max_delay of its old period. The worst path's "
+                     f"slack as reported follows in parentheses.")
+        for rule in self.port_rules:
+            lines.append(f"Port delay on {self.clock}, {rule.label()}: "
+                         f"{'/'.join(f'{old:g}' for old in sorted(rule.old))} ps becomes {rule.value:g} ps.")
+        for rule in self.bound_rules:
+            lines.append(f"max_delay from {rule.label()}: "
+                         f"{'/'.join(f'{old:g}' for old in sorted(rule.old))} ps becomes {rule.value:g} ps.")
+        lines.append(f"Hold slack does not depend on the period and is shown as reported. Every limit is 5% of "
+                     f"the new period ({NEAR_FRACTION * self.period:.2f} ps for {self.clock}).")
+        return lines
 
 
 # OUTPUT
@@ -529,39 +796,62 @@ def collapse(names):
     return ", ".join(sorted(labels))
 
 
-def limits_text(periods, scale):
+def limits_text(periods, scale, retarget):
     by_limit = defaultdict(list)
     for name, period in periods.items():
-        by_limit[round(NEAR_FRACTION * period * scale, 1)].append(name)
-    return "; ".join(f"{collapse(names)} {limit:.1f}" for limit, names in sorted(by_limit.items()))
+        by_limit[round(NEAR_FRACTION * period * scale, 2)].append(name)
+    texts = []
+    for limit, names in sorted(by_limit.items()):
+        digits = 2 if retarget and retarget.clock in names else 1
+        texts.append(f"{collapse(names)} {limit:.{digits}f}")
+    return "; ".join(texts)
 
 
-def report(results):
-    blocks = []
-    for title, level, mode, corner, check, periods, scale, near, incomplete in results:
-        members = defaultdict(list)
-        for path in near:
-            members[classify(level, path)].append(path)
-        blocks.append((title, mode, corner, check, periods, scale, near, incomplete, members))
+def lower_bounds_text(incomplete, retarget):
+    if not retarget:
+        return f"the report lists only paths within the limit for {collapse(incomplete)}"
+    by_slack = defaultdict(list)
+    for group, slack in incomplete.items():
+        by_slack[round(slack, 1)].append(group)
+    return "the report is complete only below " + "; ".join(
+        f"{slack:.1f} ps for {collapse(groups)}" for slack, groups in sorted(by_slack.items()))
 
+
+def report(blocks, retarget):
+    reduction = retarget.reduction() if retarget else 0.0
+    if retarget:
+        for line in retarget.header():
+            print(line)
+        print()
     print("Endpoints with slack below 5% of their capture clock's period, worst path each, in ps")
     unclassified = defaultdict(lambda: defaultdict(int))
-    for title, mode, corner, check, periods, scale, near, incomplete, members in blocks:
+    for block in blocks:
+        near = near_critical(block.paths, block.periods, block.scale)
+        incomplete = incomplete_groups(block, retarget, reduction)
+        members = defaultdict(list)
+        for path in near:
+            members[classify(block.level, path)].append(path)
+        title = block.folder.title
         mark = "+" if incomplete else ""
         noun = "endpoint" if len(near) == 1 and not mark else "endpoints"
         print()
-        print(f"{title}, {mode}, {corner}, {check}: {len(near)}{mark} {noun} (limits {limits_text(periods, scale)})")
+        print(f"{title}, {block.mode}, {block.corner}, {block.check}: {len(near)}{mark} {noun} "
+              f"(limits {limits_text(block.periods, block.scale, retarget)})")
         for name in CLASSES + (UNCLASSIFIED,):
             paths = members.get(name, [])
             line = f"    {name:27s} {len(paths):6d}{mark}"
             if paths:
                 worst = min(paths, key=lambda path: path.slack)
-                line += f"  {worst.slack_ps:8.1f}  {worst.start_pin} -> {worst.end_pin}"
+                line += f"  {worst.slack_ps:8.1f}"
+                if retarget and block.check == "setup":
+                    line += f" ({worst.reported_ps:+.1f})"
+                line += f"  {worst.start_pin} -> {worst.end_pin}"
             print(line.rstrip())
         if incomplete:
-            print(f"    + lower bounds: the report lists only paths within the limit for {collapse(incomplete)}")
+            print(f"    + lower bounds: {lower_bounds_text(incomplete, retarget)}")
         for path in members.get(UNCLASSIFIED, []):
-            unclassified[(title, mode, corner, check)][instance_of(path.end_pin).split(".")[0]] += 1
+            owner = instance_of(path.end_pin).split(".")[0]
+            unclassified[(title, block.mode, block.corner, block.check)][owner] += 1
 
     print()
     if not unclassified:
@@ -581,16 +871,28 @@ def main():
                         help="output folder of scripts/flat_timing.tcl")
     parser.add_argument("--constraints", type=Path,
                         default=Path(__file__).resolve().parent.parent / "constraints")
+    parser.add_argument("--period", type=period_option, metavar="CLOCK=PS",
+                        help="re-target the setup slack to another period of one clock")
+    parser.add_argument("--port-delay", action="append", default=[], type=Budget, metavar="[LEVEL:]PORTS=PS",
+                        help="a port's delay on that clock at the new period (ports separated by commas, * as "
+                             "a wildcard)")
+    parser.add_argument("--max-delay", action="append", default=[], type=Budget, metavar="[LEVEL:]PORTS=PS",
+                        help="the max_delay from these ports at the new period, where it is not the period")
     arguments = parser.parse_args()
     if not arguments.signoff and not arguments.flat:
         parser.error("give at least one --signoff or --flat folder")
+    if (arguments.port_delay or arguments.max_delay) and not arguments.period:
+        parser.error("--port-delay and --max-delay need --period")
+    retarget = Retarget(*arguments.period, arguments.port_delay, arguments.max_delay) if arguments.period else None
     try:
-        results = []
+        blocks = []
         for folder in arguments.signoff:
-            results += read_signoff(folder, arguments.constraints)
+            blocks += read_signoff(folder, arguments.constraints)
         for folder in arguments.flat:
-            results += read_flat(folder, arguments.constraints)
-        report(results)
+            blocks += read_flat(folder, arguments.constraints)
+        if retarget:
+            retarget.apply(blocks)
+        report(blocks, retarget)
     except TriageError as error:
         print(f"timing_triage: FAIL {error}", file=sys.stderr)
         return 1

@@ -22,6 +22,11 @@ EFFECTIVE_SDC = """\
 current_design pte_top
 create_clock -name core_clk -period 0.888000 [get_ports {core_clk}]
 create_clock -name lane_clk3 -period 2.469000 [get_ports {lane_clk3}]
+set_output_delay 0.000000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_matcher.state[6]$_DFFE_PP_/CLK}] [get_ports {trig_out}]
+set_output_delay 0.400000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_matcher.state[6]$_DFFE_PP_/CLK}] [get_ports {trig_out}]
+set_max_delay -ignore_clock_latency\\
+    -from [list [get_ports {core_rst_n}]\\
+           [get_ports {lane_rst_n3}]] 0.888000
 """
 
 SETUP_REPORT = """\
@@ -188,6 +193,63 @@ end
 """
 
 
+# A trigger output at 888 ps, 60 ps inside its 400 ps output delay.
+TRIGGER_PATH = """\
+Startpoint: u_trigger.trig_q$_DFF_P_
+            (rising edge-triggered flip-flop clocked by core_clk)
+Endpoint: trig_out (output port clocked by core_clk)
+Path Group: core_clk
+Path Type: max
+
+Fanout       Cap      Slew     Delay      Time   Description
+-------------------------------------------------------------------------------------
+                              0.0000    0.0000   clock core_clk (rise edge)
+                    0.0211    0.2000    0.2000 ^ u_trigger.trig_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+     1    1.3655    0.0390    0.0809    0.2809 v u_trigger.trig_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     1    4.0000    0.0300    0.1201    0.4010 v trig_out (out)
+                                        0.4010   data arrival time
+
+                              0.8880    0.8880   clock core_clk (rise edge)
+                              0.0000    0.8880   clock network delay (propagated)
+                             -0.0270    0.8610   clock uncertainty
+                             -0.4000    0.4610   output external delay
+                                        0.4610   data required time
+-------------------------------------------------------------------------------------
+                                        0.4610   data required time
+                                       -0.4010   data arrival time
+-------------------------------------------------------------------------------------
+                                        0.0600   slack (MET)
+
+
+"""
+
+# A lane reset held to 700 ps, which is no clock's period.
+RESET_PATH = """\
+Startpoint: lane_rst_n3 (input port)
+Endpoint: u_lane3 (rising edge-triggered flip-flop clocked by lane_clk3)
+Path Group: path delay
+Path Type: max
+
+Fanout       Cap      Slew     Delay      Time   Description
+-------------------------------------------------------------------------------------
+                              0.0000    0.0000 v input external delay
+     1    0.7214    0.0152    0.0015    0.0015 v lane_rst_n3 (in)
+                    0.0152    0.6385    0.6400 v u_lane3/lane_rst_n (pte_lane)
+                                        0.6400   data arrival time
+
+                              0.7000    0.7000   max_delay
+                             -0.0300    0.6700   library setup time
+                                        0.6700   data required time
+-------------------------------------------------------------------------------------
+                                        0.6700   data required time
+                                       -0.6400   data arrival time
+-------------------------------------------------------------------------------------
+                                        0.0300   slack (MET)
+
+
+"""
+
+
 # TREE OF REPORTS
 def write_tree(root):
     constraints = root / "constraints"
@@ -219,11 +281,21 @@ def write_tree(root):
     return constraints, signoff, flat
 
 
-def run_triage(constraints, signoff, flat):
+def run_triage(constraints, signoff, flat, *options):
     return subprocess.run(
         [sys.executable, str(SCRIPT), "--constraints", str(constraints), "--signoff", str(signoff),
-         "--flat", str(flat)],
+         "--flat", str(flat), *options],
         capture_output=True, text=True)
+
+
+def worst_line(output, heading, name):
+    block = output.split(heading, 1)[1].split("\n\n", 1)[0]
+    return re.search(rf"^    {re.escape(name)}\s+\d+\+?\s+(.*)$", block, re.M).group(1)
+
+
+def add_to_setup_reports(signoff, text):
+    for report in (signoff / "timing").glob("*/*/setup.rpt"):
+        report.write_text(report.read_text() + text)
 
 
 def counts(output, heading):
@@ -337,3 +409,81 @@ def test_own_configuration_reads_as_its_level(tree):
     result = run_triage(constraints, eco, flat)
     assert result.returncode == 0, result.stderr
     assert counts(result.stdout, "pte_top_eco sign-off, func, SS, setup:")["matcher loop (256x128)"] == 1
+
+
+# RE-TARGETED PERIOD
+def test_period_shifts_setup_and_keeps_hold(tree):
+    result = run_triage(*tree, "--period", "core_clk=833")
+    assert result.returncode == 0, result.stderr
+    assert "Re-targeted to core_clk at 833 ps, from the period in the reports' own constraints: 888 ps in " \
+        "pte_top sign-off, flat" in result.stdout
+    assert "Hold slack does not depend on the period and is shown as reported." in result.stdout
+    assert "pte_top sign-off, func, SS, setup: 1 endpoint (limits core_clk 41.65; lane_clk3 123.5)" in result.stdout
+
+    # Setup on core_clk loses 55 ps, and so does the crossing held to the old period.
+    assert worst_line(result.stdout, "pte_top sign-off, func, SS, setup:", "matcher loop (256x128)") \
+        .startswith("-37.4 (+17.6)  u_matcher.u_table.u_macro/rd_out[7]")
+    flat_setup = "flat, func, SS, setup:"
+    assert worst_line(result.stdout, flat_setup, "partition internal").startswith("-42.5 (+12.5)")
+    assert worst_line(result.stdout, flat_setup, "crossings under max-delay").startswith("-35.9 (+19.1)")
+    assert worst_line(result.stdout, flat_setup, "ports").startswith("100.0 (+100.0)")
+
+    # Hold slack stays, and the flat listing stops 55 ps short of the new limit.
+    assert worst_line(result.stdout, "pte_top sign-off, shift, FF, hold:", "scan").startswith("-1.2  g_band[3]")
+    assert "flat, func, SS, setup: 6+ endpoints" in result.stdout
+    assert "complete only below -10.6 ps for core_clk" in result.stdout
+    flat_hold = counts(result.stdout, "flat, func, SS, hold:")
+    assert flat_hold["partition boundary"] == 1 and flat_hold["other SRAM pins"] == 1
+    assert flat_hold["matcher loop (256x128)"] == 1
+
+
+def test_trigger_output_takes_its_new_delay(tree):
+    constraints, signoff, flat = tree
+    add_to_setup_reports(signoff, TRIGGER_PATH)
+    result = run_triage(*tree, "--period", "core_clk=833", "--port-delay", "pte_top:trig_*=375")
+    assert result.returncode == 0, result.stderr
+    assert "Port delay on core_clk, pte_top trig_*: 400 ps becomes 375 ps." in result.stdout
+    assert worst_line(result.stdout, "pte_top sign-off, func, SS, setup:", "ports") \
+        .startswith("30.0 (+60.0)  u_trigger.trig_q$_DFF_P_/QN -> trig_out")
+
+    # Without its new delay the path can't be shifted, and a rule for the other level fits nothing.
+    result = run_triage(*tree, "--period", "core_clk=833")
+    assert result.returncode == 1
+    assert "the output delay of trig_out is 400 ps at 888 ps, and at 833 ps it is not known" in result.stderr
+    result = run_triage(*tree, "--period", "core_clk=833", "--port-delay", "pte_lane:trig_*=375")
+    assert result.returncode == 1
+    assert "the output delay of trig_out is 400 ps at 888 ps" in result.stderr
+
+
+def test_bound_that_is_no_period_needs_its_own(tree):
+    constraints, signoff, flat = tree
+    add_to_setup_reports(signoff, RESET_PATH)
+    for sdc in (signoff / "timing").glob("*/*/effective.sdc"):
+        sdc.write_text(sdc.read_text() + "set_max_delay -ignore_clock_latency -from [get_ports {lane_rst_n3}] 0.700000\n")
+    result = run_triage(*tree, "--period", "core_clk=833")
+    assert result.returncode == 1
+    assert "max_delay of 700 ps from lane_rst_n3 is the period of no clock" in result.stderr
+
+    result = run_triage(*tree, "--period", "core_clk=833", "--max-delay", "lane_rst_n*=645")
+    assert result.returncode == 0, result.stderr
+    assert "max_delay from both levels lane_rst_n*: 700 ps becomes 645 ps." in result.stdout
+    assert worst_line(result.stdout, "pte_top sign-off, func, SS, setup:", "crossings under max-delay") \
+        .startswith("-25.0 (+30.0)  lane_rst_n3 -> u_lane3/lane_rst_n")
+
+
+@pytest.mark.parametrize("option, status, message", [
+    ("scan_clk=833", 1, "clock scan_clk is in none of the constraints of the pte_top sign-off reports"),
+    ("core_clk=0.833ns", 2, "'core_clk=0.833ns' is not CLOCK=PS"),
+    ("833", 2, "'833' is not CLOCK=PS"),
+])
+def test_bad_period_fails(tree, option, status, message):
+    result = run_triage(*tree, "--period", option)
+    assert result.returncode == status
+    assert message in result.stderr
+    assert result.stdout == ""
+
+
+def test_rule_that_fits_no_port_fails(tree):
+    result = run_triage(*tree, "--period", "core_clk=833", "--port-delay", "trig_oot=375")
+    assert result.returncode == 1
+    assert "--port-delay trig_oot=375 fits no port delay on core_clk" in result.stderr

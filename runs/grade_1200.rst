@@ -1,0 +1,160 @@
+Release 1.2: the 1.2 GHz speed grade
+====================================
+
+The grade closes the same block with ``core_clk`` at 833 ps instead of 888 ps (``pte_top_1200``
+and ``pte_lane_1200``), with the ``trig_*`` output delay at 375 ps and release 1.1's outline,
+pins and pin order. The RTL, SRAM models, benches and cases are those of release 1.1, so every
+fix below is physical.
+
+Plan before the first layout
+----------------------------
+
+We re-targeted release 1.1's timing to 833 ps to find the classes of path that fall within 5%
+of the new period (41.65 ps). The reports are those of run ``release_1_1`` (``make signoff`` on
+19db514), read from its build folder: the sign-off reports of ``pte_top_eco`` and ``pte_lane``
+(``setup.rpt``, ``hold.rpt``, ``effective.sdc`` and ``report.json`` for func and shift at SS and
+FF) and the ECO's flat run (``result.txt`` and the near-critical reports of each corner and
+mode). The TT reports were not read.
+
+.. code-block:: text
+
+   REL=build folder of release_1_1
+   python3 scripts/timing_triage.py --signoff $REL/signoff/pte_top_eco \
+       --signoff $REL/signoff/pte_lane --flat $REL/flat_eco --period core_clk=833 \
+       --port-delay 'pte_top:trig_*=375' \
+       --port-delay 'pte_lane:core_rst_n,core_lane_en,core_time*,cfg_req,cfg_write,cfg_addr*,cfg_wdata*=428' \
+       --port-delay 'pte_lane:rec_*,cfg_ack,cfg_rdata*=522' \
+       --port-delay 'pte_lane:scan_in*,scan_out*=417' --max-delay 'pte_lane:lane_rst_n=645'
+
+The script reads the old period (888 ps) from each run's constraints and takes 55 ps off the
+setup slack of every path captured by ``core_clk`` and of every crossing held to one core cycle.
+The trigger outputs get 25 ps of it back from their shorter output delay. The partition's port
+budgets are given at their grade values (inputs 428 ps, outputs 522 ps, ``core_clk`` scan ports
+417 ps, ``lane_rst_n`` bound 645 ps), so its port paths are estimates that the grade's own
+sign-off of the partition replaces. Hold slack does not depend on the period.
+
+.. code-block:: text
+
+   Re-targeted to core_clk at 833 ps, from the period in the reports' own constraints: 888 ps in pte_top_eco sign-off, pte_lane sign-off, flat
+   Setup slack is 55.0 ps less on every path captured by core_clk and under every max_delay of its old period. ...
+   pte_top_eco sign-off, func, SS, setup: 5+ endpoints (limits core_clk 41.65; lane_clk0-7 123.5; hclk 200.0)
+       partition boundary               5+     -40.7 (+14.3)  u_lane0/rec_reset -> u_deskew_ctrl.most[2][4]$_DFFE_PP_/D
+   flat, func, SS, setup: 54+ endpoints (limits core_clk 41.65; lane_clk0-7 123.5; hclk 200.0)
+       partition boundary              17+     -27.4 (+27.6)  u_lane0/u_reset.rec_reset$_DFF_P_/QN -> u_deskew_ctrl.most[2][4]$_DFFE_PP_/D
+       matcher loop (256x128)          27+     -34.8 (+20.2)  u_matcher.u_table.u_macro/rd_out[42] -> u_matcher.count_next[0]$_DFFE_PP_/D
+       not classified                  10+     -25.6 (+29.4)  u_deskew_ctrl.read_ptr[5]$_DFFE_PP_/QN -> u_deskew_ctrl.read_ptr[45]$_DFFE_PP_/D
+       + lower bounds: the report is complete only below -10.6 ps for core_clk; 145.0 ps for asynchronous, gated clock, path delay
+
+Only setup at SS in functional mode has classes inside the limit. FF and shift mode have none
+(the flat run's worst setup there is +257.9 and +592.7 ps at 888 ps). The partition has no
+endpoint within the limit either, and its worst listed path at 833 ps is +128.3 ps (``cfg_req``
+into its input gate's enable), so the released partition layout goes to sign-off at 833 ps
+first.
+
+The counts of the script are lower bounds, because the flat run lists endpoints only to 44.4 ps
+at 888 ps (-10.6 ps after the shift) and the sign-off lists five paths per group. For the whole
+count we read the top sign-off's own slack list of every endpoint (``timing/func/SS/sta.tsv`` of
+``pte_top_eco``) by hand. It has 280 endpoints below 96.65 ps at 888 ps, all captured by
+``core_clk`` with the full 55 ps shift. The trigger outputs keep +217 ps at 375 ps. That list
+names no cells, so we sorted it into the classes by instance name, and we split the script's
+"not classified" by endpoint.
+
+.. list-table:: Classes within 41.65 ps at 833 ps, setup at SS, func
+   :header-rows: 1
+   :widths: 11 9 9 17 27 27
+
+   * - class
+     - endpoints, flat (listed) / top
+     - worst at 833 ps, flat / top
+     - worst path
+     - cause
+     - planned fix
+   * - partition boundary
+     - 17+ / 112
+     - -27.4 / -40.7
+     - ``u_lane0/u_reset.rec_reset`` to ``u_deskew_ctrl.most[2][4]``
+     - Lane 0's flops are clocked 108 ps after the controller's (88 ps after pessimism
+       removal). The partition's clock-to-output takes 140 ps in RVT cells (SDFHx1, INVx1,
+       BUFx2), the 290 um hop 147 ps in seven SLVT repeaters, and the controller eleven gates
+       and three more repeater chains (428 ps). Of the top's 112, 91 start in lane 0 and 18 in
+       lane 1.
+     - Trunk: tap the regional gates of lanes 0 and 1 one trunk stage earlier, or clock the
+       controller's lane-facing registers (``most``, ``idle_age``, ``offset_pending``) from a
+       later branch, within the grade's skew targets. Route the hop on M6 and M7 with fewer,
+       larger repeaters. Place that cone at the controller's west side, and its capture flops
+       (SDFHx3 RVT) in SLVT. If that is not enough, rebuild the partition with its ``rec_*``
+       output flops and buffers in SLVT beside their pins.
+   * - deskew read pointer (not classified)
+     - 8+ / 91
+     - -25.6 / -31.2
+     - ``u_deskew_ctrl.read_ptr[5]`` to ``read_ptr[45]`` (flat), ``g_band[1].u_deskew_write.marker_flags[22]``
+       to ``u_deskew_ctrl.read_ptr[28]`` (top)
+     - The pointer gathers every band's marker flags and the offsets of ``u_regs``. After the
+       flop come 16 SLVT gates (363 ps), 17 SLVT repeaters in four chains (346 ps) and a
+       hold buffer (30 ps). The launching flop is clocked 78 ps after the capturing one
+       (29 ps after pessimism removal).
+     - Place the pointer's registers and cone as one group midway between the band's marker
+       flags and ``u_regs``, without the lane write-side regions that failed in run
+       ``top_r5``. Put the ``read_ptr`` flops on shared leaves, and upsize the repeaters on
+       the upper layers. The hold buffer shows that the endpoint also needs its hold margin
+       at FF.
+   * - matcher loop (256x128)
+     - 27+ / 33
+     - -34.8 / -30.1
+     - ``u_matcher.u_table.u_macro/rd_out[42]`` to ``u_matcher.count_next[0]``
+     - The 256x128's clock pin is 106.5 ps later than the capturing registers (57 ps after
+       pessimism removal). The access takes 239.8 ps with its 10% derate, ``rd_out[42]``
+       drives four repeaters (102 ps), and fourteen gates and a buffer follow (410 ps).
+     - Bring the pin level with or ahead of the matcher registers (useful skew of up to about
+       50 ps), then check the loop into ``addr_in`` and ``ce_in`` and the hold into ``wd_in``
+       at FF. Place the matcher cone against the read data pins. The RVT OA222x2 on the
+       path goes to SLVT.
+   * - matcher to trigger (not classified)
+     - 1+ / 6
+     - -16.5 / -13.7
+     - ``u_matcher.fire_age[23]`` to ``u_trigger.quad_age_held[1][8]``
+     - ``fire_age`` is an SDFHx1 RVT flop with 106 ps clock-to-output at 54 ps slew. 17 gates
+       of RVT, LVT and SLVT and five repeaters (117 ps) follow, and the launch is 31 ps later
+       than the capture after pessimism removal.
+     - Larger SLVT ``fire_age`` flops, the cone's RVT and LVT gates in SLVT, and
+       ``quad_age_held`` placed beside the matcher column.
+   * - reset fan-out (not classified)
+     - 1+ / 32
+     - -12.8 / -11.6
+     - ``u_clock_ctrl.gated_rst_n`` to ``g_band[7].u_predecode.events[22]``
+     - The reset crosses the block in 16 buffers and four gates. The last six buffers are one
+       BUFx3 LVT and five BUFx2 RVT at up to 54 ps of slew (301 ps). The 10 endpoints from
+       ``u_core_reset_stages.rst_n`` and into ``u_cfg_east1`` stay positive (+16.5 ps at
+       worst).
+     - A buffer tree of BUFx6f and BUFx12f SLVT on the upper layers in place of the chains.
+
+Six more endpoints of the top stay positive inside the limit and need nothing beyond keeping
+them: ``u_ahb_bridge`` into ``u_regs`` (3, +26.9 ps), one inside ``u_trigger`` (+36.2 ps), lane
+4's ``rec_valid`` into its regfile's ``wen_in`` (+38.4 ps) and ``u_cfg_return_west1`` into the
+centre stage (+41.3 ps). The top's SLVT share is 4.8% against 25%, so cell choice has room, but
+the boundary and read pointer data paths are SLVT already and gain only at their flops and
+repeaters.
+
+We read the worst paths of the read pointer, trigger and reset classes, which the release run's
+reports give as summary lines only, in an STA session of our own on the flat run's netlists and
+SPEF at SS (``read_verilog`` of both levels, ``read_spef`` of the top and of each lane,
+``read_sdc constraints/pte_top.func.sdc``, unchanged since 19db514, and ``report_checks -to``
+each endpoint). Its slacks equal the flat run's to the digit (29.4, 34.9, 42.2, 38.5 and
+27.6 ps). The other worst paths are those of the sign-off's ``setup.rpt`` and the flat run's
+``setup_worst.rpt``.
+
+Hold does not move with the period. At FF in func the flat run keeps scan at +18.2 ps,
+partition internal +20.7, gate enables +22.3, other SRAM pins +22.4 (``u_regs`` into the
+256x128's ``wd_in``), band transport +24.6, not classified +27.3, ports +28.2, matcher loop
++30.6 and partition boundary +38.4 ps, all as at 888 ps. The planned useful skew moves them: an
+earlier 256x128 clock helps ``wd_in``, and later capture in the deskew controller costs hold on
+its inputs, so both are timed at FF before the first route.
+
+Not checked in this plan:
+
+- Re-targeting moves the clock edge only. The grade's tree, cells and SDC change every figure,
+  and its first placement's timing replaces this table.
+- The whole counts come from the top's sign-off list alone. The flat run has no such list, so
+  its counts stay lower bounds.
+- The flat run's summary lines carry no launch clock and are taken as launched by their
+  group's clock, because every crossing of the design is under ``set_max_delay`` or false.
