@@ -5,6 +5,31 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
+# MATCHER LEG DELAY
+# Buffers ahead of the matcher gate, and of the register that drives its enable, delay the
+# whole matcher leg by CLOCK_MATCHER_DELAY ps once its tree stands. The tree builder would
+# balance padding put there before it.
+if {[info exists ::env(CLOCK_MATCHER_DELAY)] && $::env(CLOCK_MATCHER_DELAY) > 0} {
+  set gate_clock [get_pins u_match_gate.u_icg/CLK]
+  set start [get_property $gate_clock arrival_max_rise]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == input"] {
+    lappend loads [get_full_name $pin]
+  }
+  set index 0
+  while {[get_property $gate_clock arrival_max_rise] - $start < $::env(CLOCK_MATCHER_DELAY)} {
+    if {$index == 8} {
+      error "matcher delay: eight buffers gave [format %.1f [expr {[get_property $gate_clock arrival_max_rise] - $start}]] ps"
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_MATCHER_DELAY_CELL) -load_pins $loads \
+      -buffer_name matcher_clock_delay$index -net_name matcher_clock_delay${index}_clk
+    estimate_parasitics -placement
+    incr index
+  }
+  puts "matcher delay: $index buffers, [format %.1f [expr {[get_property $gate_clock arrival_max_rise] - $start}]] ps\
+    at u_match_gate.u_icg/CLK"
+}
+
 # SRAM CLOCK PINS
 # The tree builder balances an SRAM's clock pin apart from the registers around it, and left
 # the 256x128 and most regfile read clocks about 40 ps ahead of the core_clk registers. A pin
@@ -40,6 +65,43 @@ if {[info exists ::env(CLOCK_SRAM_CELL)]} {
     }
   }
   detailed_placement
+  estimate_parasitics -placement
+}
+# EARLY CLOCK TAPS
+# Each register that CLOCK_EARLY_REGISTERS matches takes its clock CLOCK_EARLY_LEVELS tree
+# buffers nearer the root, so that it launches ahead of its leaf. The clock plan gives the
+# reason and the figures for each.
+if {[info exists ::env(CLOCK_EARLY_REGISTERS)] && $::env(CLOCK_EARLY_REGISTERS) ne ""} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set matched 0
+    foreach pattern $::env(CLOCK_EARLY_REGISTERS) {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    for {set level 0} {$level < $::env(CLOCK_EARLY_LEVELS)} {incr level} {
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "early clock: $name meets [$buffer getName] [expr {$level + 1}] levels up, not a tree buffer"
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "early clock: $name now on [$net getName]"
+    incr moved
+  }
+  if {$moved == 0} {
+    error "early clock: no register matches $::env(CLOCK_EARLY_REGISTERS)"
+  }
   estimate_parasitics -placement
 }
 repair_timing_helper

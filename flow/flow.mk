@@ -109,6 +109,7 @@ $(RESULTS)/1_synth.odb: $(B)/keys/synth.key
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(CONFIG) $(GRADE_CONFIG) $(ROOT)/flow/outline.py \
+	$(if $(GRADE),$(ROOT)/tools/tools.mk $(ROOT)/tools/layout_session.tcl) \
 	$(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/tapcell.tcl $(wildcard $(ROOT)/flow/$(LEVEL)/*.tcl) \
 	$(filter $(ROOT)/%,$(MACRO_LEFS_$(LEVEL)))
 
@@ -189,6 +190,24 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 		{ echo "flow: global route overflow '$$overflow', so detailed routing does not start"; exit 1; }
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -hE "Total number of violations|DRT-0199" $(B)/logs/5_2_route.log | tail -2
+	$(if $(ROUTED_REPAIR_TCL),$(routed_repair))
+
+# ROUTED REPAIR
+# Where the tools give a repair on the routed database, it works on the route in place, before
+# fill and the final report.
+ROUTED_SETUP_MARGIN ?= 5
+ROUTED_HOLD_MARGIN ?= 15
+ROUTED_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+define routed_repair
+	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DB=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ROUTED_FILL_CELLS)' ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
+		ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) OUT_DB=$(RESULTS)/5_route_repaired.odb \
+		$(run_layout) $(ROUTED_REPAIR_TCL) > $(B)/logs/5_4_routed_repair.log 2>&1
+	mv $(RESULTS)/5_route_repaired.odb $(RESULTS)/5_route.odb
+	@grep -hE "^(worst slack|tns)" $(B)/logs/5_4_routed_repair.log | tail -6
+endef
 
 # FINAL
 # final.def and final.gds are the names that the sign-off configurations read.
