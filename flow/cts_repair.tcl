@@ -5,31 +5,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
-# MATCHER LEG DELAY
-# Buffers ahead of the matcher gate, and of the register that drives its enable, delay the
-# whole matcher leg by CLOCK_MATCHER_DELAY ps once its tree stands. The tree builder would
-# balance padding put there before it.
-if {[info exists ::env(CLOCK_MATCHER_DELAY)] && $::env(CLOCK_MATCHER_DELAY) > 0} {
-  set gate_clock [get_pins u_match_gate.u_icg/CLK]
-  set start [get_property $gate_clock arrival_max_rise]
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == input"] {
-    lappend loads [get_full_name $pin]
-  }
-  set index 0
-  while {[get_property $gate_clock arrival_max_rise] - $start < $::env(CLOCK_MATCHER_DELAY)} {
-    if {$index == 8} {
-      error "matcher delay: eight buffers gave [format %.1f [expr {[get_property $gate_clock arrival_max_rise] - $start}]] ps"
-    }
-    insert_buffer -buffer_cell $::env(CLOCK_MATCHER_DELAY_CELL) -load_pins $loads \
-      -buffer_name matcher_clock_delay$index -net_name matcher_clock_delay${index}_clk
-    estimate_parasitics -placement
-    incr index
-  }
-  puts "matcher delay: $index buffers, [format %.1f [expr {[get_property $gate_clock arrival_max_rise] - $start}]] ps\
-    at u_match_gate.u_icg/CLK"
-}
-
 # SRAM CLOCK PINS
 # The tree builder balances an SRAM's clock pin apart from the registers around it, and left
 # the 256x128 and most regfile read clocks about 40 ps ahead of the core_clk registers. A pin

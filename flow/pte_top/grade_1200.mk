@@ -17,10 +17,3 @@ export CLOCK_EARLY_LEVELS = 2
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 20
-
-# The band's marker flags and the ungated registers launch into the matcher leg's deskew
-# decisions about 50 ps after that leg captures (550 against 500 ps of late arrival after
-# routing), while every path out of the leg kept 64 ps or more. The matcher leg is delayed by
-# 50 ps once its tree stands.
-export CLOCK_MATCHER_DELAY = 50
-export CLOCK_MATCHER_DELAY_CELL = BUFx4f_ASAP7_75t_R
