@@ -5,46 +5,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
-# LATE CLOCK TAPS
-# The registers that CLOCK_LATE_REGISTERS matches capture CLOCK_LATE_DELAY ps later than their
-# leaves, through buffers that each leaf net gets in front of those pins alone once the tree
-# stands. The clock plan gives the reason and the figures.
-if {[info exists ::env(CLOCK_LATE_REGISTERS)] && $::env(CLOCK_LATE_REGISTERS) ne ""} {
-  set by_net [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set name [[$iterm getInst] getName]
-    foreach pattern $::env(CLOCK_LATE_REGISTERS) {
-      if {[string match $pattern $name]} {
-        dict lappend by_net [[$iterm getNet] getName] [get_full_name $pin]
-        break
-      }
-    }
-  }
-  if {[dict size $by_net] == 0} {
-    error "late clock: no register matches $::env(CLOCK_LATE_REGISTERS)"
-  }
-  set index 0
-  set total 0
-  dict for {net pins} $by_net {
-    set probe [get_pins [lindex $pins 0]]
-    set start [get_property $probe arrival_max_rise]
-    set added 0
-    while {[get_property $probe arrival_max_rise] - $start < $::env(CLOCK_LATE_DELAY)} {
-      if {$added == 4} {
-        error "late clock: four buffers on $net gave [format %.1f [expr {[get_property $probe arrival_max_rise] - $start}]] ps"
-      }
-      insert_buffer -buffer_cell $::env(CLOCK_LATE_CELL) -load_pins $pins \
-        -buffer_name late_clock$index -net_name late_clock${index}_clk
-      estimate_parasitics -placement
-      incr index
-      incr added
-    }
-    incr total [llength $pins]
-  }
-  puts "late clock: $total registers on [dict size $by_net] leaf nets behind $index buffers"
-}
-
 # SRAM CLOCK PINS
 # The tree builder balances an SRAM's clock pin apart from the registers around it, and left
 # the 256x128 and most regfile read clocks about 40 ps ahead of the core_clk registers. A pin

@@ -17,13 +17,3 @@ export CLOCK_EARLY_LEVELS = 2
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 20
-
-# The deskew controller's lockstep state (read pointers, lane states, group decisions and
-# their counters) captures the band's marker flags, which launch 68 ps after it on the lanes'
-# band trees. Every path out of that state kept 64 ps or more after routing, so it captures
-# 35 ps later than its leaves.
-export CLOCK_LATE_REGISTERS = u_deskew_ctrl.most* u_deskew_ctrl.level* u_deskew_ctrl.scan* \
-	u_deskew_ctrl.offset_* u_deskew_ctrl.state* u_deskew_ctrl.read_ptr* u_deskew_ctrl.drop_count* \
-	u_deskew_ctrl.trigger_held* u_deskew_ctrl.group_overflow* u_deskew_ctrl.over_limit*
-export CLOCK_LATE_DELAY = 35
-export CLOCK_LATE_CELL = BUFx4f_ASAP7_75t_R
