@@ -1030,3 +1030,96 @@ table that holds ports, pins, pin order, outline and the placement of every rele
 (the removed buffers listed with the reason), and the setup, hold and insertion targets as
 goals. ``make eco-test`` runs the ECO's own test, which fails on release 1.0's RTL, and
 ``make signoff`` runs every own script on the ECO's database as well.
+
+Speed grades
+------------
+
+The block comes in two grades with the same function, outline, pins and pin order, so that
+either drops into the same place on the chip. The 1.125 GHz grade is release 1.1 (``core_clk``
+at 888 ps). The 1.2 GHz grade runs ``core_clk`` at 833 ps. Both implement release 1.1's
+function, the released RTL with the deskew read clock gate, and both use release 1.0's
+partition layout. The ``lane_clk``, ``hclk`` and ``scan_clk`` periods are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - sign-off configurations
+     - ``pte_lane``, ``pte_top_eco``
+     - ``pte_lane_1200``, ``pte_top_1200``
+   * - constraints
+     - ``constraints/pte_top.*.sdc``, ``constraints/pte_lane.*.sdc``
+     - ``constraints/pte_top_1200.*.sdc``, ``constraints/pte_lane_1200.*.sdc``
+   * - top layout
+     - release 1.0's routed top with the read clock ECO (``build/pte_top_eco``)
+     - a layout of its own from the patched RTL (``build/pte_top_1200``)
+   * - partition layout
+     - release 1.0's
+     - release 1.0's, signed off at 833 ps
+
+Constraints
+~~~~~~~~~~~
+
+Each grade's constraint file sets ``core_clk_period`` in ps and reads the level's own file from
+the same folder, in which every budget that follows the ``core_clk`` cycle is derived from that
+period. At 888 ps each derived value equals the value that release 1.1 wrote out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - rule
+     - 888 ps
+     - 833 ps
+   * - crossings between ``core_clk`` and ``hclk`` or ``lane_clk``, maximum delay
+     - one core cycle
+     - 888
+     - 833
+   * - ``core_rst_n`` and ``lane_rst_n`` at the top, maximum delay
+     - one core cycle
+     - 888
+     - 833
+   * - ``lane_rst_n`` in the partition, maximum delay
+     - one core cycle less the top's 188 ps
+     - 700
+     - 645
+   * - ``trig_*`` output delay
+     - 45% of the cycle
+     - 400
+     - 375
+   * - partition ``core_clk`` inputs, input delay
+     - the top's drive (39.4% of the cycle) and 100 ps of skew
+     - 450
+     - 428
+   * - partition ``core_clk`` outputs, output delay
+     - the top's capture (50.7% of the cycle) and 100 ps of skew
+     - 550
+     - 522
+   * - partition ``core_clk`` scan ports in functional mode
+     - half the cycle
+     - 444
+     - 417
+
+The ``lane_word`` and AHB-Lite budgets, the scan ports in shift mode, the top's ``core_clk``
+scan ports (100 ps, set by the distance from the scan pins to the far chains) and the clock
+uncertainties do not follow the ``core_clk`` cycle and are the same in both grades.
+
+Clock tree of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, its taps, the regional gates and the padding of the legs are those of the clock
+plan. Three things differ from the 1.125 GHz grade, and ``flow/pte_top/grade_1200.mk`` and
+``tools/tools.mk`` set them:
+
+- The tree builder may spend up to 80 ps of skew on data paths, within a skew bound of
+  100 ps, the grade's block skew target.
+- ``u_regs.deskew_auto`` takes its clock from the ungated leg's tree root, two levels above its
+  leaf. The bit selects how every lane's marker is taken, so it fans out to the group decisions
+  of all eight lanes, which sit on the matcher leg about 45 ps earlier than the ungated
+  registers. The earlier launch costs hold only on the register's own input, which the
+  configuration write path drives.
+- The routed top gets the router's own timing repair at SS and hold repair at FF before fill.
+
+Hold is repaired and signed off at FF in both modes with these skews in place.
