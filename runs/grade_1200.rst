@@ -158,3 +158,107 @@ Not checked in this plan:
   its counts stay lower bounds.
 - The flat run's summary lines carry no launch clock and are taken as launched by their
   group's clock, because every crossing of the design is under ``set_max_delay`` or false.
+
+Partition at 833 ps
+-------------------
+
+Release 1.0's partition layout was signed off as ``pte_lane_1200`` with the grade's
+constraints (``signoff run signoff/pte_lane_1200.toml -j 8`` on 62a95ff's configuration). Every
+check passed but two that the grade's first run could not yet pass: ``record``, which wants the
+grade's rows in ``runs/signoff.csv``, and ``frozen``, because the configuration then compared
+the partition with itself. The ``[frozen]`` table was taken out of the partition's
+configuration, since the grade signs off the released partition's own files, and its die width
+and height goals hold the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 at 888 ps
+     - 833 ps
+   * - setup, func, SS
+     - +161.3 ps
+     - +107.9 ps
+   * - setup, shift, SS
+     - +669.5 ps
+     - +614.5 ps
+   * - hold, FF
+     - +17.9 ps
+     - +17.9 ps
+
+The partition has no path near its limit, so it is not rebuilt.
+
+Top attempts
+------------
+
+Each attempt is a full run of the flow from synthesis to the routed top, judged at the tree
+stage, at global route and, once routed, after the routed repair by the router's own
+extraction (``report_failing_paths`` and ``report_clock_min_period``). Times are in ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - settings
+     - tree stage
+     - global route
+     - routed
+   * - first layout (6a57db7)
+     - release 1.1's flow settings on the grade's constraints
+     - -55.4
+     - -110.1, overflow 1
+     - not routed
+   * - attempt 1
+     - first layout with ``CLOCK_MATCHER_PADS = 2`` and ``SETUP_SLACK_MARGIN = 40``
+     - +42.5
+     - -52.0, overflow 2
+     - not routed
+   * - attempt 2 (kept, 3f34ee1)
+     - useful skew up to 80 ps within a 100 ps bound, high effort, ``deskew_auto`` two tree
+       levels early, 20 ps setup margin, routed repair
+     - -16.7
+     - -68.4, no overflow
+     - -31.0, -23.1 after repair
+   * - attempt 3 (cb6a458)
+     - attempt 2 with the matcher leg delayed by 50 ps after the tree (70.5 ps in three
+       BUFx4f)
+     - +27.1
+     - -78.5, overflow 1
+     - -55.7 after repair, routed past the overflow as an experiment
+   * - attempt 3, second form
+     - as attempt 3 with 45 ps asked (55.7 ps in two BUFx2) and ``deskew_auto`` on its leaf
+     - +21.3
+     - -57.0, no overflow
+     - -39.9, -30.9 after repair
+   * - attempt 4 (be46b96)
+     - attempt 2 with the deskew controller's 325 lockstep registers 35 ps behind their
+       leaves
+     - +22.3
+     - -77.9, no overflow
+     - -47.7 after repair
+
+The first layout lost 104 ps between placement (+49.2 ps on ideal clocks) and the tree. The
+matcher leg, which clocks the deskew controller, reached its registers at 496 ps of late
+arrival, while the ungated registers (``u_regs``) and the band's deskew writers that launch
+into it came at 545 to 551 ps. ``u_regs.deskew_auto`` to the group decision registers
+(``most``) read -119.8 ps with 133 ps of skew against it.
+
+- Attempt 1 padded the matcher leg by one more trunk buffer. The tree builder rebalanced the
+  gated tree behind it, and the leg came out at about 650 ps, 154 ps later rather than 50, which
+  would break the 600 ps insertion target. Global route overflowed.
+- Attempt 2 let the tree builder spend skew on data paths, which took the tree stage from
+  -54.7 to -15.2 ps on the same placement, and moved ``deskew_auto``, the one register of the
+  first layout's worst class, two levels up its tree. The routed repair gained another 8 ps.
+  This layout is the grade's.
+- Attempt 3 delayed the whole matcher leg once its tree stood, which met setup at the tree
+  stage. After routing, the hold repair had filled the short paths from ``u_regs`` into the
+  later leg with delay (586 ps of buffers on ``u_regs.deskew_group`` to
+  ``g_same[7].g_pair[1].g_other.match``), and these then missed setup.
+- Attempt 4 delayed only the deskew controller's lockstep state, since every path out of it
+  kept 64 ps. Its read pointer to group decision paths, inside the delayed set, then read
+  -44 ps of skew and 440 ps of logic.
+
+Two experiments were stopped before a result. An inclusive region for the group decision
+registers between lane 3's regfile and the 256x128 moved the worst path to lane 7's
+``rec_reset`` (-38.4 ps at the tree stage) and failed global route (GRT-0116). The router's
+effort alone, without useful skew, left the tree stage at -54.7 ps.
