@@ -163,12 +163,12 @@ Partition at 833 ps
 -------------------
 
 Release 1.0's partition layout was signed off as ``pte_lane_1200`` with the grade's
-constraints (``signoff run signoff/pte_lane_1200.toml -j 8`` on 62a95ff's configuration). Every
-check passed but two that the grade's first run could not yet pass: ``record``, which wants the
-grade's rows in ``runs/signoff.csv``, and ``frozen``, because the configuration then compared
-the partition with itself. The ``[frozen]`` table was taken out of the partition's
-configuration, since the grade signs off the released partition's own files, and its die width
-and height goals hold the outline.
+constraints (``signoff run signoff/pte_lane_1200.toml -j 8``, with the configuration as first
+written, before 62a95ff). Every check passed but two: ``record``, which wants the grade's rows in
+``runs/signoff.csv``, and ``frozen``, because that configuration compared the partition with
+itself. The ``[frozen]`` table was taken out of the partition's configuration before 62a95ff,
+since the grade signs off the released partition's own files, and its die width and height goals
+hold the outline.
 
 .. list-table::
    :header-rows: 1
