@@ -21,6 +21,12 @@ report_worst_slack -min
 report_tns
 
 remove_fillers
+if {[info exists ::env(ROUTED_ECO_TCL)] && $::env(ROUTED_ECO_TCL) ne ""} {
+  source $::env(ROUTED_ECO_TCL)
+  extract_parasitics -for_timing -ext_model_file $rules
+  report_worst_slack -max
+  report_worst_slack -min
+}
 repair_routed_timing -extract_args "-ext_model_file $rules" -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -hold_margin $::env(ROUTED_HOLD_MARGIN) -all_gains
 filler_placement $::env(FILL_CELLS)

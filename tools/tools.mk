@@ -25,14 +25,12 @@ run_layout = $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 # SPEED GRADES
 # A grade's layout steps start from tools/layout_session.tcl, which keeps the platform's own
-# start and sets the effort of placement, repair and routing. The tree builder may spend skew on
-# the data paths, within the grade's skew targets, and the routed top gets the router's own
-# repair before fill.
+# start and sets the effort of placement, repair and routing, and the routed top gets the
+# router's own repair before fill.
 ifneq ($(GRADE),)
 LAYOUT_EFFORT := high
 export LAYOUT_EFFORT
 ORFS_TOOL_VARS += PLATFORM_TCL=$(ROOT)/tools/layout_session.tcl
-export CTS_TOOL_ARGS := -useful_skew 80 -may_skew 80
 ROUTED_REPAIR_TCL := $(ROOT)/tools/routed_repair.tcl
 endif
 
