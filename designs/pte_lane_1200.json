@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/pte_lane/config.mk",
     "sdc": [
-      "constraints/pte_lane.func.sdc"
+      "constraints/pte_lane_1200.func.sdc"
     ]
   },
   "goal": {

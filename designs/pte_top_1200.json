@@ -189,7 +189,7 @@
   "flow": {
     "config": "flow/pte_top/config.mk",
     "sdc": [
-      "constraints/pte_top.func.sdc"
+      "constraints/pte_top_1200.func.sdc"
     ]
   },
   "goal": {

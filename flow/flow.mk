@@ -196,6 +196,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # Where the tools give a repair on the routed database, it works on the route in place, before
 # fill and the final report.
 ROUTED_SETUP_MARGIN ?= 5
+ROUTED_ECO_TCL ?=
 ROUTED_HOLD_MARGIN ?= 15
 ROUTED_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
 	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -203,7 +204,8 @@ ROUTED_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ 
 define routed_repair
 	SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DB=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS='$(ROUTED_FILL_CELLS)' ROUTED_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) \
-		ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) OUT_DB=$(RESULTS)/5_route_repaired.odb \
+		ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) ROUTED_ECO_TCL=$(ROUTED_ECO_TCL) \
+		GLOBAL_ROUTE_TCL=$(PRE_GLOBAL_ROUTE_TCL) OUT_DB=$(RESULTS)/5_route_repaired.odb \
 		$(run_layout) $(ROUTED_REPAIR_TCL) > $(B)/logs/5_4_routed_repair.log 2>&1
 	mv $(RESULTS)/5_route_repaired.odb $(RESULTS)/5_route.odb
 	@grep -hE "^(worst slack|tns)" $(B)/logs/5_4_routed_repair.log | tail -6

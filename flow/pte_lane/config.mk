@@ -54,9 +54,3 @@ export SKIP_BUFFER_REMOVAL = 1
 export SCAN_CHAINS = 0:lane_clk 1:core_clk 2:core_clk
 export SCAN_CLOCK_PORTS = lane_clk core_clk
 export SCAN_SYNC_FIRST = *.meta*
-
-# SPEED GRADE
-# A grade's settings follow the level's own and replace those that it names.
-ifneq ($(GRADE),)
-include $(PTE_ROOT)/flow/pte_lane/grade_$(GRADE).mk
-endif

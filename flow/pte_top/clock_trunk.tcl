@@ -410,7 +410,4 @@ foreach inst [$block getInsts] {
 }
 set tree_nets [dict keys $tree_nets]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-if {[info exists ::env(CTS_TOOL_ARGS)]} {
-  set ::env(CTS_ARGS) "$::env(CTS_ARGS) $::env(CTS_TOOL_ARGS)"
-}
 puts "trunk: [llength $tree_nets] nets for the tree builder"

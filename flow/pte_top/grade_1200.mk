@@ -5,15 +5,27 @@ export TIMING_SDC = $(SDC_FILE)
 RTL_DIR = $(PTE_ROOT)/build/eco/src/rtl
 
 # CLOCK TREE
-# The tree builder's trees are bounded to the grade's 100 ps of block skew, of which it may
-# spend some on the data paths.
+# The tree builder's trees are bounded to the grade's 100 ps of block skew rather than 80 ps,
+# which took the tree stage's worst setup from -54.7 to -15.2 ps on the same placement.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -max_skew 100
 
 # deskew_auto selects how every lane's marker is taken, so it fans out to all eight lanes'
 # group decisions in the matcher leg. Its own leaf on the ungated leg launched it 45 ps after
-# those registers capture, so it takes its clock two tree levels nearer the root.
+# those registers capture, so it takes its clock one tree level nearer the root. Two levels
+# moved it 109 ps, which spread the block's registers over 123 ps against the 100 ps target.
 export CLOCK_EARLY_REGISTERS = u_regs.deskew_auto*
-export CLOCK_EARLY_LEVELS = 2
+export CLOCK_EARLY_LEVELS = 1
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 20
+
+# ROUTED REPAIR
+# Sign-off found every failing endpoint of the routed top among the deskew controller's group
+# decisions (most, the scan state and the pending offsets), captured from the band's marker
+# flags, while every path out of them kept 109 ps. Before the routed repair they take their
+# clock 40 ps later.
+export ROUTED_ECO_TCL = $(PTE_ROOT)/flow/pte_top/late_capture.tcl
+export LATE_CAPTURE_REGISTERS = u_deskew_ctrl.most* u_deskew_ctrl.scanning* u_deskew_ctrl.scan_done* \
+	u_deskew_ctrl.scan_lane* u_deskew_ctrl.offset_pending*
+export LATE_CAPTURE_DELAY = 40
+export LATE_CAPTURE_CELL = BUFx4f_ASAP7_75t_R
