@@ -29,3 +29,7 @@ export LATE_CAPTURE_REGISTERS = u_deskew_ctrl.most* u_deskew_ctrl.scanning* u_de
 	u_deskew_ctrl.scan_lane* u_deskew_ctrl.offset_pending*
 export LATE_CAPTURE_DELAY = 40
 export LATE_CAPTURE_CELL = BUFx4f_ASAP7_75t_R
+
+# The routed repair's own timing read the last failing endpoint (u_deskew_ctrl.most[5][0])
+# 10.6 ps better than sign-off did (+6.3 against -4.4 ps), so it repairs setup to 15 ps.
+export ROUTED_SETUP_MARGIN = 15
