@@ -19,12 +19,15 @@ export CLOCK_EARLY_LEVELS = 1
 # REPAIR
 export SETUP_SLACK_MARGIN = 20
 
-# ROUTED REPAIR
+# ROUTED ECO
 # Sign-off found every failing endpoint of the routed top among the deskew controller's group
 # decisions (most, the scan state and the pending offsets), captured from the band's marker
 # flags, while every path out of them kept 109 ps. Before the routed repair they take their
-# clock 40 ps later.
-export ROUTED_ECO_TCL = $(PTE_ROOT)/flow/pte_top/late_capture.tcl
+# clock at least 40 ps later. That put them 3.6 ps over the 600 ps insertion target in shift
+# mode, where scan_clk reached the clock muxes through a BUFx3 at 62 ps of slew, so the
+# buffers from the scan_clk port to the muxes are sized up in the same stage.
+export ROUTED_ECO_TCL = $(PTE_ROOT)/flow/pte_top/routed_eco.tcl
+export SCAN_CLOCK_DRIVE_CELL = BUFx12f_ASAP7_75t_R
 export LATE_CAPTURE_REGISTERS = u_deskew_ctrl.most* u_deskew_ctrl.scanning* u_deskew_ctrl.scan_done* \
 	u_deskew_ctrl.scan_lane* u_deskew_ctrl.offset_pending*
 export LATE_CAPTURE_DELAY = 40
