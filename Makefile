@@ -4,18 +4,26 @@ export TMPDIR := /tmp
 PYTHON ?= python3
 LEVEL ?= pte_lane
 SO := signoff run
+ECO_SRC := build/eco/src
+ECO_SRC_DONE := build/eco/src.done
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
 	so-latency-gates record record-lane record-top
 .PHONY: eco-src eco-test record-eco signoff-eco-steps so-eco-build so-eco so-eco-clocks so-eco-lane-word \
 	so-eco-scan so-eco-flat so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates \
-	so-eco-standby
+	so-eco-standby so-eco-src
+.PHONY: signoff-first-steps signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
+	signoff-simulation-steps signoff-grade-simulation-steps
+.PHONY: record-grade signoff-grade-steps so-grade-build so-grade-lane so-grade so-grade-clocks \
+	so-grade-lane-word so-grade-scan so-grade-flat so-grade-triage so-grade-fourstate so-grade-latency \
+	so-grade-latency-gates so-grade-standby views-base views-grade
 .PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 	ci-mutants-lane ci-place \
-	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco
+	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco ci-grade
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -23,8 +31,9 @@ help:
 	@echo "make latency-gates      the latency probe on both routed netlists, every bench run"
 	@echo "make standby            power with two lanes enabled against eight, routed top at TT"
 	@echo "make place LEVEL=...    synthesis, floorplan, scan and placement of one level"
-	@echo "make signoff            every level and the ECO's top from a clean checkout to GDS, then sign-off and own checks"
-	@echo "make views              the hand-off views in build/handoff (VIEWS_TOP=pte_top for Release 1.0's)"
+	@echo "make signoff            every level, the ECO's top and the 1.2 GHz grade's top to GDS, then sign-off and own checks"
+	@echo "make views              the hand-off views in build/handoff (VIEWS_TOP=pte_top for Release 1.0's), and the"
+	@echo "                        1.2 GHz grade's in build/handoff_1200"
 	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
 	@echo "make clock-plan         the clock plan's routed tables, after make clocks at both levels"
 	@echo "make eco-test           the read clock ECO's own test, on its RTL, release 1.0's and a fault"
@@ -36,7 +45,7 @@ ci:
 ci-steps:
 	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 		ci-mutants-lane ci-place \
-		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco
+		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco ci-grade
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -72,6 +81,12 @@ ci-mutants-lane:
 ci-eco: eco-test
 	$(SO) signoff/pte_top_eco.toml --only lock,design,bench --out build/ci/eco_function
 
+# Both levels of the 1.2 GHz grade pass the lock and design checks, the top on the patched RTL.
+# Their benches at 833 ps run in make signoff, which keeps CI near 20 minutes.
+ci-grade: eco-src
+	$(SO) signoff/pte_lane_$(SPEED_GRADE).toml --only lock,design --out build/ci/lane_$(SPEED_GRADE)_lock
+	$(SO) signoff/pte_top_$(SPEED_GRADE).toml --only lock,design --out build/ci/top_$(SPEED_GRADE)_lock
+
 ci-place:
 	$(MAKE) -f flow/flow.mk place abstract LEVEL=pte_lane
 
@@ -89,17 +104,52 @@ ci-early-top:
 	$(SO) signoff/pte_top.toml --early build/pte_top/synth.v --out build/ci/top_early
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, then the own checks, and
-# the same for the ECO's top.
+# Every level and top from its sources to GDS, the sign-off command on each, then the own
+# checks: release 1.0's, the ECO's and the 1.2 GHz grade's.
+SIGNOFF_STEPS := so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
+	so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency so-latency-gates
+
+# The builds run first, one at a time and with the flow's own thread count, with the
+# partition's clock figures that each top's report reads and the patched RTL. Five chains then
+# run side by side: each top's sign-off with the checks that read its reports, and the
+# simulations, which read only the builds, in two chains. The machine has 15 cores, so a
+# sign-off run takes 4 of them and the flat timing's four sessions two threads each.
+SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-clocks-lane so-eco-src
+SIMULATIONS := %-fourstate %-latency %-latency-gates %-standby
+SIGNOFF_CHAINS := signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
+	signoff-simulation-steps signoff-grade-simulation-steps
+comma := ,
+space := $(subst ,, )
+
 signoff:
-	scripts/ci_steps.sh signoff-steps signoff-eco-steps
+	SO_JOBS=4 FLAT_THREADS=2 scripts/ci_steps.sh signoff-first-steps $(subst $(space),$(comma),$(SIGNOFF_CHAINS))
 
 signoff-steps:
-	@echo so-build-lane so-build-top so-lane so-top so-clocks-lane so-clocks-top so-lane-word \
-		so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency so-latency-gates
+	@echo $(SIGNOFF_STEPS)
 
 signoff-eco-steps:
 	@echo $(SIGNOFF_ECO_STEPS)
+
+signoff-grade-steps:
+	@echo $(SIGNOFF_GRADE_STEPS)
+
+signoff-first-steps:
+	@echo $(SIGNOFF_FIRST)
+
+signoff-timing-steps:
+	@echo $(filter-out $(SIGNOFF_FIRST) $(SIMULATIONS),$(SIGNOFF_STEPS))
+
+signoff-eco-timing-steps:
+	@echo $(filter-out $(SIGNOFF_FIRST) $(SIMULATIONS),$(SIGNOFF_ECO_STEPS))
+
+signoff-grade-timing-steps:
+	@echo $(filter-out $(SIGNOFF_FIRST) $(SIMULATIONS),$(SIGNOFF_GRADE_STEPS))
+
+signoff-simulation-steps:
+	@echo $(filter $(SIMULATIONS),$(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS))
+
+signoff-grade-simulation-steps:
+	@echo $(filter $(SIMULATIONS),$(SIGNOFF_GRADE_STEPS))
 
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
@@ -109,11 +159,13 @@ so-build-top:
 
 # Sign-off runs at the release bars, so an extra bench does not count and nothing may be open.
 # A release compares its figures with runs/signoff.csv, which make record writes beforehand.
+SO_JOBS ?= 8
+
 so-lane:
-	$(SO) signoff/pte_lane.toml -j 8 --release --out build/signoff/pte_lane
+	$(SO) signoff/pte_lane.toml -j $(SO_JOBS) --release --out build/signoff/pte_lane
 
 so-top:
-	$(SO) signoff/pte_top.toml -j 8 --release --out build/signoff/pte_top
+	$(SO) signoff/pte_top.toml -j $(SO_JOBS) --release --out build/signoff/pte_top
 
 so-clocks-lane:
 	$(MAKE) clocks LEVEL=pte_lane
@@ -157,11 +209,13 @@ ECO_SIGNOFF := build/signoff/pte_top_eco
 ECO_DESIGN := designs/pte_top_eco.json
 ECO_SEEDS := 1 2
 
+so-eco-src: $(ECO_SRC_DONE)
+
 so-eco-build:
 	$(MAKE) -f flow/eco.mk
 
 so-eco:
-	$(SO) signoff/pte_top_eco.toml -j 8 --release --out $(ECO_SIGNOFF)
+	$(SO) signoff/pte_top_eco.toml -j $(SO_JOBS) --release --out $(ECO_SIGNOFF)
 
 # The clock plan's tables of the ECO go beside its figures, not into the documents.
 so-eco-clocks:
@@ -186,28 +240,114 @@ so-eco-flat:
 so-eco-triage:
 	$(PYTHON) scripts/timing_triage.py --signoff $(ECO_SIGNOFF) --flat build/flat_eco
 
-so-eco-fourstate: eco-src
+so-eco-fourstate: $(ECO_SRC_DONE)
 	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_eco SOURCE=$(abspath $(ECO_SRC))
 	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_eco_netlist SOURCE=$(abspath $(ECO_SRC)) \
 		TOP_NETLIST=$(abspath $(ECO_TOP)/results/6_final.v) LANE_NETLIST=$(abspath build/pte_lane/results/6_final.v)
 
-so-eco-latency: eco-src
+so-eco-latency: $(ECO_SRC_DONE)
 	OUT=build/latency_eco DESIGN=$(ECO_DESIGN) PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" \
 		scripts/trigger_latency.sh
 
-so-eco-latency-gates: eco-src
+so-eco-latency-gates: $(ECO_SRC_DONE)
 	OUT=build/latency_gates_eco TOP_NETLIST=$(ECO_TOP)/results/6_final.v DESIGN=$(ECO_DESIGN) \
 		PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" scripts/latency_gates.sh
 
 # Targets at TT: each disabled lane's 64x64 and the whole block with lanes 0 and 1 enabled, and
 # the whole block with all eight enabled.
-so-eco-standby: eco-src
+so-eco-standby: $(ECO_SRC_DONE)
 	OUT=build/standby_eco TOP_NETLIST=$(ECO_TOP)/results/6_final.v TOP_SPEF=$(ECO_TOP)/results/6_final.spef \
 		DESIGN=$(ECO_DESIGN) DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=35.0 ALL_LANES_MW=94.9 scripts/standby.sh
 
+# SPEED GRADE SIGN-OFF
+# The 1.2 GHz grade's top is built anew from the patched RTL with core_clk at 833 ps, on
+# release 1.0's partition, which is signed off again at that period. Its own checks read the
+# grade's constraint sets and period and write to folders of their own. The latency probes
+# run with the ECO's two seeds.
+SIGNOFF_GRADE_STEPS := so-grade-build so-grade-lane so-grade so-grade-clocks so-grade-lane-word \
+	so-grade-scan so-grade-flat so-grade-triage so-grade-fourstate so-grade-latency \
+	so-grade-latency-gates so-grade-standby
+SPEED_GRADE := 1200
+GRADE_PERIOD_NS := 0.833
+GRADE_TOP := build/pte_top_$(SPEED_GRADE)
+GRADE_SIGNOFF := build/signoff/pte_top_$(SPEED_GRADE)
+GRADE_LANE_SIGNOFF := build/signoff/pte_lane_$(SPEED_GRADE)
+GRADE_DESIGN := designs/pte_top_$(SPEED_GRADE).json
+GRADE_CLOCKS := build/clocks/pte_top_$(SPEED_GRADE)
+GRADE_LANE_CLOCKS := build/clocks/pte_lane_$(SPEED_GRADE)
+# The registers that the grade's flow clocks early or late on purpose, read from its settings.
+GRADE_USEFUL_SKEW = $(shell $(MAKE) -s --no-print-directory -f flow/pte_top/grade_$(SPEED_GRADE).mk \
+	-f flow/settings.mk show NAMES='CLOCK_EARLY_REGISTERS LATE_CAPTURE_REGISTERS')
+
+# The grade's top from the patched RTL to GDS, with every stage of its flow.
+GRADE_BUILD = $(MAKE) -f flow/flow.mk final LEVEL=pte_top GRADE=$(SPEED_GRADE)
+
+so-grade-build: $(ECO_SRC_DONE)
+	$(GRADE_BUILD)
+
+so-grade-lane:
+	$(SO) signoff/pte_lane_$(SPEED_GRADE).toml -j $(SO_JOBS) --release --out $(GRADE_LANE_SIGNOFF)
+
+so-grade: $(ECO_SRC_DONE)
+	$(SO) signoff/pte_top_$(SPEED_GRADE).toml -j $(SO_JOBS) --release --out $(GRADE_SIGNOFF)
+
+# The partition's figures are taken again on its own constraints at 833 ps, as its gate
+# enables are timed at that period. The tables go beside the figures, not into the documents.
+so-grade-clocks:
+	$(MAKE) clocks LEVEL=pte_lane CLOCK_CONSTRAINTS=pte_lane_$(SPEED_GRADE) CLOCK_OUT=$(GRADE_LANE_CLOCKS)
+	$(MAKE) clocks LEVEL=pte_top CLOCK_BUILD=$(GRADE_TOP) CLOCK_OUT=$(GRADE_CLOCKS) \
+		CLOCK_CONSTRAINTS=pte_top_$(SPEED_GRADE) CLOCK_LANE=$(GRADE_LANE_CLOCKS) READ_GATE=u_read_gate \
+		USEFUL_SKEW="$(GRADE_USEFUL_SKEW)"
+	$(MAKE) clock-plan CLOCK_TOP=$(GRADE_CLOCKS) CLOCK_LANE=$(GRADE_LANE_CLOCKS) \
+		CLOCK_TOP_LIMITS=signoff/pte_top_$(SPEED_GRADE).limits.toml \
+		CLOCK_LANE_LIMITS=signoff/pte_lane_$(SPEED_GRADE).limits.toml \
+		CLOCK_PLAN_OUT=$(GRADE_CLOCKS)/clock_plan_figures.rst \
+		CLOCK_RUN="1.2 GHz grade's top of make signoff on $(shell git rev-parse --short HEAD)"
+
+so-grade-lane-word:
+	LEVEL=pte_top DESIGN=$(GRADE_TOP)/final.def SPEF_SLOW=$(GRADE_TOP)/results/6_final.spef \
+		SPEF_FAST=$(GRADE_TOP)/results/6_final.spef \
+		openroad -exit -no_init -no_splash scripts/lane_word_pin_timing.tcl
+
+# The grade's chains were stitched in its own placement.
+so-grade-scan:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_top RUN=pte_top_$(SPEED_GRADE) \
+		TOP_BUILD=$(abspath $(GRADE_TOP)) TOP_RECORD=$(abspath $(GRADE_TOP)/logs/3_3_place_gp.log)
+
+so-grade-flat:
+	FLAT_OUT=$(abspath build/flat_$(SPEED_GRADE)) FLAT_TOP_RESULTS=$(abspath $(GRADE_TOP)/results) \
+		FLAT_TOP_STAGE=routed FLAT_CONSTRAINTS=pte_top_$(SPEED_GRADE) FLAT_LANE_CONSTRAINTS=pte_lane_$(SPEED_GRADE) \
+		openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+so-grade-triage:
+	$(PYTHON) scripts/timing_triage.py --signoff $(GRADE_SIGNOFF) --signoff $(GRADE_LANE_SIGNOFF) \
+		--flat build/flat_$(SPEED_GRADE) --constraint-set pte_top=pte_top_$(SPEED_GRADE) \
+		--constraint-set pte_lane=pte_lane_$(SPEED_GRADE)
+
+so-grade-fourstate: $(ECO_SRC_DONE)
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_$(SPEED_GRADE) SOURCE=$(abspath $(ECO_SRC))
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_$(SPEED_GRADE)_netlist SOURCE=$(abspath $(ECO_SRC)) \
+		TOP_NETLIST=$(abspath $(GRADE_TOP)/results/6_final.v) LANE_NETLIST=$(abspath build/pte_lane/results/6_final.v)
+
+so-grade-latency: $(ECO_SRC_DONE)
+	OUT=build/latency_$(SPEED_GRADE) DESIGN=$(GRADE_DESIGN) PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv \
+		SEEDS="$(ECO_SEEDS)" PERIOD_NS=$(GRADE_PERIOD_NS) scripts/trigger_latency.sh
+
+so-grade-latency-gates: $(ECO_SRC_DONE)
+	OUT=build/latency_gates_$(SPEED_GRADE) TOP_NETLIST=$(GRADE_TOP)/results/6_final.v DESIGN=$(GRADE_DESIGN) \
+		PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" PERIOD_NS=$(GRADE_PERIOD_NS) \
+		scripts/latency_gates.sh
+
+# The ECO's power bars at TT scaled by 1200/1125, and the same bar for a disabled lane's 64x64.
+so-grade-standby: $(ECO_SRC_DONE)
+	OUT=build/standby_$(SPEED_GRADE) TOP_NETLIST=$(GRADE_TOP)/results/6_final.v \
+		TOP_SPEF=$(GRADE_TOP)/results/6_final.spef DESIGN=$(GRADE_DESIGN) PERIOD_NS=$(GRADE_PERIOD_NS) \
+		CONSTRAINTS=pte_top_$(SPEED_GRADE) DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=37.4 ALL_LANES_MW=101.3 \
+		scripts/standby.sh
+
 # The sign-off figures of both levels into runs/signoff.csv, from the checks that make them.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
-record: record-lane record-top record-eco
+record: record-lane record-top record-eco record-grade
 
 record-lane:
 	$(SO) signoff/pte_lane.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_lane
@@ -217,6 +357,12 @@ record-top:
 
 record-eco:
 	$(SO) signoff/pte_top_eco.toml -j 8 --only $(RECORD_CHECKS),clocks --record --out build/record/pte_top_eco
+
+record-grade:
+	$(SO) signoff/pte_lane_$(SPEED_GRADE).toml -j 8 --only $(RECORD_CHECKS) --record \
+		--out build/record/pte_lane_$(SPEED_GRADE)
+	$(SO) signoff/pte_top_$(SPEED_GRADE).toml -j 8 --only $(RECORD_CHECKS),clocks --record \
+		--out build/record/pte_top_$(SPEED_GRADE)
 
 # HAND-OFF VIEWS
 # Each view is copied from the build that sign-off judged. scripts/manifest.py stops before
@@ -242,7 +388,9 @@ VIEWS := \
 	pte_lane.func.sdc=constraints/pte_lane.func.sdc \
 	pte_lane.shift.sdc=constraints/pte_lane.shift.sdc
 
-views:
+views: views-base views-grade
+
+views-base:
 	rm -rf $(HANDOFF) $(HANDOFF).partial build/checks/gds_merge.txt
 	mkdir -p build/checks
 	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top build/$(VIEWS_TOP)/final.gds \
@@ -251,6 +399,41 @@ views:
 		--report build/checks/gds_merge.txt
 	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --level pte_top=$(VIEWS_TOP) --level pte_lane \
 		--gds-report build/checks/gds_merge.txt $(VIEWS)
+
+# The 1.2 GHz grade's package holds the grade's top, release 1.0's partition with its SPEF from
+# the sign-off at 833 ps, and the grade's constraint files with the level files that they read
+# from their own folder.
+HANDOFF_GRADE := build/handoff_$(SPEED_GRADE)
+VIEWS_GRADE := \
+	pte_top.gds=$(GRADE_TOP)/final.gds \
+	pte_top.v=$(GRADE_TOP)/results/6_final.v \
+	pte_top.spef=$(GRADE_SIGNOFF)/parasitics/SS.spef \
+	pte_top_$(SPEED_GRADE).func.sdc=constraints/pte_top_$(SPEED_GRADE).func.sdc \
+	pte_top_$(SPEED_GRADE).shift.sdc=constraints/pte_top_$(SPEED_GRADE).shift.sdc \
+	pte_top.func.sdc=constraints/pte_top.func.sdc \
+	pte_top.shift.sdc=constraints/pte_top.shift.sdc \
+	pte_lane.gds=build/pte_lane/final.gds \
+	pte_lane.lef=build/pte_lane/abstract/pte_lane.lef \
+	pte_lane_slow.lib=build/pte_lane/abstract/pte_lane_slow.lib \
+	pte_lane_typical.lib=build/pte_lane/abstract/pte_lane_typical.lib \
+	pte_lane_fast.lib=build/pte_lane/abstract/pte_lane_fast.lib \
+	pte_lane.v=build/pte_lane/results/6_final.v \
+	pte_lane.spef=$(GRADE_LANE_SIGNOFF)/parasitics/SS.spef \
+	pte_lane_$(SPEED_GRADE).func.sdc=constraints/pte_lane_$(SPEED_GRADE).func.sdc \
+	pte_lane_$(SPEED_GRADE).shift.sdc=constraints/pte_lane_$(SPEED_GRADE).shift.sdc \
+	pte_lane.func.sdc=constraints/pte_lane.func.sdc \
+	pte_lane.shift.sdc=constraints/pte_lane.shift.sdc
+
+views-grade:
+	rm -rf $(HANDOFF_GRADE) $(HANDOFF_GRADE).partial build/checks/gds_merge_$(SPEED_GRADE).txt
+	mkdir -p build/checks
+	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top $(GRADE_TOP)/final.gds \
+		--partition build/pte_lane/final.gds --block pte_lane --netlist $(GRADE_TOP)/results/6_final.v \
+		--lef build/pte_lane/abstract/pte_lane.lef --empty fakeregfile_64x64 --empty fakeram_256x128 \
+		--report build/checks/gds_merge_$(SPEED_GRADE).txt
+	$(PYTHON) scripts/manifest.py --out $(HANDOFF_GRADE) --level pte_top=pte_top_$(SPEED_GRADE) \
+		--level pte_lane=pte_lane_$(SPEED_GRADE) --build pte_lane_$(SPEED_GRADE)=pte_lane \
+		--gds-report build/checks/gds_merge_$(SPEED_GRADE).txt $(VIEWS_GRADE)
 
 # MODEL AND BENCH
 cases:
@@ -274,17 +457,23 @@ standby:
 	scripts/standby.sh
 
 # Clock, gating, Vt, utilization and gate-enable figures of a routed level, with its SPEF.
-# CLOCK_BUILD names another build of the level, and READ_GATE the deskew memories' read clock
-# gates, which are then reported and judged one by one.
+# CLOCK_BUILD names another build of the level, READ_GATE the deskew memories' read clock
+# gates, which are then reported and judged one by one, CLOCK_CONSTRAINTS another constraint
+# set of the level (a speed grade's), CLOCK_LANE the partition's figures that a top reads, and
+# USEFUL_SKEW the registers that take their clock early or late on purpose (instance patterns).
 CLOCK_BUILD ?= build/$(LEVEL)
 CLOCK_OUT ?= build/clocks/$(LEVEL)
+CLOCK_CONSTRAINTS ?= $(LEVEL)
+CLOCK_LANE ?= build/clocks/pte_lane
 READ_GATE ?=
+USEFUL_SKEW ?=
 clocks:
 	mkdir -p build/clocks
 	LEVEL=$(LEVEL) DESIGN=$(CLOCK_BUILD)/final.def OUT=$(CLOCK_OUT) READ_GATE=$(READ_GATE) \
-		SPEF_SLOW=$(CLOCK_BUILD)/results/6_final.spef SPEF_FAST=$(CLOCK_BUILD)/results/6_final.spef \
-		SPEF_TYPICAL=$(CLOCK_BUILD)/results/6_final.spef LANE_FIGURES=build/clocks/pte_lane \
-		openroad -exit -no_init -no_splash scripts/clock_report.tcl
+		USEFUL_SKEW_REGISTERS="$(USEFUL_SKEW)" \
+		CONSTRAINTS=$(CLOCK_CONSTRAINTS) SPEF_SLOW=$(CLOCK_BUILD)/results/6_final.spef \
+		SPEF_FAST=$(CLOCK_BUILD)/results/6_final.spef SPEF_TYPICAL=$(CLOCK_BUILD)/results/6_final.spef \
+		LANE_FIGURES=$(CLOCK_LANE) openroad -exit -no_init -no_splash scripts/clock_report.tcl
 
 # Every endpoint within 5% of its clock's period in the sign-off's and the flat run's path
 # reports, sorted by class, per mode and corner.
@@ -297,22 +486,28 @@ triage:
 CLOCK_RUN ?= make signoff on $(shell git rev-parse --short HEAD)
 CLOCK_TOP ?= build/clocks/pte_top
 CLOCK_PLAN_OUT ?= doc/clock_plan_figures.rst
+CLOCK_TOP_LIMITS ?= signoff/pte_top.limits.toml
+CLOCK_LANE_LIMITS ?= signoff/pte_lane.limits.toml
 clock-plan:
-	$(PYTHON) scripts/clock_plan.py --top $(CLOCK_TOP) --lane build/clocks/pte_lane \
-		--planned doc/clock_plan_planned.csv --limits signoff --run "$(CLOCK_RUN)" \
+	$(PYTHON) scripts/clock_plan.py --top $(CLOCK_TOP) --lane $(CLOCK_LANE) \
+		--planned doc/clock_plan_planned.csv --limits signoff --top-limits $(CLOCK_TOP_LIMITS) \
+		--lane-limits $(CLOCK_LANE_LIMITS) --run "$(CLOCK_RUN)" \
 		--out $(CLOCK_PLAN_OUT)
 
 # ECO
 # The released RTL stays as it is. Each patch in eco/ is applied, in name order, to a copy of
 # it in build/eco/src, which the ECO's synthesis, sign-off and benches read.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
 eco-src:
-	rm -rf $(ECO_SRC)
+	rm -rf $(ECO_SRC) $(ECO_SRC_DONE)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb models $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $(ECO_SRC_DONE)
+
+# The chains of make signoff read the copy side by side, so their steps make it only where it
+# is missing or older than its sources, and never remove it under another chain's run.
+$(ECO_SRC_DONE): $(wildcard rtl/* tb/* tb/*/* models/*) $(ECO_PATCHES)
+	$(MAKE) eco-src
 
 # The read clock gate's own test on the patched RTL, on release 1.0's and on a deliberate fault.
 eco-test: eco-src

@@ -342,13 +342,18 @@ def core_regions(top, mode):
     region_skew = top.limit("core_region_skew")
     rows = []
     names = [(f"partition{lane}", f"partition {lane}") for lane in range(8)] + REGIONS + [("block", "block-wide")]
+    # A grade's registers that take their clock early or late on purpose stand apart, where the
+    # clock report lists them.
+    if ("core_clk", "useful_skew", mode, "slow") in top.records["region"]:
+        names.insert(names.index(("gate_enable", "gate enable registers, at the taps")) + 1,
+                     ("useful_skew", "useful skew registers, early or late on purpose"))
     for name, label in names:
         sinks = top.get("region", "core_clk", name, mode, "slow")[3]
         row = [label, f"{int(number(sinks, 'sinks')):,}"]
         for corner in CORNERS:
             key = ("core_clk", name, mode, corner)
             row += [ps(top.value("region", key, index, what)) for index, what in ((0, "min"), (1, "max"), (2, "skew"))]
-        if name == "gate_enable":
+        if name in ("gate_enable", "useful_skew"):
             row.append("none")
         elif name == "block":
             row.append(f"{top.limit('core_block_skew'):.0f}")
@@ -494,8 +499,8 @@ def generate(arguments):
     top = Figures(arguments.top, "pte_top")
     lane_level = Figures(arguments.lane, "pte_lane")
     planned = read_planned(arguments.planned)
-    top_bar = clock_slew_bar(Path(arguments.limits) / "pte_top.limits.toml")
-    lane_bar = clock_slew_bar(Path(arguments.limits) / "pte_lane.limits.toml")
+    top_bar = clock_slew_bar(arguments.top_limits or Path(arguments.limits) / "pte_top.limits.toml")
+    lane_bar = clock_slew_bar(arguments.lane_limits or Path(arguments.limits) / "pte_lane.limits.toml")
     far, near = leg_lanes(top)
     insertion = top.limit("core_insertion")
 
@@ -572,6 +577,8 @@ def main():
     parser.add_argument("--lane", required=True, help="clock_report.tcl output folder of pte_lane")
     parser.add_argument("--planned", required=True, help="planned leg latencies (CSV)")
     parser.add_argument("--limits", required=True, help="folder of the levels' limits files")
+    parser.add_argument("--top-limits", type=Path, help="limits file of the top, such as a speed grade's")
+    parser.add_argument("--lane-limits", type=Path, help="limits file of the partition, such as a speed grade's")
     parser.add_argument("--run", required=True, help="the run that made the figures, as the document names it")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

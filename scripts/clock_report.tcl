@@ -1,8 +1,10 @@
 # Run as: LEVEL=pte_lane DESIGN=FILE.def openroad -exit -no_init -no_splash scripts/clock_report.tcl
-# A top run also needs LANE_FIGURES, the OUT folder of the partition's own run.
+# A top run also needs LANE_FIGURES, the OUT folder of the partition's own run. CONSTRAINTS
+# names another constraint set of the level, such as a speed grade's (pte_top_1200).
 set level $::env(LEVEL)
 set design $::env(DESIGN)
 set root [file normalize [file dirname [info script]]/..]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] && $::env(CONSTRAINTS) ne "" ? $::env(CONSTRAINTS) : $level}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$root/build/checks/clock_report/$level"}]
@@ -64,7 +66,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 
   # CONSTRAINTS
   set ::clock_tree_built 1
-  read_sdc $root/constraints/$level.$mode.sdc
+  read_sdc $root/constraints/$constraints.$mode.sdc
 
   # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, which would
   # leave every gated register without a clock in shift mode. The case on scan_en is
@@ -356,15 +358,28 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 
   # The gate enable registers sit on the ungated trunk at their taps, ahead of the gates, as
   # the clock plan asks. They are reported apart and left out of the tree's skew.
+  # Registers that USEFUL_SKEW_REGISTERS matches (instance name patterns) take their clock
+  # early or late on purpose, as the clock plan writes down. They are reported apart, kept out
+  # of every region's skew, and still count for insertion.
+  set useful_patterns [expr {[info exists ::env(USEFUL_SKEW_REGISTERS)] ? $::env(USEFUL_SKEW_REGISTERS) : ""}]
   set flops {}
   set enable_flops {}
+  set useful_flops {}
   set partition_core [dict create]
   foreach iterm $sinks_of(core) {
     set inst [$iterm getInst]
+    set useful 0
+    foreach pattern $useful_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set useful 1
+      }
+    }
     if {[[$inst getMaster] getName] eq "pte_lane"} {
       dict set partition_core [$inst getName] $iterm
     } elseif {[string match {u_*gate_en_reg*} [$inst getName]]} {
       lappend enable_flops $iterm
+    } elseif {$useful} {
+      lappend useful_flops $iterm
     } else {
       lappend flops $iterm
     }
@@ -372,6 +387,10 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   spread core $flops
   if {[llength $enable_flops] > 0} {
     spread gate_enable $enable_flops
+  }
+  figure useful_skew_patterns [llength $useful_patterns]
+  if {[llength $useful_patterns] > 0} {
+    spread useful_skew $useful_flops
   }
   foreach lane $lanes {
     if {$level eq "pte_top"} {
@@ -843,6 +862,12 @@ if {[info exists ::env(CLOCK_SESSION)]} {
 # One session for each mode and corner, so that no clock's latency mixes two corners. Up to
 # CLOCK_JOBS of them run side by side on one thread each. The typical corner is read for
 # slew alone, which sign-off bounds there.
+foreach mode {func shift} {
+  if {![file readable $root/constraints/$constraints.$mode.sdc]} {
+    puts "clock_report: FAIL, can't read $root/constraints/$constraints.$mode.sdc"
+    exit 1
+  }
+}
 file mkdir $out
 set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 set jobs [expr {[info exists ::env(CLOCK_JOBS)] ? $::env(CLOCK_JOBS) : 4}]
@@ -1004,7 +1029,29 @@ foreach session $timing_sessions {
       set inside_lane_min ""
       set inside_lane_max ""
     }
-    result "core_clk insertion" band $label $core_max $core_insertion_limit "<="
+    # USEFUL SKEW
+    # The registers that take their clock early or late on purpose count for insertion, and
+    # their spread around the balanced registers is given beside the skew.
+    set useful_max ""
+    if {[get $figures useful_skew_patterns] ni {"" 0}} {
+      if {[get $figures useful_skew_sinks] in {"" 0}} {
+        result "useful skew registers" band $label 0 1 ">="
+      } else {
+        set useful_min [clocked $figures useful_skew min $tree]
+        set useful_max [clocked $figures useful_skew max $tree]
+        result "core_clk insertion" useful_skew $label $useful_max $core_insertion_limit "<="
+        region core_clk useful_skew $label $useful_min $useful_max [get $figures useful_skew_sinks]
+        if {$useful_min ne "" && $core_min ne ""} {
+          lappend rows [format "note: %s %s useful skew registers from %.1f to %.1f ps (%s to %s), against the\
+            balanced band's %.1f to %.1f ps; the band's spread with them is %.1f ps" $label \
+            [get $figures useful_skew_sinks] $useful_min $useful_max [get $figures useful_skew_earliest] \
+            [get $figures useful_skew_latest] $core_min $core_max \
+            [expr {max($core_max, $useful_max) - min($core_min, $useful_min)}]]
+        }
+      }
+    }
+    set core_insertion [expr {$useful_max eq "" || $core_max eq "" ? $core_max : max($core_max, $useful_max)}]
+    result "core_clk insertion" band $label $core_insertion $core_insertion_limit "<="
     result "core_clk skew" band $label [difference $core_max $core_min] $core_region_skew_limit "<="
     region core_clk band $label $core_min $core_max [get $figures core_sinks]
     set matcher_min [clocked $figures region_matcher min $tree]
@@ -1053,7 +1100,8 @@ foreach session $timing_sessions {
       result "lane_clk skew" partition$lane $label [difference $last $first] $lane_skew_limit "<="
       region lane_clk partition$lane $label $first $last [get $lane_figures lane_sinks]
     }
-    result "core_clk insertion" block $label $block_max $core_insertion_limit "<="
+    set block_insertion [expr {$useful_max eq "" || $block_max eq "" ? $block_max : max($block_max, $useful_max)}]
+    result "core_clk insertion" block $label $block_insertion $core_insertion_limit "<="
     result "core_clk skew" block $label [difference $block_max $block_min] $core_block_skew_limit "<="
     set sinks -
     if {[string is integer -strict [get $figures core_sinks]] && [string is integer -strict [get $lane_figures core_sinks]]} {
@@ -1172,7 +1220,7 @@ if {$level eq "pte_lane"} {
 # The clock plan's tables are generated from this file. A figure that can't be measured is
 # written as "-", which the generator refuses.
 set plan [open $out/plan_figures.txt w]
-puts $plan "# Written by scripts/clock_report.tcl (make clocks LEVEL=$level)"
+puts $plan "# Written by scripts/clock_report.tcl (make clocks LEVEL=$level CONSTRAINTS=$constraints)"
 puts $plan "source $level $design [known [get [read_figures $out/figures_func_slow.txt] parasitics]]"
 foreach {name limit} [list core_insertion $core_insertion_limit core_region_skew $core_region_skew_limit \
     core_block_skew $core_block_skew_limit lane_insertion $lane_insertion_limit lane_skew $lane_skew_limit \
@@ -1329,7 +1377,7 @@ result "unmeasurable plan lines" $level - $unmeasured 0 "<=" lines
 set parasitics [get [read_figures $out/figures_func_slow.txt] parasitics]
 set report [open $out/clock_report.txt w]
 foreach handle [list stdout $report] {
-  puts $handle "clock report of $level from $design, parasitics: $parasitics"
+  puts $handle "clock report of $level from $design, constraints $constraints, parasitics: $parasitics"
   puts $handle [format "%-28s %-13s %-12s %12s %3s %-7s %s" check region session figure "" limit result]
   foreach row $rows {
     puts $handle $row

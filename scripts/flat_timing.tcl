@@ -7,6 +7,8 @@ set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 4}
 set lanes {0 1 2 3 4 5 6 7}
 set lane_results $root/build/pte_lane/results
 set top_results [expr {[info exists ::env(FLAT_TOP_RESULTS)] ? $::env(FLAT_TOP_RESULTS) : "$root/build/pte_top/results"}]
+set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "pte_top"}]
+set lane_constraints [expr {[info exists ::env(FLAT_LANE_CONSTRAINTS)] ? $::env(FLAT_LANE_CONSTRAINTS) : "pte_lane"}]
 
 proc fail {message} {
   puts "flat: FAIL $message"
@@ -35,6 +37,33 @@ proc require {paths} {
       fail "can't read $path"
     }
   }
+}
+
+# A grade's constraint file sets core_clk_period and sources the level's own file from its
+# folder. The lines come back with each such file in place of its source line.
+proc constraint_lines {path} {
+  require [list $path]
+  set stream [open $path]
+  set lines {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line - name]} {
+      set lines [concat $lines [constraint_lines [file join [file dirname $path] $name]]]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $stream
+  return $lines
+}
+
+# The first setting wins, as a grade's comes ahead of the level file's default.
+proc core_clk_period {lines} {
+  foreach line $lines {
+    if {[regexp {^\s*set core_clk_period (\d+(?:\.\d+)?)\s*$} $line - period]} {
+      return $period
+    }
+  }
+  return ""
 }
 
 # ESTIMATED TOP
@@ -74,9 +103,10 @@ if {$step eq "time"} {
   set mode $::env(FLAT_MODE)
   set run $out/${corner}_$mode
   file mkdir $run
-  set sdc $root/constraints/pte_top.$mode.sdc
+  set sdc $root/constraints/$constraints.$mode.sdc
+  set lane_sdc $root/constraints/$lane_constraints.$mode.sdc
   require [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_NETLIST) \
-    $::env(FLAT_LANE_SPEF) $sdc $root/constraints/pte_lane.$mode.sdc]
+    $::env(FLAT_LANE_SPEF) $sdc $lane_sdc]
   if {[catch {
     foreach lib [libraries $platform $corner] {
       read_liberty $lib
@@ -99,10 +129,17 @@ if {$step eq "time"} {
 
   # PARTITION CROSSINGS
   # The top's constraints leave the lane_clk crossings inside each partition to the
-  # partition's own, which are applied here once for each lane's clock.
+  # partition's own, which are applied here once for each lane's clock. Their bounds follow
+  # the partition's core_clk period, which must be the top's.
+  set lane_lines [constraint_lines $lane_sdc]
+  set top_period [core_clk_period [constraint_lines $sdc]]
+  set core_clk_period [core_clk_period $lane_lines]
+  if {$top_period eq "" || $core_clk_period eq "" || $top_period != $core_clk_period} {
+    fail "$corner $mode: core_clk_period is '$top_period' ps in $constraints.$mode.sdc and\
+      '$core_clk_period' ps in $lane_constraints.$mode.sdc"
+  }
   set crossings 0
-  set lane_sdc [open $root/constraints/pte_lane.$mode.sdc]
-  foreach line [split [read $lane_sdc] \n] {
+  foreach line $lane_lines {
     if {[regexp {^set_(max_delay|false_path) .*\[get_clocks lane_clk\]} $line]} {
       foreach lane $lanes {
         eval [string map [list {[get_clocks lane_clk]} "\[get_clocks lane_clk$lane\]"] $line]
@@ -110,11 +147,10 @@ if {$step eq "time"} {
       }
     }
   }
-  close $lane_sdc
   if {$crossings == 0} {
     fail "$corner $mode: no lane_clk crossing in the partition's $mode constraints"
   }
-  puts "flat: $crossings crossing exceptions from the partition's $mode constraints"
+  puts "flat: $crossings crossing exceptions from $lane_constraints.$mode.sdc, core_clk_period $core_clk_period ps"
 
   # SHIFT CLOCK GATES
   # OpenSTA passes no rising edge through an ICG whose SE is held at 1. With scan_en held, the
@@ -304,6 +340,7 @@ if {$routed} {
   }
 }
 puts "flat: $top_note"
+puts "flat: constraints $constraints with the partition's $lane_constraints"
 
 # SESSIONS
 # One session for each corner and mode, so that no corner's delays leak into another's.
@@ -321,8 +358,9 @@ foreach corner {SS FF} {
 
 # SUMMARY
 set failures 0
-set table [list $top_note [format "%-6s %-6s %10s %12s %10s %12s %14s %14s" corner mode "setup WNS" "setup TNS" \
-  "hold WNS" "hold TNS" "boundary setup" "boundary hold"]]
+set table [list $top_note "constraints $constraints with the partition's $lane_constraints" \
+  [format "%-6s %-6s %10s %12s %10s %12s %14s %14s" corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
+  "boundary setup" "boundary hold"]]
 foreach session $sessions {
   lassign $session corner mode pipe log
   set crashed [catch {close $pipe}]

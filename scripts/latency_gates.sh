@@ -17,11 +17,13 @@ design=${DESIGN:-designs/pte_top.json}
 runs=${RUNS:-"usb_training dp_training skew_sweep two_links fallback lock_loss lane_resets core_reset ahb_reset
   random_reset config workload"}
 seeds=${SEEDS:-${SEED:-1}}
+period=${PERIOD_NS:-0.888}
 rm -rf "$out"
 mkdir -p "$out"
 for file in "$top_netlist" "$lane_netlist" "$probe" "$design"; do
   [ -r "$file" ] || fail "can't read $file"
 done
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "PERIOD_NS '$period' is not a period in ns"
 started=$(date +%s)
 
 # CELL MODELS
@@ -67,7 +69,7 @@ for seed in $seeds; do
     log="$out/seed$seed/$run.log"
     run_started=$(date +%s)
     prlimit --stack=1000000000 "$out/obj/bench" +verilator+seed+$seed +verilator+rand+reset+2 +test=$run \
-      +period_ns=0.888 +latency_limit=$limit +seed=$seed > "$log" 2>&1 || true
+      +period_ns=$period +latency_limit=$limit +seed=$seed > "$log" 2>&1 || true
     seconds=$(($(date +%s) - run_started))
 
     offset=$(sed -n 's/^FIGURE trigger_offset_cycles \([0-9]*\)$/\1/p' "$log")
@@ -104,7 +106,7 @@ for seed in $seeds; do
     fi
     unset count worst offset excess over
   done
-  echo "netlists $top_netlist and $lane_netlist, probe $probe, seed $seed" >> "$summary"
+  echo "netlists $top_netlist and $lane_netlist, probe $probe, seed $seed, core_clk $period ns" >> "$summary"
 done
 
 finished=$(date +%s)

@@ -99,7 +99,7 @@ def netlist_statements(path):
 
 # CHECKS
 
-def check_level(level, view_sources, problems, tracked):
+def check_level(level, build, view_sources, problems, tracked):
     report_path = f"build/signoff/{level}/report.json"
     if not os.path.exists(report_path):
         problems.append(f"missing: {report_path}, so no sign-off run stands behind {level}")
@@ -115,18 +115,18 @@ def check_level(level, view_sources, problems, tracked):
         check_input(path, digest, f"sign-off of {level}", problems, tracked)
 
     # Flow keys
-    keys = read_keys(level)
+    keys = read_keys(build)
     if not keys:
-        problems.append(f"missing: build/{level}/keys/*.key, so the layout can't be tied to its scripts")
+        problems.append(f"missing: build/{build}/keys/*.key, so the layout can't be tied to its scripts")
     for key, digest, path in keys:
         check_input(path, digest, f"the flow stage of {key}", problems, tracked)
 
     # A key rewritten after a view was written means a stage had new inputs since.
-    newest_key = max((os.path.getmtime(key) for key in glob.glob(f"build/{level}/keys/*.key")), default=0)
+    newest_key = max((os.path.getmtime(key) for key in glob.glob(f"build/{build}/keys/*.key")), default=0)
     for source in view_sources:
-        if source.startswith(f"build/{level}/") and os.path.exists(source):
+        if source.startswith(f"build/{build}/") and os.path.exists(source):
             if os.path.getmtime(source) < newest_key:
-                problems.append(f"stale: {source} is older than a stage key of {level}, whose inputs have changed since")
+                problems.append(f"stale: {source} is older than a stage key of {build}, whose inputs have changed since")
     return report
 
 
@@ -216,6 +216,9 @@ def main():
     parser.add_argument("--level", action="append", required=True,
                         help="LEVEL, or LEVEL=CONFIG where the level's views come from another sign-off "
                              "configuration and build, such as an ECO's")
+    parser.add_argument("--build", action="append", default=[],
+                        help="CONFIG=FOLDER where a configuration signs off a layout in build/FOLDER, such as "
+                             "a speed grade's on release 1.0's partition")
     parser.add_argument("--gds-report", required=True, help="summary of the GDS merge check")
     parser.add_argument("views", nargs="+", help="NAME=SOURCE")
     args = parser.parse_args()
@@ -223,6 +226,10 @@ def main():
 
     views = [tuple(view.split("=", 1)) for view in args.views]
     configs = dict(level.split("=", 1) if "=" in level else (level, level) for level in args.level)
+    builds = dict(build.split("=", 1) for build in args.build if "=" in build)
+    for build in args.build:
+        if "=" not in build or build.split("=", 1)[0] not in configs.values():
+            parser.error(f"--build {build}: give CONFIG=FOLDER for a configuration of --level")
     problems = []
     tracked = set()
 
@@ -234,7 +241,8 @@ def main():
             problems.append(f"stale: {source} in the tree differs from the commit")
     if not os.path.exists(args.gds_report):
         problems.append(f"missing: {args.gds_report}")
-    reports = {config: check_level(config, [source for _, source in views], problems, tracked)
+    reports = {config: check_level(config, builds.get(config, config), [source for _, source in views], problems,
+                                   tracked)
                for config in configs.values()}
     spef_corners = {}
     for name, source in views:
@@ -281,6 +289,8 @@ def main():
     ]
     for level, report in reports.items():
         lines += level_lines(level, report)
+        if level in builds:
+            lines.append(f"{'':10} note: {level} signs off the layout of build/{builds[level]}")
     if spef_corners:
         notes = sorted({note for report in reports.values()
                         for note in report["checks"].get("corners", {}).get("notes", [])})

@@ -15,12 +15,15 @@ lane_netlist=${LANE_NETLIST:-build/pte_lane/results/6_final.v}
 top_spef=${TOP_SPEF:-build/pte_top/results/6_final.spef}
 lane_spef=${LANE_SPEF:-build/pte_lane/results/6_final.spef}
 design=${DESIGN:-designs/pte_top.json}
+period=${PERIOD_NS:-0.888}
+constraints=${CONSTRAINTS:-pte_top}
 threads=${THREADS:-4}
 rm -rf "$out"
 mkdir -p "$out"
-for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" "$design"; do
+for file in "$top_netlist" "$lane_netlist" "$top_spef" "$lane_spef" "$design" "constraints/$constraints.func.sdc"; do
   [ -r "$file" ] || fail "can't read $file"
 done
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "PERIOD_NS '$period' is not a period in ns"
 started=$(date +%s)
 
 # CELL MODELS
@@ -47,11 +50,12 @@ built=$(date +%s)
 
 # RUNS
 # The workload with lanes 0 and 1 enabled, and with all eight. Every lane receives the same
-# link, so a disabled lane still has its lane_clk and words.
+# link, so a disabled lane still has its lane_clk and words. core_clk runs at PERIOD_NS, and
+# the power analysis reads the func constraints of CONSTRAINTS, whose core_clk must match it.
 declare -A lanes=([two_lanes]=03 [all_lanes]=FF)
 for run in two_lanes all_lanes; do
   prlimit --stack=1000000000 "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 +test=workload \
-    +period_ns=0.888 +workload_lanes=${lanes[$run]} +activity="$out/$run.dump.saif" > "$out/$run.log" 2>&1 &
+    +period_ns=$period +workload_lanes=${lanes[$run]} +activity="$out/$run.dump.saif" > "$out/$run.log" 2>&1 &
 done
 wait || true
 for run in two_lanes all_lanes; do
@@ -67,7 +71,7 @@ for run in two_lanes all_lanes; do
   python3 scripts/saif_window.py --saif "$out/$run.dump.saif" --scope pte_tb --start-ps "$from" --end-ps "$to" \
     --out "$out/$run.saif" || fail "the $run activity can't be read"
   rm "$out/$run.dump.saif"
-  echo "$run: workload_lanes=${lanes[$run]}, activity from $from to $to ps" >> "$out/windows.txt"
+  echo "$run: workload_lanes=${lanes[$run]}, core_clk $period ns, activity from $from to $to ps" >> "$out/windows.txt"
 done
 simulated=$(date +%s)
 
@@ -77,7 +81,7 @@ python3 scripts/power_macro_libs.py --lib "$platform/lib/NLDM/fakeregfile_64x64.
 sessions=()
 for run in two_lanes all_lanes; do
   ACTIVITY="$out/$run.saif" OUT="$out/$run.tsv" TOP_NETLIST="$top_netlist" LANE_NETLIST="$lane_netlist" \
-    TOP_SPEF="$top_spef" LANE_SPEF="$lane_spef" MACRO_LIBS="$out/libs" \
+    TOP_SPEF="$top_spef" LANE_SPEF="$lane_spef" MACRO_LIBS="$out/libs" CONSTRAINTS="$constraints" PERIOD_NS="$period" \
     sta -exit -no_init -no_splash -threads "$threads" scripts/standby_power.tcl > "$out/$run.power.log" 2>&1 &
   sessions+=($!)
 done

@@ -9,6 +9,7 @@ set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : 
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$root/build/pte_top/results/6_final.spef"}]
 set lane_netlist [expr {[info exists ::env(LANE_NETLIST)] ? $::env(LANE_NETLIST) : "$root/build/pte_lane/results/6_final.v"}]
 set lane_spef [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "$root/build/pte_lane/results/6_final.spef"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "pte_top"}]
 set lanes {0 1 2 3 4 5 6 7}
 
 proc fail {message} {
@@ -16,7 +17,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [list $activity $top_netlist $top_spef $lane_netlist $lane_spef] {
+foreach path [list $activity $top_netlist $top_spef $lane_netlist $lane_spef $root/constraints/$constraints.func.sdc] {
   if {![file readable $path]} {
     fail "can't read $path"
   }
@@ -61,11 +62,19 @@ if {[catch {
     read_spef -path u_lane$lane $lane_spef
   }
   set ::clock_tree_built 1
-  read_sdc $root/constraints/pte_top.func.sdc
+  read_sdc $root/constraints/$constraints.func.sdc
   read_saif -scope $scope $activity
 } message]} {
   fail $message
 }
+
+# The clock tree ahead of the gates toggles at the constraints' rate and the rest at the run's,
+# so the two periods must agree.
+set core_period [get_property [get_clocks core_clk] period]
+if {[info exists ::env(PERIOD_NS)] && abs($core_period - 1000.0 * $::env(PERIOD_NS)) > 0.5} {
+  fail "core_clk is $core_period ps in $constraints.func.sdc, but the run's period is $::env(PERIOD_NS) ns"
+}
+puts "standby_power: core_clk $core_period ps from $constraints.func.sdc"
 
 # ANNOTATION
 # Every pin must take its activity from the run, but for the clock tree ahead of the gates,

@@ -74,6 +74,11 @@ PERIOD_OPTION = re.compile(r"^([A-Za-z_]\w*)=(\d+(?:\.\d+)?)$")
 BUDGET_OPTION = re.compile(r"^(?:(pte_top|pte_lane):)?([^=:]+)=(\d+(?:\.\d+)?)$")
 # Two periods or bounds in ps are taken as equal within half a ps, as the reports round them.
 SAME_PS = 0.5
+CREATE_CLOCK_VARIABLE = re.compile(r"create_clock\s.*-name\s+(\S+)\s.*-period\s+\$(\w+)")
+SET_NUMBER = re.compile(r"^\s*set\s+(\w+)\s+(\d+(?:\.\d+)?)\s*$")
+UNSET = re.compile(r"^\s*unset\s+(\w+)\s*$")
+DEFAULT_GUARD = re.compile(r"^\s*if\s+\{!\[info exists (\w+)\]\}\s+\{\s*$")
+SOURCE_SIBLING = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+?)\]\s*$")
 
 
 class TriageError(Exception):
@@ -127,15 +132,46 @@ def leaf_of(pin):
 
 
 # CLOCK PERIODS
-def constraint_periods(path):
+# A period may be a variable that the file sets, or that a speed grade's file sets before it
+# sources the level's own file from its folder. A setting under "if {![info exists NAME]}" is
+# a default, taken only where nothing has set the variable.
+def constraint_periods(path, values=None):
     if not path.is_file():
         fail(f"missing constraints {path}")
+    values = {} if values is None else values
     periods = {}
-    for text in path.read_text().splitlines():
-        match = CREATE_CLOCK.search(text)
+    guard = None
+    for number, text in enumerate(path.read_text().splitlines(), start=1):
+        match = DEFAULT_GUARD.match(text)
         if match:
-            pattern = re.escape(match.group(1)).replace(r"\$lane", r"\d+")
-            periods[pattern] = float(match.group(2))
+            guard = match.group(1)
+            continue
+        if guard and text.strip() == "}":
+            guard = None
+            continue
+        match = SET_NUMBER.match(text)
+        if match:
+            name, value = match.groups()
+            if guard != name or name not in values:
+                values[name] = float(value)
+            continue
+        match = UNSET.match(text)
+        if match:
+            values.pop(match.group(1), None)
+            continue
+        match = SOURCE_SIBLING.match(text)
+        if match:
+            periods.update(constraint_periods(path.parent / match.group(1), values))
+            continue
+        match = CREATE_CLOCK.search(text) or CREATE_CLOCK_VARIABLE.search(text)
+        if match:
+            name, period = match.groups()
+            if not period[0].isdigit():
+                if period not in values:
+                    fail(f"{path}:{number}: the period ${period} of {name} is not set")
+                period = values[period]
+            pattern = re.escape(name).replace(r"\$lane", r"\d+")
+            periods[pattern] = float(period)
     if not periods:
         fail(f"no create_clock in {path}")
     return periods
@@ -548,7 +584,7 @@ class Block:
 
 # The level is the design's top as the report names it, so that a configuration of its own,
 # such as an ECO's, is read as the level that it signs off.
-def read_signoff(folder, constraints_folder):
+def read_signoff(folder, constraints_folder, constraint_sets):
     report = folder / "report.json"
     if not report.is_file():
         fail(f"missing report {report}")
@@ -560,7 +596,7 @@ def read_signoff(folder, constraints_folder):
     source_folder = Folder(f"{folder.name} sign-off", level)
     blocks = []
     for mode in MODES:
-        constraints = constraint_periods(constraints_folder / f"{level}.{mode}.sdc")
+        constraints = constraint_periods(constraints_folder / f"{constraint_sets.get(level, level)}.{mode}.sdc")
         for corner in CORNERS:
             run = folder / "timing" / mode / corner
             periods = effective_periods(run / "effective.sdc")
@@ -582,11 +618,11 @@ def read_signoff(folder, constraints_folder):
     return blocks
 
 
-def read_flat(folder, constraints_folder):
+def read_flat(folder, constraints_folder, constraint_sets):
     source_folder = Folder("flat", "pte_top")
     blocks = []
     for mode in MODES:
-        constraints = constraint_periods(constraints_folder / f"pte_top.{mode}.sdc")
+        constraints = constraint_periods(constraints_folder / f"{constraint_sets.get('pte_top', 'pte_top')}.{mode}.sdc")
         for corner in CORNERS:
             run = folder / f"{corner}_{mode}"
             result = run / "result.txt"
@@ -878,18 +914,27 @@ def main():
                              "a wildcard)")
     parser.add_argument("--max-delay", action="append", default=[], type=Budget, metavar="[LEVEL:]PORTS=PS",
                         help="the max_delay from these ports at the new period, where it is not the period")
+    parser.add_argument("--constraint-set", action="append", default=[], metavar="LEVEL=NAME",
+                        help="constraints/NAME.MODE.sdc in place of the level's own, such as "
+                             "pte_top=pte_top_1200 for a speed grade (the flat run takes pte_top's)")
     arguments = parser.parse_args()
     if not arguments.signoff and not arguments.flat:
         parser.error("give at least one --signoff or --flat folder")
     if (arguments.port_delay or arguments.max_delay) and not arguments.period:
         parser.error("--port-delay and --max-delay need --period")
     retarget = Retarget(*arguments.period, arguments.port_delay, arguments.max_delay) if arguments.period else None
+    constraint_sets = {}
+    for text in arguments.constraint_set:
+        level, _, name = text.partition("=")
+        if level not in ("pte_top", "pte_lane") or not name:
+            parser.error(f"--constraint-set {text}: give pte_top=NAME or pte_lane=NAME")
+        constraint_sets[level] = name
     try:
         blocks = []
         for folder in arguments.signoff:
-            blocks += read_signoff(folder, arguments.constraints)
+            blocks += read_signoff(folder, arguments.constraints, constraint_sets)
         for folder in arguments.flat:
-            blocks += read_flat(folder, arguments.constraints)
+            blocks += read_flat(folder, arguments.constraints, constraint_sets)
         if retarget:
             retarget.apply(blocks)
         report(blocks, retarget)

@@ -7,10 +7,12 @@ out=${OUT:-build/latency}
 design=${DESIGN:-designs/pte_top.json}
 probe=${PROBE:-tb/pte_latency_probe.sv}
 seeds=${SEEDS:-1}
+period=${PERIOD_NS:-0.888}
 mkdir -p "$out"
 for file in "$design" "$probe"; do
   [ -r "$file" ] || { echo "trigger_latency: can't read $file"; echo "TRIGGER LATENCY FAIL"; exit 1; }
 done
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || { echo "trigger_latency: PERIOD_NS '$period' is not a period in ns"; echo "TRIGGER LATENCY FAIL"; exit 1; }
 kit_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 rtl=$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['files']))" "$design")
 bench=$(python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(' '.join(d['bench']['files']))" "$design")
@@ -24,16 +26,17 @@ verilator --binary --timing -Wno-fatal -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=
 # RUNS
 # Every trigger must come within 16 cycles plus the deskew offset of its completing record,
 # the distance from its time field to the latest one in its column. Each seed is given to the
-# bench as +seed, whose default is 1.
+# bench as +seed, whose default is 1. core_clk runs at PERIOD_NS, release 1.1's 0.888 ns unless
+# a grade gives its own.
 limit=16
 failed=0
 for seed in $seeds; do
-  echo "seed $seed, design $design, probe $probe"
+  echo "seed $seed, design $design, probe $probe, core_clk $period ns"
   mkdir -p "$out/seed$seed"
   for run in usb_training dp_training skew_sweep two_links fallback lock_loss lane_resets core_reset \
     ahb_reset random_reset config workload; do
     log="$out/seed$seed/$run.log"
-    "$out/obj/pte_tb" +test=$run +period_ns=0.888 +latency_limit=$limit +seed=$seed > "$log" 2>&1 || true
+    "$out/obj/pte_tb" +test=$run +period_ns=$period +latency_limit=$limit +seed=$seed > "$log" 2>&1 || true
 
     if ! grep -q "^BENCH PASS" "$log" || grep -q "BENCH FAIL" "$log"; then
       echo "$run: the run did not pass"

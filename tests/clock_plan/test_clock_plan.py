@@ -127,3 +127,30 @@ def test_read_gate_unmeasured_fails(tmp_path):
     result, out = run(tmp_path, edit=("pte_top", lambda text: text + lines))
     assert result.returncode == 1
     assert "clock_plan: FAIL" in result.stderr
+
+
+# USEFUL SKEW
+# A grade's registers that take their clock early or late on purpose get a row of their own
+# in each mode's region table, without a skew limit; one mode or corner without it fails.
+def add_useful_skew(text):
+    lines = []
+    for line in text.splitlines(True):
+        lines.append(line)
+        match = re.match(r"region core_clk gate_enable (\w+) (\w+) ", line)
+        if match:
+            lines.append(f"region core_clk useful_skew {match.group(1)} {match.group(2)} 430.0 549.0 119.0 70\n")
+    return "".join(lines)
+
+
+def test_useful_skew_row(tmp_path):
+    result, out = run(tmp_path, ("pte_top", add_useful_skew))
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert text.count("useful skew registers, early or late on purpose") == 2
+
+
+def test_useful_skew_missing_corner_fails(tmp_path):
+    edit = lambda text: drop("region core_clk useful_skew shift fast ")(add_useful_skew(text))
+    result, _ = run(tmp_path, ("pte_top", edit))
+    assert result.returncode != 0
+    assert "no region figure for core_clk useful_skew shift fast" in result.stderr

@@ -487,3 +487,85 @@ def test_rule_that_fits_no_port_fails(tree):
     result = run_triage(*tree, "--period", "core_clk=833", "--port-delay", "trig_oot=375")
     assert result.returncode == 1
     assert "--port-delay trig_oot=375 fits no port delay on core_clk" in result.stderr
+
+
+# CONSTRAINT SETS
+# The committed constraints take core_clk's period from core_clk_period, with release 1.1's
+# 888 ps as the default, and a speed grade's file sets it before it reads the level's own.
+PARAMETERIZED = """\
+if {![info exists core_clk_period]} {
+    set core_clk_period 888
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_clock -name lane_clk$lane -period 2469 [get_ports lane_clk$lane]
+}
+"""
+
+
+def grade_constraints(constraints):
+    for mode in ("func", "shift"):
+        (constraints / f"pte_top.{mode}.sdc").write_text(PARAMETERIZED)
+        (constraints / f"pte_top_1200.{mode}.sdc").write_text(
+            "set core_clk_period 833\n"
+            f"source [file join [file dirname [info script]] pte_top.{mode}.sdc]\n"
+            "unset core_clk_period\n")
+
+
+def grade_reports(signoff, flat):
+    for effective in signoff.glob("timing/*/*/effective.sdc"):
+        effective.write_text(EFFECTIVE_SDC.replace("0.888000", "0.833000"))
+    for near in flat.glob("*/*_near.rpt"):
+        near.write_text(near.read_text().replace("core_clk period 888.0", "core_clk period 833.0")
+                        .replace("group core_clk limit 44.4", "group core_clk limit 41.6"))
+
+
+def run_grade_triage(constraints, signoff, flat, *options):
+    return subprocess.run(
+        [sys.executable, str(SCRIPT), "--constraints", str(constraints), "--signoff", str(signoff),
+         "--flat", str(flat), *options],
+        capture_output=True, text=True)
+
+
+def test_period_from_the_default(tree):
+    constraints, signoff, flat = tree
+    grade_constraints(constraints)
+    result = run_triage(*tree)
+    assert result.returncode == 0, result.stderr
+    assert "(limits core_clk 44.4;" in result.stdout
+
+
+def test_grade_constraint_set(tree):
+    constraints, signoff, flat = tree
+    grade_constraints(constraints)
+    grade_reports(signoff, flat)
+    result = run_grade_triage(*tree, "--constraint-set", "pte_top=pte_top_1200")
+    assert result.returncode == 0, result.stderr
+    assert "pte_top sign-off, func, SS, setup: 1 endpoint (limits core_clk 41.6;" in result.stdout
+    assert "flat, func, SS, setup:" in result.stdout
+
+
+def test_grade_reports_on_release_constraints_fail(tree):
+    constraints, signoff, flat = tree
+    grade_constraints(constraints)
+    grade_reports(signoff, flat)
+    result = run_triage(*tree)
+    assert result.returncode == 1
+    assert "clock periods do not match the committed constraints" in result.stderr
+
+
+def test_release_reports_on_grade_constraints_fail(tree):
+    constraints, signoff, flat = tree
+    grade_constraints(constraints)
+    result = run_grade_triage(*tree, "--constraint-set", "pte_top=pte_top_1200")
+    assert result.returncode == 1
+    assert "clock periods do not match the committed constraints" in result.stderr
+
+
+def test_unset_period_fails(tree):
+    constraints, signoff, flat = tree
+    for mode in ("func", "shift"):
+        (constraints / f"pte_top.{mode}.sdc").write_text(PARAMETERIZED.replace("core_clk_period 888", "core_period 888"))
+    result = run_triage(*tree)
+    assert result.returncode == 1
+    assert "the period $core_clk_period of core_clk is not set" in result.stderr
