@@ -15,6 +15,22 @@ pte_lane,setup_slack_ns,0.161267
 pte_lane,synth_cells,11048
 pte_lane,timed_endpoints,17870
 pte_lane,wire_length_um,75691.6
+pte_lane_1200,bench_lane_rate_mbps,8100.4
+pte_lane_1200,bench_traffic_end_ns,5133.3
+pte_lane_1200,bench_traffic_start_ns,996.6
+pte_lane_1200,cell_area_um2,2577.2
+pte_lane_1200,core_area_um2,4034.48
+pte_lane_1200,die_area_um2,4314.6
+pte_lane_1200,excepted_endpoints,520
+pte_lane_1200,exceptions,16
+pte_lane_1200,hold_slack_ns,0.017866
+pte_lane_1200,max_delays_ns,11.478
+pte_lane_1200,period_ns,0.833
+pte_lane_1200,power_mw,3.48932
+pte_lane_1200,setup_slack_ns,0.107935
+pte_lane_1200,synth_cells,11048
+pte_lane_1200,timed_endpoints,17870
+pte_lane_1200,wire_length_um,75691.6
 pte_top,bench_lane_rate_mbps,8100.4
 pte_top,cell_area_um2,4724.77
 pte_top,core_area_um2,69402
@@ -30,6 +46,20 @@ pte_top,setup_slack_ns,0.013969
 pte_top,synth_cells,18356
 pte_top,timed_endpoints,21366
 pte_top,wire_length_um,388757
+pte_top_1200,bench_lane_rate_mbps,8100.4
+pte_top_1200,cell_area_um2,4866.85
+pte_top_1200,core_area_um2,69402
+pte_top_1200,die_area_um2,71033.8
+pte_top_1200,excepted_endpoints,316
+pte_top_1200,exceptions,22
+pte_top_1200,hold_slack_ns,0.009548
+pte_top_1200,max_delays_ns,4.833
+pte_top_1200,period_ns,0.833
+pte_top_1200,power_mw,105.662
+pte_top_1200,setup_slack_ns,0.008292
+pte_top_1200,synth_cells,18459
+pte_top_1200,timed_endpoints,21380
+pte_top_1200,wire_length_um,401971
 pte_top_eco,bench_lane_rate_mbps,8100.4
 pte_top_eco,cell_area_um2,4725.61
 pte_top_eco,core_area_um2,69402
