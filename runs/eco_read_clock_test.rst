@@ -93,7 +93,7 @@ clock with ``lane_run[n]``.
 Seed 2 gives the same outcome, with 11175 reads checked on the ECO and 6 mismatches with the
 fault. The runner accepts a failing case only with the bench's closing line
 ``READ CLOCK TEST FAIL: ...`` and with no failure of another check, so a build error or a
-time-out never counts as the expected failure. We saw it fail once with the ECO's RTL in place
+time-out never counts as the expected failure. It was seen to fail once with the ECO's RTL in place
 of release 1.0's (exit 0, no ``READ_CLOCK`` failure) and with the fault's RTL folder missing (no
 closing line). The scenario checks failed, as they must, on two scratch copies of the bench, one
 allowed no disable tries and one wanting 50000 reads at each rejoin. That second run went on for
@@ -140,7 +140,7 @@ takes it in the low phase that follows. The last read clock edge is therefore th
 ``lane_run`` falls (1485.180 ns above), while the deskew control still enables reads for one or
 two more cycles, because the lane's state leaves ``RUN`` only on the next edge. Those reads keep
 the previous word at the port. A gate on the ``LANE_ENABLE`` bit itself would stop the clock one
-cycle earlier and fail the same way. We chose ``lane_run`` because it is the later and less
+cycle earlier and fail the same way. ``lane_run`` was chosen because it is the later and less
 obvious of the two. With seed 2 the first try on lane 2 had no read enable in the disable cycle
 and still lost the read of the next cycle (address 38), so the in-flight criterion is on the safe
 side. The upper 12 bits read x in both words because the write mask never covers them.

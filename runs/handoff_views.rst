@@ -3,7 +3,7 @@ Hand-off views from the release build
 
 ``make views`` now copies each view only after checking it against the sign-off report of its
 level, the flow's stage keys and the commit, checks the GDS merge with
-``scripts/check_gds_merge.py``, and writes a manifest. We ran it on commit bccdb05, with these
+``scripts/check_gds_merge.py``, and writes a manifest. It ran on commit bccdb05, with these
 changes not yet committed, on a copy of the build of the second release run (e9b3530). The
 copy held what the views read: both levels' final GDS, DEF, netlists, stage keys and synthesis
 netlists, the partition's abstract, and sign-off's reports, parasitics and netlist export.

@@ -71,7 +71,7 @@ defines ``rec_data`` only with ``rec_valid``, and the top takes only valid recor
 it in every run, so it was dropped.
 
 ``rec_train`` and ``rec_locked`` must each match the model's level in one of the last 10 rows
-sent. We ran the cases with windows of 2 to 7 rows: 6 fails at a lock drop in ``lock_loss``
+sent. The cases ran with windows of 2 to 7 rows: 6 fails at a lock drop in ``lock_loss``
 (250 MHz), and 7 passes everywhere. The new checks were also seen to fail on bad cases. With the
 training run of ``dp_traffic`` removed the run gives ``rec_train high, but not in segment 0 rows 7
 to 16``, and with its lock moved 40 rows later ``rec_locked high, but not in segment 0 rows -6 to

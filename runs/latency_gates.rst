@@ -19,8 +19,8 @@ from random register values (``+verilator+rand+reset+2``, seed 1). The SRAMs are
 The cell models are written at build time by ``scripts/liberty_cells.py`` from the functions in
 the kit's typical Liberty files: combinational functions as assignments, flops with their clear
 and preset, and the clock gates as a latch on the low clock phase. Cells that it can't model
-(latches with clear or preset, other statetables, three-state outputs) stop the build. We tried
-the kit's Verilog cell models first. Verilator took 8 minutes to convert them and 5 more to
+(latches with clear or preset, other statetables, three-state outputs) stop the build. The kit's
+Verilog cell models were tried first. Verilator took 8 minutes to convert them and 5 more to
 compile, and the workload run then failed with 42 errors, such as a trigger with no pattern
 complete on the enabled lanes, after 440 s of simulation. With the Liberty models the same run
 passes in 13 s.

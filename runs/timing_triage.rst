@@ -50,7 +50,7 @@ What was read
   run's constraints as read and the figures of its ``report.json``. The TT reports were not read.
 - The flat run's near-critical reports. ``scripts/flat_timing.tcl`` now writes
   ``setup_near.rpt`` and ``hold_near.rpt`` for each corner and mode, because its other reports
-  carry only the worst path of each group or the violations. We ran it once on copies of the
+  carry only the worst path of each group or the violations. It ran once on copies of the
   release run's netlists and extracted SPEF of both levels (four sessions side by side, 6.5
   minutes on a loaded machine). Its summary matched the release run's flat timing to the last
   digit, so the added reports changed nothing else.

@@ -22,12 +22,12 @@ the 297 on M6:
      comment: capacity:25 usage:28 congestion:3
      bbox = (371.6400, 0.0000) - (372.2100, 0.5700)
 
-We traced the 565 nets whose guides cross the RAM's column back to their registers. Most are
+The 565 nets whose guides cross the RAM's column were traced back to their registers. Most are
 inherent to the plan (the east lanes' event vectors into the RAM's west pin edge, the
 configuration bus, the deskew controller), but the trigger registers, the timestamp and the
 table holding registers had drifted east of the RAM, and the pin escapes of the trigger
-outputs took corridor tracks. We drew the report's markers over the placed layout in
-OpenROAD to see this. The pictures are not part of the flow and stay in the build folder
+outputs took corridor tracks. The report's markers, drawn over the placed layout in
+OpenROAD, showed this. The pictures are not part of the flow and stay in the build folder
 (``build/pte_top/reports/congestion_*.png``).
 
 Fix
@@ -91,8 +91,8 @@ before the tree.
 Withdrawn
 ---------
 
-To shorten the lanes' band clock trees we fenced each lane's write side and configuration tap
-registers into the band under its own partition. Those registers talk to the deskew
+To shorten the lanes' band clock trees, each lane's write side and configuration tap
+registers were fenced into the band under its own partition. Those registers talk to the deskew
 controller at the centre, so placed timing fell to -269 ps and global routing overflowed by
 1,153. The regions were taken out again, and the band trees were rebuilt instead (see the
 trunk record).
