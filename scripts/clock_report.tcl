@@ -778,10 +778,11 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   }
 
   # GATED FLOPS
-  # Macros are not flops, and neither are the gates themselves.
+  # Macros are not flops, and neither are the gates themselves. The useful skew registers are
+  # flops like the rest.
   set core_flops 0
   set gated_flops 0
-  foreach iterm $flops {
+  foreach iterm [concat $flops $useful_flops] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
