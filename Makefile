@@ -110,11 +110,14 @@ SIGNOFF_STEPS := so-build-lane so-build-top so-lane so-top so-clocks-lane so-clo
 	so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency so-latency-gates
 
 # The builds run first, one at a time and with the flow's own thread count, with the
-# partition's clock figures that each top's report reads and the patched RTL. Five chains then
-# run side by side: each top's sign-off with the checks that read its reports, and the
-# simulations, which read only the builds, in two chains. The machine has 15 cores, so a
-# sign-off run takes 4 of them and the flat timing's four sessions two threads each.
-SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-clocks-lane so-eco-src
+# partition's clock figures that each top's report reads and the patched RTL. The partition's
+# sign-off at 888 ps runs before the chains too: the sign-off of release 1.0's top and of the
+# ECO's both read its report for their levels check and for the partition's power, and a
+# sign-off run empties its folder when it starts. Five chains then run side by side: each top's
+# sign-off with the checks that read its reports, and the simulations, which read only the
+# builds, in two chains. The machine has 15 cores, so a sign-off run takes 4 of them and the
+# flat timing's four sessions two threads each.
+SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-clocks-lane so-eco-src so-lane
 SIMULATIONS := %-fourstate %-latency %-latency-gates %-standby
 SIGNOFF_CHAINS := signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
 	signoff-simulation-steps signoff-grade-simulation-steps
