@@ -7,7 +7,8 @@ partition has its own ``lane_clk`` from the CDR on the north edge directly above
 clocks the AHB-Lite slave, and ``scan_clk`` takes the place of ``core_clk`` and ``hclk`` in
 shift mode. The targets for insertion and skew are those of the Sloop-PTE specification,
 section Clock plan. This note gives the trees as built, the planned leg latencies beside the
-routed ones, and the routed figures per region, mode and corner.
+routed ones, and the routed figures per region, mode and corner, for the 1.125 GHz grade. The
+1.2 GHz grade's changes and figures are in the Sloop-PTE clock plan, 1.2 GHz grade.
 
 Trunk and trees
 ---------------

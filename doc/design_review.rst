@@ -10,7 +10,12 @@ later and was handled the same way. Findings C1 to C7 come from a review of the 
 against the release bars, and C3 and C4 changed the top's RTL after the freeze (see the Sloop-PTE
 specification, section RTL freeze). Findings E1 to E6 come from the review of the release 1.1
 ECO, the deskew read clock gate, by a reviewer who had only the requirements, the specification
-and the change (see the specification, section Deskew read clock gate).
+and the change (see the specification, section Deskew read clock gate). Findings G1 and G2 come
+from the review of the 1.2 GHz grade's limits before they were fixed, and H1 to H13 from the
+review of the grade's changes by a reviewer who had only the requirements, the specification
+and those changes, and who worked the trigger outputs, hold at FF under the grade's skews, every
+gate enable, scan shift and the re-derived crossing limits through them (see the
+specification, section Speed grades).
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
@@ -151,7 +156,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - Sign-off adds the stated macro power to the macros' own Liberty power (about 3 mW per
        regfile at 1.125 GHz), so the 2.5 and 6 mW figures count on top of it.
      - minor
-     - No change. The drop figure is conservative, and we keep it so.
+     - No change. The drop figure is conservative, and is kept so.
      - Sign-off static IR drop at the top.
      - partition 0.21%; top 1.11% with the SRAMs' own M5 straps (run ``release_1_0``)
    * - R15
@@ -359,3 +364,128 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - ``flow/eco.mk`` is part of the key.
      - ``make -f flow/eco.mk eco`` after a change of a setting
      - fixed
+   * - G1
+     - The grade must drop into release 1.1's place on the chip, but the released limits bound
+       only die area and aspect and partition area. A partition four rows taller and a top
+       1.08 um taller would both have passed.
+     - serious
+     - The grade's limits bound die width and height to 648 x 109.62 um and 68 x 63.45 um. The
+       top's grade configuration holds ports, pins, pin order and outline in a ``[frozen]``
+       table against release 1.1's top. The partition is not rebuilt: its grade configuration
+       signs off release 1.0's partition files themselves, so a ``[frozen]`` table there would
+       compare the layout with itself, and its die width and height goals hold it.
+     - Sign-off goals and frozen check of ``pte_top_1200``, goals of ``pte_lane_1200``
+     - passed (run ``release_1_2``)
+   * - G2
+     - The crossings' and reset pins' maximum delays, the partition's scan ports in functional
+       mode and its ``core_``, ``cfg_`` and ``rec_`` budgets were derived from 888 ps in the
+       constraints.
+     - minor
+     - The constraints take the period as ``core_clk_period`` and derive each of these from it,
+       with the reason beside each (specification, section Speed grades, Constraints). At
+       888 ps each derived value equals release 1.1's.
+     - Sign-off sdc, constrained and exceptions checks of ``pte_lane_1200`` and
+       ``pte_top_1200``. The flat timing fails when the two levels' constraint sets give
+       different periods.
+     - passed (run ``release_1_2``)
+   * - H1
+     - Every layout up to attempt 4 missed setup at SS in functional mode, -32.3 ps at sign-off
+       for attempt 2, on the deskew controller's one-cycle group decisions over all eight
+       lanes.
+     - serious
+     - ``deskew_auto`` one tree level early, the group decisions' clock 55 to 61 ps later by
+       a scripted routed stage, and the routed repair to 15 ps of setup (run record Release
+       1.2, section Closure).
+     - Sign-off slack of ``pte_top_1200``, flat timing of the grade
+     - passed (run ``release_1_2``)
+   * - H2
+     - ``deskew_auto`` two tree levels early came 109 ps ahead and spread the block's registers
+       over 123 ps, against the grade's 100 ps block skew target.
+     - serious
+     - One level early.
+     - Sign-off clocks check and the clock report's block skew of ``pte_top_1200``
+     - passed (run ``release_1_2``)
+   * - H3
+     - The specification said that the flow repairs hold in both modes with the grade's skews.
+       The flow repairs hold in functional mode only.
+     - minor
+     - Sentence corrected: the flow repairs hold in functional mode, and sign-off times hold at
+       FF in both.
+     - Specification, section Speed grades. Sign-off hold slack of ``pte_top_1200`` in both
+       modes at FF.
+     - passed (run ``release_1_2``)
+   * - H4
+     - The integration notes and the interface gave no grade values: the crossings' bound, the
+       trigger outputs' delay and the clock arrival it counts from, and the chain lengths.
+     - minor
+     - Both documents give them for each grade, from the release run.
+     - Sloop-PTE integration notes, section Speed grades
+     - fixed
+   * - H5
+     - The requirements give the trigger outputs 400 ps of output delay (45%), written at
+       1.125 GHz. The grade's limit is 375 ps, 45% of 833 ps, which leaves the chip 25 ps less.
+     - minor
+     - The locked limit stays. The trigger outputs' slack at 375 ps is over 25 ps, so they meet
+       400 ps as well, and the integration notes say so.
+     - Sign-off slack of ``pte_top_1200`` on the ``trig_*`` ports
+     - passed: +194.7 ps at 375 ps, so +169.7 ps at 400 ps (run ``release_1_2``)
+   * - H6
+     - The partition's port budgets at 833 ps were scaled from release 1.1's contract with the
+       top, with no reason given for keeping the same shares.
+     - minor
+     - The specification gives each rule (39.4% and 50.7% of the cycle and 100 ps of skew), and
+       the top's sign-off at 833 ps times every boundary path flat through the partition's
+       views.
+     - Sign-off of ``pte_lane_1200`` (port budgets) and slack of ``pte_top_1200``
+     - passed (run ``release_1_2``)
+   * - H7
+     - The sign-off reports hash the grade's constraint files, which only set the period and
+       read the level's file, so a change to the level's file does not show in their inputs.
+     - minor
+     - No change to sign-off. The flow's keys hash both files, and the hand-off manifest takes
+       every constraint file from a clean tree at the release commit. Listed as a weakness.
+     - ``scripts/manifest.py`` in ``make views``
+     - open, weakness
+   * - H8
+     - The grade's design files named the 1.125 GHz constraints for the flow.
+     - minor
+     - They name the grade's.
+     - Sign-off design check of both grade configurations
+     - fixed
+   * - H9
+     - The partition's flow read a grade hook that no grade used, so a grade setting could have
+       changed the released partition's layout.
+     - minor
+     - Hook removed. The partition is not rebuilt for the grade.
+     - Sign-off of ``pte_lane`` in ``make signoff``, against release 1.0's recorded figures
+     - passed (run ``release_1_2``)
+   * - H10
+     - The tree builder's useful skew options were given for the grade but spent nothing
+       (CTS-0911), while the specification claimed up to 80 ps.
+     - minor
+     - Options removed, and the specification gives the useful skew that the grade does use.
+     - Specification, section Speed grades
+     - fixed
+   * - H11
+     - Shift-mode hold is not repaired by the flow, which the specification did not say.
+     - minor
+     - Specification corrected. Shift-mode hold is timed at FF by sign-off.
+     - Sign-off hold slack of ``pte_top_1200``, shift, FF
+     - passed (run ``release_1_2``)
+   * - H12
+     - The specification's gate and clock figures were release 1.1's, not the grade's.
+     - minor
+     - The grade's figures come from the grade's own clock report in the release run, in the
+       clock plan's grade tables.
+     - ``make signoff``, step ``so-grade-clocks``
+     - passed (run ``release_1_2``)
+   * - H13
+     - The specification's scan section asks for lockup latches where a chain crosses from one
+       clock root or regional gate to another. No level has any, in release 1.0, 1.1 or the
+       grade.
+     - minor
+     - Specification corrected to the design: no lockup latches; chains cross regional gates
+       within their domain, all gates are open in shift, and shift hold is timed at FF.
+     - Sign-off hold in shift mode at FF and the scan shift through every chain, at both
+       grades
+     - passed (run ``release_1_2``)

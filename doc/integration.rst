@@ -7,8 +7,9 @@ trigger and timebase block on its south edge. It takes each channel's recovered 
 with its forwarded clock, and it gives a trigger pulse, the state that triggered and a
 timestamp. Software reaches it through a 32-bit AHB-Lite slave.
 
-The block is a strip of 744 x 97.7 um in ASAP7. It holds eight hardened lane partitions
-``pte_lane`` of 80 x 53.5 um under the top ``pte_top``. Its ports and registers are given in
+The block is a strip of 648 x 109.62 um in ASAP7. It holds eight hardened lane partitions
+``pte_lane`` of 68 x 63.45 um under the top ``pte_top``. It comes in two speed grades with the
+same outline, pins and pin order, ``core_clk`` at 1.125 GHz and at 1.2 GHz (see Speed grades). Its ports and registers are given in
 the Sloop-PTE interface note, and its design in the Sloop-PTE specification.
 
 Figures in these notes come from the second release run, ``make signoff`` on commit e9b3530,
@@ -63,7 +64,7 @@ the LEF, and must equal ``pte_lane.gds`` on every layer after flattening, labels
 On the build of e9b3530 it passed with 8 instances and 40 layers.
 
 - The ASAP7 kit has one set of extraction rules, so sign-off's SS, TT and FF parasitics are
-  one and the same file at each level. We hand off one SPEF per level, and the manifest says
+  one and the same file at each level. The hand-off holds one SPEF per level, and the manifest says
   so. In the build of e9b3530 the flow's own extraction, which the project's scripts read,
   gave 12% more wire capacitance in the partition and 6% more at the top.
 - The kit's SRAM macros (``fakeregfile_64x64``, ``fakeram_256x128``) have no layout. Their
@@ -358,7 +359,7 @@ netlist in the run of e9b3530, with these lengths:
 
 - While shifting, ``test_mode`` and ``scan_en`` are high, and every clock gate is open.
 - The reset synchronizers are off the chains. The Sloop-PTE specification, section Scan,
-  gives the rules for lockup latches and chain ends.
+  gives the rules for chain ends. There are no lockup latches; shift hold is timed at FF.
 - The constraints time shifting only. There is no capture mode of its own, and a capture at the
   tester's rate with ``scan_en`` low has not been timed.
 
@@ -444,6 +445,64 @@ Layers
 - The top routes on M1 to M7, and its M7 straps are the block's supply pins. The block uses no
   layer above M7, and M8 and above are free over it.
 
+Speed grades
+------------
+
+Both grades implement release 1.1's function (the released RTL with the deskew read clock
+gate) on release 1.0's partition layout, with the same outline, pins, pin order, supply pins
+and layers. They differ in the ``core_clk`` period and in everything that follows from it. The
+``lane_clk``, ``hclk`` and ``scan_clk`` periods and budgets are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period
+     - 888 ps
+     - 833 ps
+   * - hand-off package (``make views``)
+     - ``build/handoff``
+     - ``build/handoff_1200``
+   * - top views: ``pte_top.gds``, ``pte_top.v``, ``pte_top.spef``
+     - the ECO's top of release 1.1 (``build/pte_top_eco``), sign-off ``pte_top_eco``
+     - the grade's own top (``build/pte_top_1200``), sign-off ``pte_top_1200``
+   * - partition views: ``pte_lane.gds``, ``.lef``, ``.v`` and the three ``.lib``
+     - release 1.0's partition
+     - the same files, byte for byte
+   * - ``pte_lane.spef``
+     - from sign-off ``pte_lane``
+     - from sign-off ``pte_lane_1200`` (the same layout and extraction)
+   * - constraints
+     - ``pte_top.func.sdc``, ``pte_top.shift.sdc``, ``pte_lane.func.sdc``,
+       ``pte_lane.shift.sdc``
+     - ``pte_top_1200.*.sdc`` and ``pte_lane_1200.*.sdc``, each of which sets
+       ``core_clk_period`` and reads the level's own file, so the package holds both
+   * - crossings (``set_max_delay -ignore_clock_latency``) and reset pins
+     - 888 ps
+     - 833 ps
+   * - ``trig_*`` output delay, from the mean arrival at their registers
+     - 400 ps
+     - 375 ps (45% of the period)
+   * - mean ``core_clk`` arrival at the ``trig_*`` registers, SS / TT / FF
+     - see Port budgets
+     - 472.6 / 336.8 / 260.3 ps (the arrival at the register that sign-off takes as the mean's
+       reference, run ``release_1_2``)
+   * - scan chains at the top (bits 24 to 26)
+     - see Scan
+     - 2,251, 2,250 and 163 flops; the partitions' chains are those of Scan
+
+- The grades are not interchangeable at the view level: a chip built for the 1.2 GHz grade must
+  take the ``_1200`` constraint files and the 1.2 GHz grade's top views together. The partition
+  views serve both.
+- The requirements give the trigger outputs 400 ps of output delay, written at 1.125 GHz, as
+  45% of the cycle. The 1.2 GHz grade's limit is 375 ps. Its trigger outputs keep +194.7 ps
+  of setup at 375 ps at SS (run ``release_1_2``), so they also meet 400 ps, with +169.7 ps.
+- The 1.2 GHz grade's top clocks 70 registers early or late on purpose (useful skew, the
+  Sloop-PTE clock plan, 1.2 GHz grade). Flat timing across the hierarchy includes them.
+
 Known limitations
 -----------------
 
@@ -462,5 +521,6 @@ The views add these:
 - One set of parasitics serves every corner (see Hand-off views).
 - The constraints need the sign-off procedure ``at_mean_arrival`` (see Constraints at chip
   level).
-- The outline may still change. The die's aspect ratio of 7.6 is outside the specification's
-  5.4 to 6.6 and stands on the pending list.
+- Most figures in these notes are those of the run of e9b3530, before the outline took its
+  released size. The Speed grades section gives the figures of release 1.2's run for both
+  grades.

@@ -15,7 +15,9 @@ Conventions
   bits 10 to 19 symbol 1, and symbol 0 is the earlier symbol.
 - Register addresses are byte addresses. Every register is 32 bits wide, and fields not listed read 0
   and ignore writes.
-- All cycle counts in this note are core cycles (``core_clk``, 0.888 ns) unless another clock is named.
+- All cycle counts in this note are core cycles (``core_clk``: 0.888 ns in the 1.125 GHz grade,
+  0.833 ns in the 1.2 GHz grade) unless another clock is named. Both grades have the same ports,
+  registers and behaviour in core cycles.
 
 Top-level ports
 ---------------
@@ -43,7 +45,7 @@ Top-level ports
    * - ``core_clk``
      - in
      -
-     - 1.125 GHz core clock.
+     - Core clock: 1.125 GHz, or 1.2 GHz in the 1.2 GHz grade.
    * - ``core_rst_n``
      - in
      - async

@@ -1,6 +1,41 @@
 Sloop-PTE release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.2 GHz grade of the block (``core_clk`` at 833 ps) with release 1.1's
+function, outline, pins and pin order, so that it drops into the same place on the chip. The
+1.125 GHz grade stays as released in 1.1 and is rebuilt and signed off again by the same
+``make signoff``.
+
+- Constraints. The ``core_clk`` period is a parameter of each level's constraint files
+  (``core_clk_period``, 888 ps unless set), and every budget and exception that follows the
+  period is derived from it. The grade's files (``constraints/pte_top_1200.*.sdc``,
+  ``constraints/pte_lane_1200.*.sdc``) set 833 ps and read the level's own file. The
+  specification, section Speed grades, gives each rule with its values at both periods.
+- Sign-off. ``signoff/pte_lane_1200.toml`` signs off release 1.0's partition at 833 ps, and
+  ``signoff/pte_top_1200.toml`` the grade's top, with the locked limits of the grade, a
+  ``[frozen]`` table of release 1.1's ports, pins, pin order and outline, and the grade's
+  targets as goals.
+- Layout. The grade's top is built anew from the patched RTL (``make -f flow/flow.mk final
+  LEVEL=pte_top GRADE=1200``, settings in ``flow/pte_top/grade_1200.mk``) on release 1.0's
+  partition. Its closure uses the tree builder at a 100 ps skew bound, ``deskew_auto`` one tree
+  level early, and a scripted stage on the routed top that clocks the deskew controller's group
+  decisions 55 to 61 ps late and sizes the scan clock's buffers into the clock selects, followed
+  by the router's own repair (the Sloop-PTE clock plan, 1.2 GHz grade).
+- Own checks. The clock report, flat timing, triage, latency probes, standby power and scan
+  shift take a grade's constraint set and period, and ``make signoff`` runs each of them on the
+  grade's top in a chain of its own, side by side with release 1.0's and the ECO's.
+- Hand-off. ``make views`` writes the 1.125 GHz grade's package to ``build/handoff`` and the
+  1.2 GHz grade's to ``build/handoff_1200``; the Sloop-PTE integration notes, section Speed
+  grades, say which views belong to which grade.
+- Review. Findings G1, G2 and H1 to H13 of the Sloop-PTE design review cover the grade's limits
+  and changes.
+
+The release run and the grade's closure are in the run records Release 1.2 and Release 1.2:
+the 1.2 GHz speed grade.
+
 Release 1.1
 -----------
 
@@ -23,7 +58,7 @@ release 1.0's routed top, and the partition is release 1.0's.
   off, and runs every own script on both tops. ``make views`` now hands off the ECO's top.
 
 The release run, its figures and the standby power before and after are in the run record
-Release 1.1 (``runs/release_1_1.rst``).
+Release 1.1.
 
 Release 1.0
 -----------
@@ -35,7 +70,7 @@ compared in the same run, and all 14 steps passed. An earlier run on 329477d had
 sign-off at both levels, but the top's scan shift failed there, because its bench met the
 register file model's access check during shift. The bench was corrected in b245638.
 ``make views`` built the hand-off package from the run on 329477d, whose layouts are the same.
-The run record is Release 1.0 (``runs/release_1_0.rst``).
+The run record is Release 1.0.
 
 Changes since the RTL freeze
 ----------------------------

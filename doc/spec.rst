@@ -29,7 +29,7 @@ hardened lane partitions under one top.
      - 1
 
 The ports, the record, the registers, the state table, the events and the reset lengths are
-fixed in the Sloop-PTE interface note. We do not repeat them here and cite that note by
+fixed in the Sloop-PTE interface note. They are not repeated here, and that note is cited by
 section where they matter.
 
 Data flow
@@ -338,7 +338,7 @@ Resets
 
 There are ten resets: ``core_rst_n``, ``hresetn`` and one ``lane_rst_n`` per lane. A cleared
 lane enable acts like that lane's reset. The Sloop-PTE interface, section Resets, gives what
-each clears and its minimum length. Here we give how each acts and why that length is enough.
+each clears and its minimum length. This section gives how each acts and why that length is enough.
 
 Every reset is asserted asynchronously into a ``pte_reset_sync`` of each domain it reaches,
 and released synchronously. The synchronizer's output then passes two more flops of the
@@ -491,12 +491,12 @@ buffer, a stub and the partition's root gate, as planned in the table above.
 The ``lane_word`` capture register hangs on the first level of this tree, close to the root
 gate. The front end launches the word against the ``lane_clk`` pin edge, while the port budget
 counts from the mean arrival at the capture registers (see the Sloop-PTE integration notes,
-section Port budgets). We therefore also time ``lane_word`` from the ``lane_clk`` pin edge
+section Port budgets). ``lane_word`` is therefore also timed from the ``lane_clk`` pin edge
 with propagated insertion, at SS and FF, in ``scripts/lane_word_pin_timing.tcl``. The hold
 delay that this needs goes on the data inputs.
 
 Insertion delay and skew are reported per region, mode and corner on the routed database by
-our own scripts, together with the slew at the clock pins, the slack of every gate enable and
+the project's own scripts, together with the slew at the clock pins, the slack of every gate enable and
 the share of gated ``core_clk`` flops. The Sloop-PTE clock plan gives the trees as built and
 these routed figures beside the planned legs.
 
@@ -611,9 +611,9 @@ Power and IR
   at lane 4's regfile, and with the macro straps it is 1.14%.
 - Static IR drop is shared between the levels, since their drops add. The partition may drop
   1.0% and the top 2.0%, which keeps each rail within 3% in total.
-- For the top's analysis we add 2.5 mW for each 64x64 regfile and 6 mW for the 256x128 to the
+- The top's analysis adds 2.5 mW for each 64x64 regfile and 6 mW for the 256x128 to the
   macros' own Liberty power, 26 mW in all. The macros' Liberty power is already counted, which
-  makes the drop figure conservative, and we keep it that way.
+  makes the drop figure conservative, and it is kept that way.
 - The SRAM Liberty is typical-only. Its paths carry a 10% derate, and any figure that rests on
   it is marked as an estimate.
 - The partition's power is taken from its own bench's ``workload`` run (see Testbenches), from
@@ -630,7 +630,9 @@ The block has full scan with mux-D flops (SDFH, output QN). The chains therefore
   shifted by its ``lane_clk`` pin, and two ``core_clk`` chains. The top has two ``core_clk``
   chains and one ``hclk`` chain, shifted by ``scan_clk``. Chain numbering is in the Sloop-PTE
   interface, section Top-level ports.
-- Lockup latches go wherever a chain crosses from one clock root or regional gate to another.
+- There are no lockup latches. A chain stays in one clock domain but may pass from one regional
+  or local gate's branch to another. Every gate is open in shift, and hold along each chain is
+  timed in shift mode at FF by sign-off, at both grades.
 - Every ICG has its test enable on ``scan_en``, and all gates are open during shift.
 - The reset synchronizers are kept off the chains and are held inactive by ``test_mode``. A 0
   shifted through one would clear its domain in the middle of a shift.
@@ -642,7 +644,7 @@ Latency
 -------
 
 The limit is at most 16 core cycles from the elastic buffer read to the trigger output, plus
-the deskew offset of the completing record. We number core edges from the edge that registers
+the deskew offset of the completing record. Core edges are numbered from the edge that registers
 the symbol read from the elastic buffer (edge 0) on the last-arriving lane of the column.
 
 .. list-table:: Latency budget
@@ -683,7 +685,7 @@ the symbol read from the elastic buffer (edge 0) on the last-arriving lane of th
 The nominal depth is therefore 14 cycles. The latency probe, which takes the timestamp at
 the pulse less ``trig_time`` plus 16, measured at most 15 cycles over the 76 triggers of the
 workload run. The cycles left over cover
-the crossing jitter between aligned lanes, which we derive here:
+the crossing jitter between aligned lanes, derived here:
 
 - A word's write moves the Gray write pointer. The first synchronizer flop samples it within
   one core cycle, the second flop one cycle later, and the read register takes the symbol one
@@ -825,7 +827,7 @@ The first synthesis of each level set ``NUM_PATTERNS`` and corrected the planned
 
 - ``NUM_PATTERNS`` stays at 12, since 12 comes nearest the planned 22,000. The partition is
   still about half the estimate. Its rarely loaded registers sit behind clock gates and need no
-  load multiplexers, and high-fanout buffering is left to layout. We pad nothing and cut nothing.
+  load multiplexers, and high-fanout buffering is left to layout. Nothing is padded and nothing is cut.
 - The planned partition size is corrected to 11,600 cells after synthesis with registers kept
   (the sign-off run's figure is 11,571), and 14,800 placed cells with scan, taps, the clock tree
   and repair. The top synthesizes to about 17,400 cells of its own.
@@ -1110,16 +1112,82 @@ Clock tree of the 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk, its taps, the regional gates and the padding of the legs are those of the clock
-plan. Three things differ from the 1.125 GHz grade, and ``flow/pte_top/grade_1200.mk`` and
+plan. Five things differ from the 1.125 GHz grade, and ``flow/pte_top/grade_1200.mk`` and
 ``tools/tools.mk`` set them:
 
-- The tree builder may spend up to 80 ps of skew on data paths, within a skew bound of
-  100 ps, the grade's block skew target.
-- ``u_regs.deskew_auto`` takes its clock from the ungated leg's tree root, two levels above its
-  leaf. The bit selects how every lane's marker is taken, so it fans out to the group decisions
-  of all eight lanes, which sit on the matcher leg about 45 ps earlier than the ungated
-  registers. The earlier launch costs hold only on the register's own input, which the
-  configuration write path drives.
-- The routed top gets the router's own timing repair at SS and hold repair at FF before fill.
+- The tree builder's skew bound is 100 ps, the grade's block skew target, rather than 80 ps.
+  On the same placement this took the tree stage's worst setup from -54.7 to -15.2 ps.
+- ``u_regs.deskew_auto`` takes its clock from one level nearer the root of the ungated leg's
+  tree than its own leaf. The bit selects how every lane's marker is taken, so it fans out to
+  the group decisions of all eight lanes, which sit on the matcher leg about 45 ps earlier than
+  the ungated registers. The earlier launch gives its input paths more hold and less setup, and
+  its output paths more setup and less hold.
+- The deskew controller's group decisions (``u_deskew_ctrl.most``, ``scanning``,
+  ``scan_done``, ``scan_lane`` and ``offset_pending``, 69 registers on eight leaf nets of the
+  matcher leg) take their clock later, by useful skew written into the routed top. Their data
+  come from the band's marker flags, which launch about 100 ps after these registers capture at
+  SS, while every path out of them kept over 100 ps of setup before the change (56.5 ps or
+  more after it, and hold into them keeps 16.1 ps or more at FF). A scripted stage
+  (``flow/pte_top/routed_eco.tcl``, run from the routed repair) puts buffers (BUFx4f) ahead of
+  those registers' clock pins alone, one leaf net at a time, until they capture at least 40 ps
+  later: two buffers on each of the eight nets, 54.7 to 61.3 ps later on the router's
+  extraction. Only the new buffers are placed, and the touched nets are routed again
+  incrementally.
+- The same stage sizes every buffer from the ``scan_clk`` port to the clock selects to BUFx12f.
+  A repair buffer (BUFx3) there drove the selects at 62 ps of slew and put the late captured
+  registers 3.6 ps over the 600 ps insertion target in shift mode. Sizing it up took 26.8 ps
+  off every shift-mode arrival; functional mode does not pass these buffers.
+- The routed top then gets the router's own setup repair at SS, to 15 ps of margin, and hold
+  repair at FF, to 15 ps, before fill. The router's timing read the last failing endpoint
+  10.6 ps better than sign-off, so the setup margin is 15 ps rather than 5.
 
-Hold is repaired and signed off at FF in both modes with these skews in place.
+The flow repairs hold in functional mode. Sign-off times hold at FF in both modes with these
+skews in place.
+
+The deskew memories' read gates are part of the grade's RTL from synthesis on, so the flow sizes
+them with the rest of the tree rather than by the ECO's rule above: every lane's read gate is an
+ICGx8DC. Their enables, the lane's regional gate enables, meet setup with at least 403.0 ps at
+SS and hold with at least 39.8 ps at SS and 26.3 ps at FF. The top's 19 regional, matcher and
+copied gates meet setup with at least 334.7 ps and hold with at least 26.3 ps at FF, and the
+partition's 135 gates at 833 ps with at least 122.7 ps and 57.9 ps. All figures are from the
+grade's clock report in run ``release_1_2``.
+
+Figures of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From run ``release_1_2`` (the run record Release 1.2 gives the steps, and the Sloop-PTE clock
+plan, 1.2 GHz grade, the clock tables).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz grade (release 1.1)
+     - 1.2 GHz grade
+   * - setup / hold slack, top, sign-off
+     - +14.3 / +19.2 ps
+     - +8.3 / +9.5 ps
+   * - setup / hold slack, partition, sign-off
+     - +161.3 / +17.9 ps
+     - +107.9 / +17.9 ps
+   * - setup / hold slack, flat
+     - +20.2 / +17.6 ps
+     - +16.3 / +16.0 ps
+   * - ``core_clk`` insertion, functional / shift, SS
+     - 528.2 / 583.8 ps
+     - 549.0 / 576.8 ps
+   * - ``core_clk`` skew, block / band / partition, balanced registers
+     - 75.2 / 50.3 / 13.9 ps
+     - 70.4 / 59.4 / 13.9 ps
+   * - useful skew registers
+     - none
+     - 70, band spread 119.0 ps with them
+   * - ``lane_clk`` insertion / skew
+     - 240.7 / 16.7 ps at SS
+     - 240.5 / 16.7 ps at SS (20.2 ps at FF)
+   * - SLVT share, top / partition
+     - 4.8% / 0.7%
+     - 5.9% / 0.7%
+   * - power on the workload, top, TT
+     - 101.2 mW
+     - 105.7 mW

@@ -9,7 +9,7 @@ fix below is physical.
 Plan before the first layout
 ----------------------------
 
-We re-targeted release 1.1's timing to 833 ps to find the classes of path that fall within 5%
+Release 1.1's timing was re-targeted to 833 ps to find the classes of path that fall within 5%
 of the new period (41.65 ps). The reports are those of run ``release_1_1`` (``make signoff`` on
 19db514), read from its build folder: the sign-off reports of ``pte_top_eco`` and ``pte_lane``
 (``setup.rpt``, ``hold.rpt``, ``effective.sdc`` and ``report.json`` for func and shift at SS and
@@ -53,11 +53,11 @@ first.
 
 The counts of the script are lower bounds, because the flat run lists endpoints only to 44.4 ps
 at 888 ps (-10.6 ps after the shift) and the sign-off lists five paths per group. For the whole
-count we read the top sign-off's own slack list of every endpoint (``timing/func/SS/sta.tsv`` of
-``pte_top_eco``) by hand. It has 280 endpoints below 96.65 ps at 888 ps, all captured by
+count, the top sign-off's own slack list of every endpoint (``timing/func/SS/sta.tsv`` of
+``pte_top_eco``) was read by hand. It has 280 endpoints below 96.65 ps at 888 ps, all captured by
 ``core_clk`` with the full 55 ps shift. The trigger outputs keep +217 ps at 375 ps. That list
-names no cells, so we sorted it into the classes by instance name, and we split the script's
-"not classified" by endpoint.
+names no cells, so it was sorted into the classes by instance name, and the script's
+"not classified" was split by endpoint.
 
 .. list-table:: Classes within 41.65 ps at 833 ps, setup at SS, func
    :header-rows: 1
@@ -135,8 +135,8 @@ centre stage (+41.3 ps). The top's SLVT share is 4.8% against 25%, so cell choic
 the boundary and read pointer data paths are SLVT already and gain only at their flops and
 repeaters.
 
-We read the worst paths of the read pointer, trigger and reset classes, which the release run's
-reports give as summary lines only, in an STA session of our own on the flat run's netlists and
+The worst paths of the read pointer, trigger and reset classes, which the release run's
+reports give as summary lines only, were read in an STA session of the project's own on the flat run's netlists and
 SPEF at SS (``read_verilog`` of both levels, ``read_spef`` of the top and of each lane,
 ``read_sdc constraints/pte_top.func.sdc``, unchanged since 19db514, and ``report_checks -to``
 each endpoint). Its slacks equal the flat run's to the digit (29.4, 34.9, 42.2, 38.5 and
@@ -262,3 +262,99 @@ Two experiments were stopped before a result. An inclusive region for the group 
 registers between lane 3's regfile and the 256x128 moved the worst path to lane 7's
 ``rec_reset`` (-38.4 ps at the tree stage) and failed global route (GRT-0116). The router's
 effort alone, without useful skew, left the tree stage at -54.7 ps.
+
+Closure
+-------
+
+Attempt 2 was signed off at 833 ps as it stood (``signoff run signoff/pte_top_1200.toml``): every
+check passed but slack, where setup at SS in functional mode missed by 32.3 ps at 88 endpoints,
+and the levels check, which read the partition's report of that time. Its block skew was
+123 ps, because ``deskew_auto`` two levels early came 109 ps ahead of its leaf. Three runs of
+the flow from synthesis, each judged by sign-off's ``slack`` check alone
+(``--only slack --out build/so_NAME``), then closed the grade. Slack is in ps at SS (setup) and
+FF (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change, and the cause that it answers
+     - router's own timing after the routed repair
+     - sign-off setup / hold
+   * - ``g10``
+     - ``deskew_auto`` one level early instead of two, for the block skew. The tree builder's
+       useful skew options removed, since it reported nothing to gain (CTS-0911).
+     - -6.8
+     - -17.3 (51 endpoints) / not read
+   * - ``g11``
+     - Every failing endpoint of ``g10`` was a group decision of the deskew controller
+       (``most``, ``scanning``) captured from the band's marker flags (``g_band[6]``), and every
+       path out of those registers kept 109 ps. A scripted stage on the routed database put a
+       buffer ahead of their clock pins, leaf net by leaf net, until they captured 30 ps later
+       (57 registers on eight leaf nets, eight buffers).
+     - +5.3
+     - -4.3 (3 endpoints: ``scan_done``, ``most[5][3]``, ``scan_lane[2]``) / +9.5
+   * - ``g12``
+     - The late set took in ``scan_done``, ``scan_lane`` and ``offset_pending``, which capture
+       from the same flags (paths out of them keep 130 ps or more), with 40 ps asked: two buffers
+       on each of the eight leaf nets, 54.7 to 61.3 ps later, for 69 registers.
+     - +6.3
+     - -4.4 (1 endpoint, ``most[5][0]``) / +9.5
+   * - ``g13``
+     - The router's own timing read ``most[5][0]`` 10.6 ps better than sign-off did, so the
+       routed repair works to 15 ps of setup instead of 5.
+     - +13.3
+     - +8.4 / +9.5
+   * - ``g14`` (kept)
+     - The clock report of ``g13`` gave 603.6 ps of insertion in shift mode at the late
+       captured registers, against 600 ps. In shift mode ``scan_clk`` reached the clock muxes
+       through a BUFx3 at 62 ps of slew. The same routed stage sizes every buffer from the
+       ``scan_clk`` port to the muxes to BUFx12f (one was resized). Functional timing is
+       unchanged.
+     - +13.3
+     - +8.3 / +9.5
+
+The remaining critical paths of ``g14`` start at ``g_band[6].u_deskew_write.marker_flags[22]``:
+into ``u_deskew_ctrl.read_ptr[33]`` (+8.3 ps), ``most[6][5]`` (+9.5 ps) and ``level``. The flag
+register drives about 400 ps of logic and four repeater chains across the RAM corridor to the
+deskew controller, and every group decision depends on all eight lanes' flags in one cycle.
+
+Triage of the grade's reports
+-----------------------------
+
+``make so-grade-triage`` (``scripts/timing_triage.py`` on the sign-off reports of
+``pte_top_1200`` and ``pte_lane_1200`` and on the grade's flat run, with the grade's constraint
+sets) read every report of ``g14``, which the release run rebuilt byte for byte (same routed
+netlist and DEF). Limits are 5% of each clock's period (41.6 ps for ``core_clk``). Setup at SS
+in functional mode:
+
+.. code-block:: text
+
+   pte_top_1200 sign-off, func, SS, setup: 5+ endpoints (limits core_clk 41.6; lane_clk0-7 123.5; hclk 200.0)
+       not classified                   5+       8.3  g_band[3].u_deskew_write.marker_flags[62]$_DFFE_PP_/QN -> u_deskew_ctrl.read_ptr[33]$_DFFE_PP_/D
+   pte_lane_1200 sign-off, func, SS, setup: 0 endpoints (limits core_clk 41.6; lane_clk 123.5)
+   flat, func, SS, setup: 165 endpoints (limits core_clk 41.6; lane_clk0-7 123.5; hclk 200.0)
+       partition boundary              11      22.4  u_lane3/u_reset.rec_reset$_DFF_P_/QN -> u_deskew_ctrl.read_ptr[28]$_DFFE_PP_/D
+       band transport                   2      37.8  u_clock_ctrl.gated_rst_n$_DFFE_PP_/QN -> u_cfg_east1.wdata_out[11]$_DFF_P_/D
+       matcher loop (256x128)          17      18.0  u_matcher.u_table.u_macro/rd_out[43] -> u_matcher.u_table.u_macro/addr_in[0]
+       not classified                 135      16.3  g_band[3].u_deskew_write.marker_flags[30]$_DFFE_PP_/QN -> u_deskew_ctrl.read_ptr[33]$_DFFE_PP_/D
+
+Of the flat run's 135 "not classified", 133 end in ``u_deskew_ctrl``: the read pointer and the
+group decisions, from the band's marker flags. These, the boundary paths into the read pointer
+and the matcher loop are the classes that bound the grade. Hold at FF has nothing in the
+sign-off list below +9.5 ps (scan into ``u_regs.deskew_group``) and, in the flat run, +16.0 ps
+(scan) and +16.4 ps (``u_deskew_ctrl.level`` into ``most``, where the late capture costs hold).
+Shift mode has no setup endpoint within 500 ps.
+
+What limits the grade
+---------------------
+
+The grade closes at 833 ps with +8.3 ps at sign-off and +16.3 ps flat, so no shorter period was
+sought. Its margin is held by the deskew controller: every group decision over all eight lanes
+is taken in one cycle from the band's marker flags, through about 400 ps of logic and four
+repeater chains across the RAM corridor, and the grade meets it only by clocking those
+registers 55 to 61 ps late. A later base-layer release could register each lane's head-marker
+and at-marker terms in the band, one cycle ahead of the group decision. That adds one cycle to
+the deskew path, which the trigger latency target (16 cycles plus the offset, against at most
+15 measured) allows, and would take the late capture and the early ``deskew_auto`` out of the
+clock plan.

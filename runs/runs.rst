@@ -249,3 +249,43 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      -
      -
      - 19db514 reports, script of this row
+   * - partition at 833 ps (``grade_1200``)
+     - pte_lane_1200
+     - sign-off of release 1.0's partition
+     - +107.9 (sign-off)
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 2,577 um2
+     - 62a95ff
+   * - grade top, first layout and attempts 1 to 4 (``grade_1200``)
+     - pte_top_1200
+     - tree stage to routed
+     - -110.1 to -23.1 (flow), -32.3 attempt 2 (sign-off)
+     -
+     -
+     - 0 to 2
+     -
+     -
+     - 6a57db7 to 3f34ee1
+   * - grade top ``g10`` to ``g13`` (``grade_1200``)
+     - pte_top_1200
+     - routed, sign-off slack
+     - -17.3, -4.3, -4.4, +8.4 (sign-off)
+     -
+     - +9.5
+     - 0
+     -
+     -
+     - bdbd72c, d0b1589 and the states before them
+   * - grade top ``g14``, kept (``grade_1200``)
+     - pte_top_1200
+     - sign-off at the release bars
+     - +8.3 (sign-off), +16.3 flat
+     - 0
+     - +9.5, +16.0 flat
+     - 0
+     - 0
+     - 4,867 um2
+     - 5a9a08a
