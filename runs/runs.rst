@@ -289,3 +289,14 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,867 um2
      - 5a9a08a
+   * - make signoff with both grades on a clean clone (``release_1_2``)
+     - all five configurations
+     - sign-off at the release bars, every own script; ECO's sign-off failed levels and record
+       (ordering, fixed in 1d86467)
+     - +8.3 grade top, +107.9 grade partition, +14.0 release 1.0 top, +161.3 partition
+     - 0
+     - +9.5 / +17.9 grade, +19.0 / +17.9 release 1.0
+     - 0
+     - 0
+     - 4,867 / 2,577 um2 grade
+     - e972abc

@@ -4,29 +4,70 @@ Sloop-PTE is the USB 3 and DisplayPort protocol trigger engine of an eight-chann
 ASIC. Each channel's recovered 20-bit word is aligned, decoded, descrambled and searched for
 ordered sets and user patterns in its own lane partition. The top deskews the lanes of each
 link, walks a 256-state link-state table and raises a trigger with a 64-bit timestamp. It is
-built in ASAP7 at 1.125 GHz as eight hardened `pte_lane` partitions under one `pte_top`, with
-eight 64x64 register files and one 256x128 RAM.
+built in ASAP7 as eight hardened `pte_lane` partitions under one `pte_top`, with eight 64x64
+register files and one 256x128 RAM, in two speed grades of the same function, outline, pins and
+pin order: `core_clk` at 1.125 GHz (888 ps) and at 1.2 GHz (833 ps).
 
-![Placed top level](doc/images/pte_top.png)
+![Routed top level, 1.2 GHz grade](doc/images/pte_top_1200.png)
 
-**Release 1.1, commit 19db514: signed off at the release bars.** Release 1.1 stops the read
-clock of a disabled lane's deskew memory, as a functional ECO on release 1.0's routed top (see
-the specification, section Deskew read clock gate, and `doc/release_notes.rst`). On a clean
-clone of 19db514 beside the working checkout, `make signoff` (run `release_1_1` in `runs/`)
-rebuilt release 1.0 and signed off `pte_lane` and `pte_top`, applied the ECO and signed off its
-configuration `pte_top_eco`, all with SIGNOFF PASS at the release bars and the locked limits
-compared, and ran every own script on both tops. `make views` built the hand-off package from
-the ECO's top. Release 1.0 is commit f74c4b6, on which every step of `make signoff` passed
-(run `release_1_0`). The block holds 152,507 placed cells (14,161 in each partition, 39,219 at
-the top) against the 192,000 of the first plan, because the partition came out at half its
-planned size. Known limitations are listed in the specification.
+**Release 1.2, commit e972abc: the 1.2 GHz grade signed off at the release bars.** Release 1.2
+adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
+function with a top built anew at 833 ps on release 1.0's partition (see the specification,
+section Speed grades, and the Sloop-PTE release notes). On a clean clone of e972abc beside the
+working checkout, `make signoff` (run record Release 1.2, 183 minutes) rebuilt release 1.0, the
+1.1 ECO and the grade. `pte_lane`, `pte_top`, `pte_lane_1200` and `pte_top_1200` gave SIGNOFF
+PASS at the release bars with the locked limits compared, and every own script passed on each
+top: 37 of 38 steps. The ECO's sign-off (`pte_top_eco`) failed its levels and record checks
+there, because the run's chains started it while the partition's sign-off had emptied its
+folder. Run again alone in the same clone, it had passed 26 of its checks, power among them,
+with DRC and mutants still running when this was written. 1d86467 runs the partition's sign-off before the chains, and a whole
+`make signoff` on it has not been run yet. `make views-grade` built the grade's hand-off package
+from that run (VIEWS PASS, 18 files, tree clean at e972abc). Release 1.1 (commit 19db514, the
+1.125 GHz grade) and release 1.0 (f74c4b6) stay as released; their layouts were rebuilt by the
+same run. The 1.2 GHz grade holds 153,701 placed cells without fill, decap and
+tap cells (14,161 in each partition, 40,413 at the top, against 39,236 at release 1.1's top by
+the same count), against the 192,000 of the first plan, because the partition came out at half
+its planned size.
 
-## Targets and results
+## Targets and results, 1.2 GHz grade
 
 Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
-unless stated. All come from run `release_1_1` on 19db514, the top's from the ECO's database:
-the sign-off command's reports under `build/signoff/` and the own scripts' reports. Release 1.0's
-figures are in its run record.
+unless stated. All come from run `release_1_2` on e972abc: the sign-off reports of
+`pte_top_1200` and `pte_lane_1200` and the own scripts' reports of the grade's top.
+
+| target | limit | result | check |
+|---|---|---|---|
+| die, top / partition | 648 x 109.62 um / 68 x 63.45 um, ports, pins and pin order of release 1.1 | equal; frozen against release 1.1's top | sign-off goals and frozen |
+| setup / hold slack, func and shift, SS to FF | 0 or more | top +8.3 / +9.5 ps, partition +107.9 / +17.9 ps | sign-off slack and goals |
+| flat setup / hold across the hierarchy | 0 or more | +16.3 / +16.0 ps | `scripts/flat_timing.tcl` |
+| `core_clk` insertion, both modes | 600 ps or less | 549.0 ps func, 576.8 ps shift (at the late captured registers) | `scripts/clock_report.tcl` |
+| `core_clk` skew, block / band / partition | 100 / 80 / 80 ps | 70.4 / 59.4 / 13.9 ps, with 70 useful skew registers apart (band 119.0 ps with them) | `scripts/clock_report.tcl` |
+| `lane_clk` insertion / skew | 350 / 80 ps | 240.5 / 16.7 ps (20.2 ps at FF) | `scripts/clock_report.tcl` |
+| `core_clk` flops behind a gate | 85% or more | 96.5% | `scripts/clock_report.tcl` |
+| gate enables, setup / hold at SS and FF | met, no exception | top's 19 gates +334.7 / +26.3 ps, read gates +403.0 / +26.3 ps, partition's 135 +122.7 / +57.9 ps | `scripts/clock_report.tcl` |
+| SLVT share of cells | 25% or less | 5.9% top, 0.7% partition | `scripts/clock_report.tcl` |
+| partition utilization / channels | 58% / 10 um | 58.0% / 10 um | `scripts/clock_report.tcl` |
+| static IR drop per rail | 1.0% partition, 2.0% top | 0.22% partition / 1.04% top | sign-off ir |
+| DRC, LVS, routing | clean | clean at both levels (DRC, LVS, routing) | sign-off decks and routing |
+| trigger latency | 16 cycles plus the deskew offset | at most 15 plus the offset in all twelve runs, seeds 1 and 2, on the patched RTL and on the routed netlists | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
+| each disabled lane's 64x64, lanes 0 and 1 enabled, TT | 0.20 mW or less | 0.129 mW | `scripts/standby.sh` |
+| whole block, lanes 0 and 1 enabled, TT | 37.4 mW or less | 35.8 mW | `scripts/standby.sh` |
+| whole block, all eight lanes enabled, TT | 101.3 mW or less | 99.9 mW | `scripts/standby.sh` |
+| mutants caught, top / partition | 85% and 70% | 27 of 30 and 17 of 20 / 29 of 30 and 20 of 20 | sign-off mutants |
+| locked bench in gate simulation, equivalence to the patched RTL, scan shift, four-state | pass | pass on the grade's netlists; 27 chains shifted | sign-off gatesim and equiv, `tools/scanshift.mk`, `tools/fourstate.mk` |
+| power on the workload, TT | none set | 105.7 mW top, 3.49 mW each partition | sign-off power |
+
+The grade's 70 useful skew registers (`u_regs.deskew_auto` early, and 69 group decision
+registers of the deskew controller 55 to 61 ps late) are set on purpose and given with their
+figures in the Sloop-PTE clock plan, 1.2 GHz grade. The trigger outputs are timed at 375 ps of
+output delay (45% of 833 ps), and keep +194.7 ps of setup, so they also meet the requirements'
+400 ps.
+
+## Targets and results, 1.125 GHz grade (release 1.1)
+
+These figures come from run `release_1_1` on 19db514, the top's from the ECO's database. Run
+`release_1_2` rebuilt the same layouts; the partition and release 1.0's top signed off again
+with the same slack, and the ECO's sign-off is described above (run record Release 1.2).
 
 | target | limit | result | check |
 |---|---|---|---|
@@ -71,10 +112,10 @@ are estimates. Nothing stands open in `tb/pending`.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbenches of the top and of the partition (`tb/lane/`), four-state and scan benches; `tb/pending` lists open items |
 | `eco/` | the release 1.1 ECO's RTL and test patch, which `make eco-src` applies to a copy in `build/eco/src` |
-| `constraints/` | SDC of each level in the `func` and `shift` modes |
+| `constraints/` | SDC of each level in the `func` and `shift` modes, with the `core_clk` period as a parameter, and the 1.2 GHz grade's files that set it |
 | `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings; the ECO stage (`eco.mk`, `eco.tcl`) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configurations of both levels and of the ECO, and the specification's limits |
+| `signoff/` | sign-off configurations of both levels, of the ECO and of the 1.2 GHz grade, and the specification's limits |
 | `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing, GDS merge; the hand-off manifest |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -97,12 +138,13 @@ make clock-plan              # the clock plan's routed tables, from both levels'
 make latency                 # trigger latency probe
 make latency-gates           # the probe on both routed netlists
 make standby                 # routed top's power with two lanes enabled against eight
-make record                  # the sign-off figures of both levels and the ECO into runs/signoff.csv
+make record                  # the sign-off figures of both levels, the ECO and the 1.2 GHz grade into runs/signoff.csv
 make -f flow/eco.mk          # the ECO on release 1.0's routed top, in build/pte_top_eco
 make eco-test                # the ECO's own test on its RTL, release 1.0's and a fault
 make cases                   # regenerate the bench cases from the reference model
-make signoff                 # both levels and the ECO's top from this checkout to GDS, sign-off and own scripts
-make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest in build/handoff
+make -f flow/flow.mk final LEVEL=pte_top GRADE=1200   # the 1.2 GHz grade's top, in build/pte_top_1200
+make signoff                 # both levels, the ECO's top and the 1.2 GHz grade's top from this checkout to GDS, sign-off and own scripts
+make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest of each grade, in build/handoff and build/handoff_1200
 make views VIEWS_TOP=pte_top # the same with Release 1.0's top in place of the ECO's
 ```
 
@@ -111,6 +153,6 @@ tests the triage and the clock plan's table generator on good and broken reports
 runs sign-off's lock, design, bench, coverage and mutants checks at both levels,
 takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
-runs sign-off's early checks at both levels, and runs the ECO's own test and the locked bench on
-the ECO's RTL. It ends with a line `N passed, N failed`. Each
+runs sign-off's early checks at both levels, runs the ECO's own test and the locked bench on
+the ECO's RTL, and runs the 1.2 GHz grade's lock and design checks at both levels. It ends with a line `N passed, N failed`. Each
 level is judged by its own testbench alone, as a release judges it.
