@@ -349,6 +349,8 @@ so-grade-standby: $(ECO_SRC_DONE)
 		scripts/standby.sh
 
 # The sign-off figures of both levels into runs/signoff.csv, from the checks that make them.
+# A top's power counts each partition from the partition's sign-off report that the top's
+# configuration names (build/signoff/pte_lane or pte_lane_1200), so that sign-off runs first.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
 record: record-lane record-top record-eco record-grade
 
