@@ -419,7 +419,7 @@ named by their ``+test`` name. The status column gives the result of the runs na
        trigger outputs' delay and the clock arrival it counts from, and the chain lengths.
      - minor
      - Both documents give them for each grade, from the release run.
-     - Sloop-PTE integration notes, section Speed grades
+     - Sloop-PTE integration notes, sections Speed grades, Port budgets and Scan
      - fixed
    * - H5
      - The requirements give the trigger outputs 400 ps of output delay (45%), written at

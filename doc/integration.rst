@@ -12,10 +12,10 @@ The block is a strip of 648 x 109.62 um in ASAP7. It holds eight hardened lane p
 same outline, pins and pin order, ``core_clk`` at 1.125 GHz and at 1.2 GHz (see Speed grades). Its ports and registers are given in
 the Sloop-PTE interface note, and its design in the Sloop-PTE specification.
 
-Figures in these notes come from the second release run, ``make signoff`` on commit e9b3530,
-in which both levels gave SIGNOFF PASS (run record Release runs: make signoff from a clean
-checkout). Each table names its report. The figures of the final run of this release will
-replace them.
+Figures in these notes come from run ``release_1_2``, ``make signoff`` on a clean clone of
+commit 64284b5 (run record Release 1.2: make signoff with both speed grades), in which every
+level of both grades gave SIGNOFF PASS, and from ``make views`` after it. Each table names its
+report.
 
 Hand-off views
 --------------
@@ -61,20 +61,38 @@ PASS is marked there.
 Before copying, ``scripts/check_gds_merge.py`` checks the merge. The ``pte_lane`` cell in
 ``pte_top.gds`` must be placed as often as the netlist instantiates it, must have the size of
 the LEF, and must equal ``pte_lane.gds`` on every layer after flattening, labels included.
-On the build of e9b3530 it passed with 8 instances and 40 layers.
+In run ``release_1_2`` it passed on both packages.
+
+.. list-table:: GDS merge check of each package
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - ``pte_lane`` instances in ``pte_top.gds``
+     - 8
+     - 8
+   * - layers on which the merged cell equals ``pte_lane.gds``
+     - 40
+     - 40
+   * - standard cells that hold each shape twice
+     - 91
+     - 91
 
 - The ASAP7 kit has one set of extraction rules, so sign-off's SS, TT and FF parasitics are
   one and the same file at each level. The hand-off holds one SPEF per level, and the manifest says
-  so. In the build of e9b3530 the flow's own extraction, which the project's scripts read,
-  gave 12% more wire capacitance in the partition and 6% more at the top.
+  so. In run ``release_1_2`` the flow's own extraction, which the project's scripts read, gave
+  12.0% more wire capacitance than sign-off's in the partition, 6.6% more at the 1.125 GHz
+  grade's top and 7.3% more at the 1.2 GHz grade's top.
 - The kit's SRAM macros (``fakeregfile_64x64``, ``fakeram_256x128``) have no layout. Their
   cells in ``pte_top.gds`` are empty, and the chip's merge must supply them.
 - The views hold no abstract or timing model of ``pte_top`` itself. The chip times the block
   flat from its netlist and SPEF, with the partition's Liberty.
 - Every standard cell that both levels use holds each of its shapes twice in ``pte_top.gds``
-  (97 cells in the build of e9b3530), because the merge reads the cell library once for the
-  top and once within the partition. The merged geometry is the same, and sign-off's DRC and
-  LVS pass on this file.
+  (see the table above), because the merge reads the cell library once for the top and once
+  within the partition. The merged geometry is the same, and sign-off's DRC and LVS pass on
+  this file.
 
 Clocks
 ------
@@ -88,7 +106,7 @@ Clocks
      - what the chip must provide
    * - ``core_clk``
      - middle of the south edge
-     - the acquisition PLL's 1.125 GHz clock
+     - the acquisition PLL's clock at the grade's frequency
    * - ``lane_clk0`` .. ``lane_clk7``
      - north edge, above each lane
      - the CDR's forwarded clock, with its word, 81 to 405 MHz. In shift mode, the tester's
@@ -101,32 +119,57 @@ Clocks
      - the tester's 100 MHz shift clock, in shift mode only
 
 The clock insertion inside the block, from the pin to the latest register clock pin, is
-measured by ``scripts/clock_report.tcl``. In the run of e9b3530:
+measured by ``scripts/clock_report.tcl`` on each grade's routed top.
 
-.. list-table::
+.. list-table:: Clock insertion and skew, clock reports of run ``release_1_2``
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 26 14 15 15 15 15
 
    * - clock
+     - grade
      - insertion SS
      - insertion FF
      - skew SS
      - skew FF
    * - ``core_clk``, functional
-     - 544 ps
-     - 310 ps
-     - 72 ps
-     - 64 ps
+     - 1.125 GHz
+     - 528.2 ps
+     - 300.5 ps
+     - 75.2 ps
+     - 63.5 ps
+   * - ``core_clk``, functional
+     - 1.2 GHz
+     - 549.0 ps
+     - 298.3 ps
+     - 70.4 ps
+     - 54.1 ps
    * - ``scan_clk`` on the ``core_clk`` trunk, shift
-     - 551 ps
-     - 314 ps
-     - 72 ps
-     - 64 ps
+     - 1.125 GHz
+     - 583.8 ps
+     - 326.3 ps
+     - 75.2 ps
+     - 63.5 ps
+   * - ``scan_clk`` on the ``core_clk`` trunk, shift
+     - 1.2 GHz
+     - 576.8 ps
+     - 316.1 ps
+     - 70.4 ps
+     - 54.1 ps
    * - ``lane_clkN``, worst lane
-     - 242 ps
-     - 135 ps
-     - 11 ps
-     - 16 ps
+     - 1.125 GHz
+     - 240.7 ps
+     - 134.5 ps
+     - 16.7 ps
+     - 20.2 ps
+   * - ``lane_clkN``, worst lane
+     - 1.2 GHz
+     - 240.5 ps
+     - 134.4 ps
+     - 16.7 ps
+     - 20.2 ps
+
+In the 1.2 GHz grade the latest ``core_clk`` register at SS is one of the useful skew
+registers in both modes (see Speed grades), and the skew is that of the balanced registers.
 
 - The functional clocks are asynchronous to each other, and the block synchronizes every
   crossing itself.
@@ -149,16 +192,16 @@ specification, section Clocks and modes. The functional mode holds ``test_mode``
 ``scan_en`` at 0, and the shift mode holds both at 1.
 
 - In functional mode each clock crossing is bounded by ``set_max_delay -ignore_clock_latency``
-  of one core cycle (888 ps) with hold cut, and each reset pin by one cycle of the clock that it
-  reaches. The reason for each stands beside it in the constraints. The chip's constraints
-  must keep these bounds. Declaring the block's clocks as asynchronous clock groups would cut
-  the crossings instead of bounding them.
+  of one core cycle (see Speed grades) with hold cut, and each reset pin by one cycle of the
+  clock that it reaches. The reason for each stands beside it in the constraints. The chip's
+  constraints must keep these bounds. Declaring the block's clocks as asynchronous clock groups
+  would cut the crossings instead of bounding them.
 - Port delays are written with ``at_mean_arrival``, a Tcl procedure that the constraints source
   from the sign-off installation (``/opt/signoff/sdc.tcl``). Before the clock tree it stands for
   ``-clock CLK``. Once the tree is built it adds a reference pin, so that the delay counts from
   the mean clock arrival at the port's registers at each corner. Where the procedure is not
-  installed, write ``-clock CLK`` and add the mean arrival of the table in Port budgets for the
-  corner.
+  installed, write ``-clock CLK`` and add the grade's arrival of the table in Port budgets for
+  the corner.
 
 Resets
 ------
@@ -206,7 +249,7 @@ Port budgets
      - south centre
      - functional
      - ``core_clk``
-     - output 0.40 ns max, 0 min
+     - output 45% of the ``core_clk`` period max (see Speed grades), 0 min
    * - ``ahb_*`` inputs
      - south, west of centre
      - functional
@@ -242,36 +285,63 @@ tied low with ``scan_en``.
 Port budgets count from the mean clock arrival at the port's registers, not from the clock pin.
 The clock insertion inside the block therefore does not come out of them. At chip level the
 mean arrival is added to the clock's arrival at the block's pin. For ``lane_word`` the
-partition's Liberty carries it per corner. For the top's own ports, sign-off measured these:
+partition's Liberty carries it per corner. For the top's own ports, sign-off takes as reference
+the register whose arrival is nearest the mean of the clock's registers at each corner. The
+table gives that register's arrival and the largest distance of a port register from the mean.
 
-.. list-table:: Mean clock arrival at the port registers, sign-off report of e9b3530
+.. list-table:: Reference clock arrival of the top's port budgets, sign-off of run ``release_1_2``
    :header-rows: 1
-   :widths: 22 14 16 16 16 16
+   :widths: 14 12 12 14 14 14 20
 
    * - clock
      - mode
+     - grade
      - SS
      - TT
      - FF
-     - farthest register from the mean
+     - farthest port register from the mean
    * - ``core_clk``
      - functional
-     - 488 ps
-     - 349 ps
-     - 270 ps
-     - 20 ps (FF)
+     - 1.125 GHz
+     - 465.5 ps
+     - 330.9 ps
+     - 255.3 ps
+     - 24.6 ps (FF)
+   * - ``core_clk``
+     - functional
+     - 1.2 GHz
+     - 472.6 ps
+     - 336.8 ps
+     - 260.3 ps
+     - 17.5 ps (FF)
    * - ``hclk``
      - functional
-     - 389 ps
-     - 291 ps
-     - 233 ps
-     - 1 ps
+     - 1.125 GHz
+     - 440.3 ps
+     - 328.4 ps
+     - 262.9 ps
+     - 2.8 ps (SS)
+   * - ``hclk``
+     - functional
+     - 1.2 GHz
+     - 442.4 ps
+     - 330.4 ps
+     - 264.9 ps
+     - 1.1 ps (FF)
    * - ``scan_clk``
      - shift
-     - 492 ps
-     - 352 ps
-     - 272 ps
-     - 28 ps (SS)
+     - 1.125 GHz
+     - 514.9 ps
+     - 363.6 ps
+     - 278.4 ps
+     - 38.8 ps (SS)
+   * - ``scan_clk``
+     - shift
+     - 1.2 GHz
+     - 497.3 ps
+     - 356.4 ps
+     - 276.6 ps
+     - 47.6 ps (SS)
 
 The partition's own budgets follow from the top's and stand in its constraints. They matter
 only where the top is built again.
@@ -284,9 +354,10 @@ edge at the pins. Besides the mean-arrival budget, ``scripts/lane_word_pin_timin
 the word from the ``lane_clk`` pin edge through the propagated tree, with the window of 0 to
 1.10 ns after that edge. The front end may therefore time each word against its ``lane_clk``
 pin. The hold buffers that this needs sit on the word inputs inside the partition (run record
-lane_word hold from the pin edge).
+lane_word hold from the pin edge). The top's own hold repair adds a buffer on some of the words
+between the pin and the partition.
 
-.. list-table:: Worst slack from the ``lane_clk`` pin edge, run of e9b3530
+.. list-table:: Worst slack from the ``lane_clk`` pin edge, run ``release_1_2``
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -296,64 +367,75 @@ lane_word hold from the pin edge).
      - setup FF
      - hold FF
    * - ``pte_lane`` alone
-     - +1117.1 ps
-     - +83.0 ps
-     - +1252.4 ps
+     - +1117.3 ps
+     - +78.6 ps
+     - +1249.2 ps
      - +24.8 ps
-   * - ``pte_top``, all eight lanes
-     - +1028.3 ps
-     - +84.1 ps
-     - +1210.9 ps
-     - +21.2 ps
+   * - ``pte_top``, all eight lanes, 1.125 GHz grade
+     - +1033.7 ps
+     - +88.1 ps
+     - +1211.4 ps
+     - +24.0 ps
+   * - ``pte_top``, all eight lanes, 1.2 GHz grade
+     - +1042.1 ps
+     - +84.3 ps
+     - +1220.4 ps
+     - +20.9 ps
 
-At the top's pins the word's window thus has 21 ps of margin at its start (FF) and 1.03 ns at
-its end (SS, 405 MHz).
+At the top's pins the word's window thus has its least margin at its start, in hold at FF.
 
 Scan
 ----
 
 The block has full scan with mux-D flops. Each partition has three chains and the top three
 more, 27 in all on ``scan_in[26:0]`` and ``scan_out[26:0]``. Bit 3N to 3N+2 are lane N's
-chains. The scan shift simulation (``tools/scanshift.mk``) shifted every chain of the routed
-netlist in the run of e9b3530, with these lengths:
+chains. In run ``release_1_2`` the scan shift simulation (``tools/scanshift.mk``) shifted every
+chain of each grade's routed netlist without a mismatch, with these lengths:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 18 14 18
+   :widths: 10 26 14 16 16 18
 
    * - bit
      - chain
      - shift clock
-     - flops
+     - flops, 1.125 GHz grade
+     - flops, 1.2 GHz grade
      - ``scan_out``
    * - 3N
      - lane N, ``lane_clk`` domain
      - ``lane_clkN``
+     - 1,812
      - 1,812
      - as shifted in
    * - 3N+1
      - lane N, ``core_clk`` domain
      - ``scan_clk``
      - 1,272
+     - 1,272
      - as shifted in
    * - 3N+2
      - lane N, ``core_clk`` domain
      - ``scan_clk``
      - 1,271
+     - 1,271
      - inverted
    * - 24
      - top, ``core_clk`` domain
      - ``scan_clk``
-     - 2,283
+     - 2,251
+     - 2,251
      - inverted
    * - 25
      - top, ``core_clk`` domain
      - ``scan_clk``
-     - 2,282
+     - 2,250
+     - 2,250
      - as shifted in
    * - 26
      - top, ``hclk`` domain
      - ``scan_clk``
+     - 163
      - 163
      - inverted
 
@@ -383,59 +465,90 @@ Power and IR
 ------------
 
 The supply nets are ``VDD`` and ``VSS``. The top's supply pins are its M7 straps, which cross
-the whole die 0.544 um wide, every 10.24 um for each net. Sign-off counted 74 ``VDD`` and 73
-``VSS`` pin shapes. A partition's supply pins are its M6 straps, which the top joins from M7.
+the whole die 0.544 um wide, every 10.24 um for each net. Sign-off counted 65 ``VDD`` and 66
+``VSS`` pin shapes on the top of either grade. A partition's supply pins are its M6 straps,
+which the top joins from M7.
 
 The block's static IR drop is shared between its levels. A partition may drop 1.0% and the top
 2.0%, 3% per rail in total, measured from the block's supply pins with every pin shape taken
 as an ideal supply. The chip's grid must therefore reach every M7 strap, and its own drop up to
 those pins comes on top.
 
-.. list-table:: Static IR drop, sign-off report of e9b3530 (TT, workload activity)
+.. list-table:: Static IR drop, sign-off of run ``release_1_2`` (TT, workload activity, estimates)
    :header-rows: 1
-   :widths: 20 14 33 33
+   :widths: 28 10 31 31
 
    * - level
      - share
      - ``VDD``
      - ``VSS``
-   * - ``pte_lane``
+   * - ``pte_lane``, sign-off at 888 ps (1.125 GHz grade)
      - 1.0%
-     - 0.135% (0.95 mV)
-     - 0.126% (0.88 mV)
-   * - ``pte_top``
+     - 0.191% (1.33 mV)
+     - 0.207% (1.45 mV)
+   * - ``pte_lane``, sign-off at 833 ps (1.2 GHz grade)
+     - 1.0%
+     - 0.203% (1.42 mV)
+     - 0.220% (1.54 mV)
+   * - ``pte_top``, 1.125 GHz grade
      - 2.0%
-     - 1.136% (7.95 mV), at lane 2's regfile
-     - 1.106% (7.74 mV), at lane 5's regfile
+     - 0.998% (6.99 mV), at lane 2's regfile
+     - 0.968% (6.78 mV), at lane 4's regfile
+   * - ``pte_top``, 1.2 GHz grade
+     - 2.0%
+     - 1.037% (7.26 mV), at lane 2's regfile
+     - 1.007% (7.05 mV), at lane 4's regfile
 
 The macros' power comes from their Liberty, which is typical-only (0.70 V, 25 C). Each has
 128.9 uW of leakage and takes 1.345 pJ per edge on each clock pin and 0.013 pJ per edge on
 each other input. Sign-off adds a fixed power to each macro for power and IR alike, which makes
 the drop figure conservative.
 
-.. list-table:: Macro power, sign-off report of e9b3530 (workload, TT)
+.. list-table:: Macro power, sign-off of run ``release_1_2`` (workload, TT, estimates)
    :header-rows: 1
-   :widths: 26 10 20 22 22
+   :widths: 22 8 16 20 20 14
 
    * - macro
      - count
      - clock pins
-     - from its Liberty
+     - from its Liberty, 1.125 GHz grade
+     - from its Liberty, 1.2 GHz grade
      - added
    * - ``fakeregfile_64x64``
      - 8
      - ``rclk``, ``wclk``
-     - 4.96 mW each
+     - 4.22 to 4.25 mW each
+     - 4.49 to 4.52 mW each
      - 2.5 mW each
    * - ``fakeram_256x128``
      - 1
      - ``clk``
      - 2.90 mW
+     - 3.08 mW
      - 6 mW
 
-The block takes 96.7 mW in that run, 26 mW of which is this addition. The partition's
-Liberty carries no power, so the top counts each partition with the 2.03 mW of the partition's
-own run.
+The partition's Liberty carries no power, so the top counts each partition with the power of
+the partition's own sign-off at the grade's period.
+
+.. list-table:: Block power, sign-off of run ``release_1_2`` (workload, TT, estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - 1.125 GHz grade
+     - 1.2 GHz grade
+   * - top's own cells, and the macros from their Liberty
+     - 48.4 mW
+     - 51.7 mW
+   * - added macro power
+     - 26.0 mW
+     - 26.0 mW
+   * - eight partitions
+     - 26.8 mW (3.34 mW each, at 888 ps)
+     - 27.9 mW (3.49 mW each, at 833 ps)
+   * - block
+     - 101.2 mW
+     - 105.7 mW
 
 Layers
 ------
@@ -486,13 +599,10 @@ and layers. They differ in the ``core_clk`` period and in everything that follow
    * - ``trig_*`` output delay, from the mean arrival at their registers
      - 400 ps
      - 375 ps (45% of the period)
-   * - mean ``core_clk`` arrival at the ``trig_*`` registers, SS / TT / FF
-     - see Port budgets
-     - 472.6 / 336.8 / 260.3 ps (the arrival at the register that sign-off takes as the mean's
-       reference, run ``release_1_2``)
-   * - scan chains at the top (bits 24 to 26)
-     - see Scan
-     - 2,251, 2,250 and 163 flops; the partitions' chains are those of Scan
+
+The figures that each grade's own layout gives stand beside the other grade's in the sections
+above: the GDS merge, clock insertion and skew, clock arrival at the port registers,
+``lane_word`` timing from the pin edge, scan chain lengths, IR drop and power.
 
 - The grades are not interchangeable at the view level: a chip built for the 1.2 GHz grade must
   take the ``_1200`` constraint files and the 1.2 GHz grade's top views together. The partition
@@ -521,6 +631,3 @@ The views add these:
 - One set of parasitics serves every corner (see Hand-off views).
 - The constraints need the sign-off procedure ``at_mean_arrival`` (see Constraints at chip
   level).
-- Most figures in these notes are those of the run of e9b3530, before the outline took its
-  released size. The Speed grades section gives the figures of release 1.2's run for both
-  grades.

@@ -32,8 +32,15 @@ function, outline, pins and pin order, so that it drops into the same place on t
   grades, say which views belong to which grade.
 - Review. Findings G1, G2 and H1 to H13 of the Sloop-PTE design review cover the grade's limits
   and changes.
+- Sign-off of the 1.125 GHz grade. Each top's configuration names the sign-off report of its
+  partition, since ``pte_lane`` and ``pte_lane_1200`` judge the same GDS. Release 1.0's and
+  the ECO's tops count each partition at 3.344 mW (888 ps), the grade's at 3.489 mW (833 ps).
+  ``make signoff`` signs off the partition at 888 ps before the chains that read its report.
 
-The release run and the grade's closure are in the run records Release 1.2 and Release 1.2:
+Release 1.2 is commit 64284b5. Run ``release_1_2``, ``make signoff`` on a clean clone of it,
+passed all 38 steps, with SIGNOFF PASS at the release bars for ``pte_lane``, ``pte_top``,
+``pte_top_eco``, ``pte_lane_1200`` and ``pte_top_1200``, and ``make views`` built both
+packages. The run and the grade's closure are in the run records Release 1.2 and Release 1.2:
 the 1.2 GHz speed grade.
 
 Release 1.1

@@ -289,7 +289,7 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,867 um2
      - 5a9a08a
-   * - make signoff with both grades on a clean clone (``release_1_2``)
+   * - make signoff with both grades on a clean clone, first run
      - all five configurations
      - sign-off at the release bars, every own script; ECO's sign-off failed levels and record
        (ordering, fixed in 1d86467)
@@ -300,3 +300,15 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,867 / 2,577 um2 grade
      - e972abc
+   * - make signoff with both grades on a clean clone (``release_1_2``)
+     - all five configurations
+     - sign-off at the release bars, SIGNOFF PASS for all five, every own script: 38 of 38
+       steps; make views, both packages
+     - +8.3 grade top, +107.9 grade partition, +14.3 ECO top, +14.0 release 1.0 top, +161.3
+       partition (sign-off)
+     - 0
+     - +9.5 / +17.9 grade, +19.2 ECO, +19.0 / +17.9 release 1.0
+     - 0
+     - 0
+     - 4,867 / 2,577 um2 grade
+     - 64284b5

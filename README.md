@@ -10,21 +10,18 @@ pin order: `core_clk` at 1.125 GHz (888 ps) and at 1.2 GHz (833 ps).
 
 ![Routed top level, 1.2 GHz grade](doc/images/pte_top_1200.png)
 
-**Release 1.2, commit e972abc: the 1.2 GHz grade signed off at the release bars.** Release 1.2
+**Release 1.2, commit 64284b5: both grades signed off at the release bars.** Release 1.2
 adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
 function with a top built anew at 833 ps on release 1.0's partition (see the specification,
-section Speed grades, and the Sloop-PTE release notes). On a clean clone of e972abc beside the
-working checkout, `make signoff` (run record Release 1.2, 183 minutes) rebuilt release 1.0, the
-1.1 ECO and the grade. `pte_lane`, `pte_top`, `pte_lane_1200` and `pte_top_1200` gave SIGNOFF
-PASS at the release bars with the locked limits compared, and every own script passed on each
-top: 37 of 38 steps. The ECO's sign-off (`pte_top_eco`) failed its levels and record checks
-there, because the run's chains started it while the partition's sign-off had emptied its
-folder. Run again alone in the same clone, it had passed 26 of its checks, power among them,
-with DRC and mutants still running when this was written. 1d86467 runs the partition's sign-off before the chains, and a whole
-`make signoff` on it has not been run yet. `make views-grade` built the grade's hand-off package
-from that run (VIEWS PASS, 18 files, tree clean at e972abc). Release 1.1 (commit 19db514, the
-1.125 GHz grade) and release 1.0 (f74c4b6) stay as released; their layouts were rebuilt by the
-same run. The 1.2 GHz grade holds 153,701 placed cells without fill, decap and
+section Speed grades, and the Sloop-PTE release notes). On a clean clone of 64284b5 beside the
+working checkout, `make signoff` (run `release_1_2`, run record Release 1.2, 171 minutes)
+rebuilt release 1.0, the 1.1 ECO and the grade. All five configurations, `pte_lane`,
+`pte_top`, `pte_top_eco`, `pte_lane_1200` and `pte_top_1200`, gave SIGNOFF PASS at the release
+bars with the locked limits compared, and every own script passed on each top: 38 of 38 steps.
+`make views` then built both hand-off packages from that run (VIEWS PASS, 14 files for the
+1.125 GHz grade and 18 for the 1.2 GHz grade, tree clean at 64284b5). Release 1.1 (commit
+19db514, the 1.125 GHz grade) and release 1.0 (f74c4b6) stay as released; their layouts were
+rebuilt by the same run. The 1.2 GHz grade holds 153,701 placed cells without fill, decap and
 tap cells (14,161 in each partition, 40,413 at the top, against 39,236 at release 1.1's top by
 the same count), against the 192,000 of the first plan, because the partition came out at half
 its planned size.
@@ -32,7 +29,7 @@ its planned size.
 ## Targets and results, 1.2 GHz grade
 
 Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
-unless stated. All come from run `release_1_2` on e972abc: the sign-off reports of
+unless stated. All come from run `release_1_2` on 64284b5: the sign-off reports of
 `pte_top_1200` and `pte_lane_1200` and the own scripts' reports of the grade's top.
 
 | target | limit | result | check |
@@ -66,8 +63,8 @@ output delay (45% of 833 ps), and keep +194.7 ps of setup, so they also meet the
 ## Targets and results, 1.125 GHz grade (release 1.1)
 
 These figures come from run `release_1_1` on 19db514, the top's from the ECO's database. Run
-`release_1_2` rebuilt the same layouts; the partition and release 1.0's top signed off again
-with the same slack, and the ECO's sign-off is described above (run record Release 1.2).
+`release_1_2` rebuilt the same layouts and signed off the partition, release 1.0's top and the
+ECO's top again with the same slack and power (run record Release 1.2).
 
 | target | limit | result | check |
 |---|---|---|---|
