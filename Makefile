@@ -7,6 +7,9 @@ SO := signoff run
 ECO_SRC := build/eco/src
 ECO_SRC_DONE := build/eco/src.done
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+METAL_SRC := build/metal/src
+METAL_SRC_DONE := build/metal/src.done
+METAL_PATCH := eco/metal/match_status.patch
 
 .PHONY: signoff signoff-steps views so-build-lane so-build-top so-lane so-top so-clocks-lane \
 	so-clocks-top so-lane-word so-scan-lane so-scan-top so-flat so-triage so-fourstate so-latency \
@@ -14,6 +17,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-src eco-test record-eco signoff-eco-steps so-eco-build so-eco so-eco-clocks so-eco-lane-word \
 	so-eco-scan so-eco-flat so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates \
 	so-eco-standby so-eco-src
+.PHONY: metal-src metal-test metal-cases
 .PHONY: signoff-first-steps signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
 	signoff-simulation-steps signoff-grade-simulation-steps
 .PHONY: record-grade signoff-grade-steps so-grade-build so-grade-lane so-grade so-grade-clocks \
@@ -23,7 +27,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 	synth floorplan place abstract picture early signoff views clean
 .PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 	ci-mutants-lane ci-place \
-	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco ci-grade
+	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco ci-grade ci-metal
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -37,6 +41,8 @@ help:
 	@echo "make triage             near-critical endpoints of the sign-off and flat timing, by class"
 	@echo "make clock-plan         the clock plan's routed tables, after make clocks at both levels"
 	@echo "make eco-test           the read clock ECO's own test, on its RTL, release 1.0's and a fault"
+	@echo "make metal-test         release 1.3's trigger count test, on its RTL, release 1.1's and two faults"
+	@echo "                        (TOP_NETLIST=... adds a netlist of the top)"
 
 # LANDING CHECKS
 ci:
@@ -45,7 +51,7 @@ ci:
 ci-steps:
 	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
 		ci-mutants-lane ci-place \
-		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco ci-grade
+		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco ci-grade ci-metal
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -86,6 +92,10 @@ ci-eco: eco-test
 ci-grade: eco-src
 	$(SO) signoff/pte_lane_$(SPEED_GRADE).toml --only lock,design --out build/ci/lane_$(SPEED_GRADE)_lock
 	$(SO) signoff/pte_top_$(SPEED_GRADE).toml --only lock,design --out build/ci/top_$(SPEED_GRADE)_lock
+
+# Release 1.3's copy applies its patch, the change's own test passes on its RTL and fails on
+# release 1.1's and on both faults, and its model still gives the committed cases.
+ci-metal: metal-test metal-cases
 
 ci-place:
 	$(MAKE) -f flow/flow.mk place abstract LEVEL=pte_lane
@@ -517,6 +527,35 @@ $(ECO_SRC_DONE): $(wildcard rtl/* tb/* tb/*/* models/*) $(ECO_PATCHES)
 # The read clock gate's own test on the patched RTL, on release 1.0's and on a deliberate fault.
 eco-test: eco-src
 	$(MAKE) -f tools/eco_test.mk eco-test
+
+# RELEASE 1.3
+# The trigger count change is one patch kept out of eco/, so that make eco-src and everything
+# built from it keep release 1.1's function. It is applied to a copy of release 1.1's copy
+# with the reference model, in build/metal/src.
+metal-src: $(ECO_SRC_DONE)
+	rm -rf $(METAL_SRC) $(METAL_SRC_DONE)
+	mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SRC)/. $(METAL_SRC)/
+	cp -r model $(METAL_SRC)/
+	find $(METAL_SRC)/model -name __pycache__ -prune -exec rm -rf {} +
+	patch -s -p1 -d $(METAL_SRC) < $(METAL_PATCH)
+	touch $(METAL_SRC_DONE)
+
+# Made only where missing or older than its sources, as the ECO's copy is.
+$(METAL_SRC_DONE): $(ECO_SRC_DONE) $(wildcard model/*.py model/*/*.py) $(METAL_PATCH)
+	$(MAKE) metal-src
+
+# The change's own test on the patched RTL, on release 1.1's and on two deliberate faults.
+metal-test: $(METAL_SRC_DONE)
+	$(MAKE) -f tools/metal_test.mk metal-test
+
+# The count stops at 255 in release 1.3's model, and no case reaches it, so the copy's bench
+# reads the committed cases.
+metal-cases: $(METAL_SRC_DONE)
+	rm -rf build/metal/cases
+	mkdir -p build/metal/cases
+	$(PYTHON) $(METAL_SRC)/model/gen_cases.py --out build/metal/cases
+	diff -r -x README.rst -x lane build/metal/cases tests/cases
 
 # LAYOUT
 synth floorplan place abstract:

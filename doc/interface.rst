@@ -17,7 +17,9 @@ Conventions
   and ignore writes.
 - All cycle counts in this note are core cycles (``core_clk``: 0.888 ns in the 1.125 GHz grade,
   0.833 ns in the 1.2 GHz grade) unless another clock is named. Both grades have the same ports,
-  registers and behaviour in core cycles.
+  registers and behaviour in core cycles. Release 1.3, which exists in the 1.125 GHz grade only,
+  differs from earlier releases in ``ID`` and in the ``MATCH_STATUS`` trigger count alone (see Trigger status
+  by release).
 
 Top-level ports
 ---------------
@@ -400,7 +402,7 @@ Top registers
    * - 0x0000
      - ``ID``
      - RO
-     - ``5054_4501``
+     - block and release identifier (see Trigger status by release)
    * - 0x0004
      - ``LANE_ENABLE``
      - RW
@@ -428,7 +430,7 @@ Top registers
    * - 0x0044
      - ``MATCH_STATUS``
      - RO / W1C
-     - [7:0] state, [8] running, [16] triggered (sticky, write 1 to clear; a trigger in the same cycle as the clearing write wins), [31:24] trigger count (wraps)
+     - [7:0] state, [8] running, [16] triggered (sticky, write 1 to clear), [31:24] trigger count. The count and a clear in a trigger cycle follow the release (see Trigger status by release).
    * - 0x0048
      - ``TIME_CTRL``
      - RW
@@ -452,6 +454,37 @@ Top registers
 
 Any other address in the 64 KiB window reads 0 and ignores writes. A transfer with ``ahb_hsize`` other
 than 2 (word) gets ERROR.
+
+Trigger status by release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``triggered`` and the trigger count of ``MATCH_STATUS`` take every core cycle in which ``trig_out`` is
+1. A write of 1 to bit 16 acts in the cycle in which the register block takes the write. Software cannot
+choose that cycle, so a clear can meet a trigger whenever the matcher runs. Release 1.3 changed the count
+rule and gave the block a new ``ID``, so that software can tell the two rules apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - releases 1.0 to 1.2 and the 1.2 GHz grade
+     - release 1.3
+   * - ``ID``
+     - ``5054_4501``
+     - ``5054_4502``
+   * - trigger at a count of 255
+     - the count wraps to 0
+     - the count stays at 255
+   * - write of 1 to bit 16 without a trigger in its cycle
+     - ``triggered`` is cleared and the count is kept
+     - ``triggered`` and the count are cleared
+   * - write of 1 to bit 16 with a trigger in its cycle
+     - the trigger wins: ``triggered`` stays 1 and the count goes up by one
+     - ``triggered`` stays 1 and the count becomes 1
+   * - ``core_rst_n``
+     - ``triggered`` and the count are cleared
+     - ``triggered`` and the count are cleared
 
 State table
 -----------
@@ -650,6 +683,9 @@ Contention
      - the access gets ERROR; the matcher is not disturbed
    * - ``run`` cleared while a table access waits
      - cannot happen, since the slave serves one access at a time
+   * - write of 1 to ``MATCH_STATUS`` bit 16 and a trigger in the same cycle
+     - ``triggered`` stays 1. The count becomes 1 in release 1.3 and goes up by one in earlier
+       releases (see Trigger status by release).
    * - configuration write and a running pattern compare
      - the write applies from the next delivered symbol (see Lane registers)
    * - ``LANE_ENABLE`` change and traffic
