@@ -389,10 +389,14 @@ foreach net [$block getNets] {
     lappend trunk_nets [$net getName]
   }
 }
+# Spare flops hold their clock pin on a tie net, which must not get a tree.
 set tree_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![regexp {^(SDFH|DFF|ICG)} [$master getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
