@@ -296,13 +296,28 @@ def trace(graph, bit, flops, visited, inner=None):
             return chain
 
 
-def scan_flops(module):
-    return {name for master, name, pins in module.instances if SCAN_FLOP.match(master)}
+# Spare flops wait in the base layers for a metal-only fix, with their clock and scan pins tied
+# low, so they are on no chain on purpose. Those at the top level under the spare prefix are
+# left out of the chains and of the flop count that the shift bench compares with.
+SPARE_PREFIX = "spare_"
 
 
-def child_count(modules, level):
+def is_spare(name):
+    return name.lstrip("\\").startswith(SPARE_PREFIX)
+
+
+def scan_flops(module, top=False):
+    return {name for master, name, pins in module.instances
+            if SCAN_FLOP.match(master) and not (top and is_spare(name))}
+
+
+def spare_flops(module):
+    return {name for master, name, pins in module.instances if SCAN_FLOP.match(master) and is_spare(name)}
+
+
+def child_count(modules, level, top=False):
     module = modules[level]
-    count = len(scan_flops(module))
+    count = len(scan_flops(module, top))
     for master, name, pins in module.instances:
         if master in modules:
             count += child_count(modules, master)
@@ -342,7 +357,7 @@ def main():
     # TRACE
     module = modules[args.top]
     graph = Graph(module, modules)
-    flops = scan_flops(module)
+    flops = scan_flops(module, top=True)
     inner = {}
     for master, name, pins in module.instances:
         if master in modules and master not in inner:
@@ -361,7 +376,7 @@ def main():
     off_chain = sorted(flops - visited)
     for master, chains_of_child in inner.items():
         off_chain += [f"{master}/{name}" for name in chains_of_child.get("off_chain", [])]
-    total = child_count(modules, args.top)
+    total = child_count(modules, args.top, top=True)
 
     # RECORD
     record = {}
@@ -401,6 +416,9 @@ def main():
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
     on_chains = sum(chain.length for chain in chains.values())
     table.append(f"scan flops {total}, on chains {on_chains}")
+    spares = spare_flops(module)
+    if spares:
+        table.append(f"spare flops left off the chains {len(spares)}")
 
     with open(args.list, "w") as chain_list:
         chain_list.write("\n".join(lines) + "\n")

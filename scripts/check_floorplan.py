@@ -8,6 +8,11 @@ import sys
 
 ROW_LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# Spare cells wait in the base layers for a metal-only fix. Their flops have clock and scan pins
+# tied low and are on no chain on purpose, and all of them are RVT and no part of the design's
+# function, so the chain and SLVT checks leave out every top-level instance under this prefix.
+SPARE_PREFIX = "spare_"
+
 
 # READING
 
@@ -275,7 +280,7 @@ def check_chains(check, design, directions, settings):
                     pending.append(pin_net)
         return found
 
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not n.startswith(SPARE_PREFIX)}
     plain_flops = [n for n, c in components.items() if re.match(r"DFF[HL]Q", c["master"])]
     check.expect(not plain_flops, "scan flops", f"{len(scan_flops)} SDFH, {len(plain_flops)} plain DFF left")
 
@@ -326,11 +331,15 @@ def check_chains(check, design, directions, settings):
         chained.update(order)
     loose = scan_flops - chained
     check.expect(not loose, "chains complete", f"{len(loose)} scan flops on no chain {sorted(loose)[:3]}")
+    spares = [n for n, c in components.items() if c["master"].startswith("SDFH") and n.startswith(SPARE_PREFIX)]
+    if spares:
+        print(f"note  {len(spares)} spare flops left off the chains")
 
 
 def check_vt(check, design):
-    cells = [c["master"] for c in design["components"].values()
-             if c["master"].endswith(("_R", "_L", "_SL")) and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))]
+    cells = [c["master"] for n, c in design["components"].items()
+             if c["master"].endswith(("_R", "_L", "_SL")) and not c["master"].startswith(("FILLER", "DECAP", "TAPCELL"))
+             and not n.startswith(SPARE_PREFIX)]
     slvt = sum(1 for m in cells if m.endswith("_SL"))
     share = slvt / len(cells) if cells else 1.0
     check.expect(share <= 0.25, "slvt", f"{100 * share:.1f}% of {len(cells)} cells, at most 25%")

@@ -796,7 +796,9 @@ if {[info exists ::env(CLOCK_SESSION)]} {
   # CELLS AND AREA
   # Taps count as the netlist's own cells, as in the outline. The cells that layout added
   # (tree, repair and port buffers) are told apart by name, since synthesis names its
-  # cells with a leading underscore or after the RTL.
+  # cells with a leading underscore or after the RTL. Spare cells (top-level names that begin
+  # with spare_) wait for a metal-only fix and are all RVT, so they are left out of the cell
+  # and SLVT counts, which would otherwise understate the SLVT share. Their area still counts.
   set cells 0
   set slvt 0
   set own_area 0.0
@@ -814,7 +816,7 @@ if {[info exists ::env(CLOCK_SESSION)]} {
         || [string first \$ $inst_name] >= 0} {
       set own_area [expr {$own_area + $area}]
     }
-    if {[string match TAPCELL* $name]} {
+    if {[string match TAPCELL* $name] || [string match spare_* $inst_name]} {
       continue
     }
     incr cells
