@@ -1,7 +1,8 @@
 LEVEL ?= pte_lane
-# GRADE names a speed grade of the level (1200 for core_clk at 833 ps). Its build folder,
-# constraints and sign-off configuration carry the grade in their names, and its settings come
-# from flow/LEVEL/grade_GRADE.mk after the level's own.
+# GRADE names a variant of the level: a speed grade (1200 for core_clk at 833 ps) or release
+# 1.3's base layers with spare cells (spare). Its build folder, constraints and sign-off
+# configuration carry the name, its settings come from flow/LEVEL/grade_GRADE.mk after the
+# level's own, and its layout steps take tools.mk's settings for grades.
 GRADE ?=
 export GRADE
 THREADS ?= 8
