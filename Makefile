@@ -17,16 +17,22 @@ METAL_PATCH := eco/metal/match_status.patch
 .PHONY: eco-src eco-test record-eco signoff-eco-steps so-eco-build so-eco so-eco-clocks so-eco-lane-word \
 	so-eco-scan so-eco-flat so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates \
 	so-eco-standby so-eco-src
-.PHONY: metal-src metal-test metal-cases
+.PHONY: metal-src metal-test metal-cases ci-metal views-metal record-spare record-metal so-metal-src \
+	signoff-spare-timing-steps signoff-metal-timing-steps signoff-spare-simulation-steps \
+	signoff-metal-simulation-steps so-spare-build so-spare so-spare-clocks so-spare-lane-word so-spare-scan \
+	so-spare-flat so-spare-triage so-spare-spares so-spare-fourstate so-spare-latency so-spare-latency-gates \
+	so-spare-standby so-metal-build so-metal so-metal-clocks so-metal-lane-word so-metal-scan so-metal-flat \
+	so-metal-triage so-metal-spares so-metal-test so-metal-fourstate so-metal-latency so-metal-latency-gates \
+	so-metal-standby
 .PHONY: signoff-first-steps signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
 	signoff-simulation-steps signoff-grade-simulation-steps
 .PHONY: record-grade signoff-grade-steps so-grade-build so-grade-lane so-grade so-grade-clocks \
 	so-grade-lane-word so-grade-scan so-grade-flat so-grade-triage so-grade-fourstate so-grade-latency \
-	so-grade-latency-gates so-grade-standby views-base views-grade
+	so-grade-latency-gates so-grade-standby views-base views-grade views-metal
 .PHONY: help ci ci-steps cases model-test bench latency latency-gates standby clocks clock-plan triage \
 	synth floorplan place abstract picture early signoff views clean
-.PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
-	ci-mutants-lane ci-place \
+.PHONY: ci-model ci-cases ci-triage ci-clock-plan ci-spares ci-metal-scripts ci-function-top \
+	ci-function-lane ci-mutants ci-mutants-lane ci-place \
 	ci-equivalence ci-early-lane ci-early-top ci-floorplan ci-eco ci-grade ci-metal
 
 help:
@@ -49,8 +55,8 @@ ci:
 	scripts/ci_steps.sh
 
 ci-steps:
-	@echo ci-model ci-cases ci-triage ci-clock-plan ci-function-top ci-function-lane ci-mutants \
-		ci-mutants-lane ci-place \
+	@echo ci-model ci-cases ci-triage ci-clock-plan ci-spares ci-metal-scripts ci-function-top \
+		ci-function-lane ci-mutants ci-mutants-lane ci-place \
 		ci-equivalence ci-floorplan ci-early-lane ci-early-top ci-eco ci-grade ci-metal
 
 ci-model:
@@ -61,6 +67,12 @@ ci-triage:
 
 ci-clock-plan:
 	$(PYTHON) -m pytest -q tests/clock_plan
+
+ci-spares:
+	$(PYTHON) -m pytest -q tests/spares
+
+ci-metal-scripts:
+	$(PYTHON) -m pytest -q tests/metal
 
 ci-cases:
 	rm -rf build/ci/cases
@@ -127,15 +139,18 @@ SIGNOFF_STEPS := so-build-lane so-build-top so-lane so-top so-clocks-lane so-clo
 # sign-off with the checks that read its reports, and the simulations, which read only the
 # builds, in two chains. The machine has 15 cores, so a sign-off run takes 4 of them and the
 # flat timing's four sessions two threads each.
-SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-clocks-lane so-eco-src so-lane
-SIMULATIONS := %-fourstate %-latency %-latency-gates %-standby
+SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-spare-build so-metal-build \
+	so-clocks-lane so-eco-src so-metal-src so-lane
+SIMULATIONS := %-fourstate %-latency %-latency-gates %-standby %-test
 SIGNOFF_CHAINS := signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
-	signoff-simulation-steps signoff-grade-simulation-steps
+	signoff-spare-timing-steps signoff-metal-timing-steps signoff-simulation-steps \
+	signoff-grade-simulation-steps signoff-spare-simulation-steps signoff-metal-simulation-steps
 comma := ,
 space := $(subst ,, )
 
 signoff:
-	SO_JOBS=4 FLAT_THREADS=2 scripts/ci_steps.sh signoff-first-steps $(subst $(space),$(comma),$(SIGNOFF_CHAINS))
+	SO_JOBS=4 LANE_JOBS=12 FLAT_THREADS=2 scripts/ci_steps.sh signoff-first-steps \
+		$(subst $(space),$(comma),$(SIGNOFF_CHAINS))
 
 signoff-steps:
 	@echo $(SIGNOFF_STEPS)
@@ -164,6 +179,18 @@ signoff-simulation-steps:
 signoff-grade-simulation-steps:
 	@echo $(filter $(SIMULATIONS),$(SIGNOFF_GRADE_STEPS))
 
+signoff-spare-timing-steps:
+	@echo $(filter-out $(SIGNOFF_FIRST) $(SIMULATIONS),$(SIGNOFF_SPARE_STEPS))
+
+signoff-metal-timing-steps:
+	@echo $(filter-out $(SIGNOFF_FIRST) $(SIMULATIONS),$(SIGNOFF_METAL_STEPS))
+
+signoff-spare-simulation-steps:
+	@echo $(filter $(SIMULATIONS),$(SIGNOFF_SPARE_STEPS))
+
+signoff-metal-simulation-steps:
+	@echo $(filter $(SIMULATIONS),$(SIGNOFF_METAL_STEPS))
+
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
 
@@ -174,8 +201,10 @@ so-build-top:
 # A release compares its figures with runs/signoff.csv, which make record writes beforehand.
 SO_JOBS ?= 8
 
+# The partition's sign-off runs alone at the end of the builds, so it takes more jobs.
+LANE_JOBS ?= $(SO_JOBS)
 so-lane:
-	$(SO) signoff/pte_lane.toml -j $(SO_JOBS) --release --out build/signoff/pte_lane
+	$(SO) signoff/pte_lane.toml -j $(LANE_JOBS) --release --out build/signoff/pte_lane
 
 so-top:
 	$(SO) signoff/pte_top.toml -j $(SO_JOBS) --release --out build/signoff/pte_top
@@ -358,11 +387,137 @@ so-grade-standby: $(ECO_SRC_DONE)
 		CONSTRAINTS=pte_top_$(SPEED_GRADE) DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=37.4 ALL_LANES_MW=101.3 \
 		scripts/standby.sh
 
+# RELEASE 1.3 SIGN-OFF
+# The base layers (pte_top_spare) are built anew from release 1.1's patched RTL at 888 ps, on
+# release 1.0's partition, with spare cell groups. The metal-only ECO (pte_top_metal) rewires
+# their spares on the routed database for the trigger count change. Each has its own sign-off
+# run and own checks in folders of their own, and the latency probes run with two seeds.
+SIGNOFF_SPARE_STEPS := so-spare-build so-spare so-spare-clocks so-spare-lane-word so-spare-scan \
+	so-spare-flat so-spare-triage so-spare-spares so-spare-fourstate so-spare-latency \
+	so-spare-latency-gates so-spare-standby
+SIGNOFF_METAL_STEPS := so-metal-build so-metal so-metal-clocks so-metal-lane-word so-metal-scan \
+	so-metal-flat so-metal-triage so-metal-spares so-metal-test so-metal-fourstate so-metal-latency \
+	so-metal-latency-gates so-metal-standby
+SPARE_TOP := build/pte_top_spare
+METAL_TOP := build/pte_top_metal
+SPARE_SIGNOFF := build/signoff/pte_top_spare
+METAL_SIGNOFF := build/signoff/pte_top_metal
+METAL_DESIGN := designs/pte_top_metal.json
+
+so-spare-build: $(ECO_SRC_DONE)
+	$(MAKE) -f flow/flow.mk final LEVEL=pte_top GRADE=spare
+
+so-metal-build: $(METAL_SRC_DONE)
+	$(MAKE) -f flow/metal.mk
+
+so-metal-src: $(METAL_SRC_DONE)
+
+so-spare: $(ECO_SRC_DONE)
+	$(SO) signoff/pte_top_spare.toml -j $(SO_JOBS) --release --out $(SPARE_SIGNOFF)
+
+so-metal: $(METAL_SRC_DONE)
+	$(SO) signoff/pte_top_metal.toml -j $(SO_JOBS) --release --out $(METAL_SIGNOFF)
+
+# The base layers' tables go beside its figures; the clock plan's routed tables of release 1.3
+# are make clock-plan-spare's.
+so-spare-clocks:
+	$(MAKE) clocks LEVEL=pte_top CLOCK_BUILD=$(SPARE_TOP) CLOCK_OUT=build/clocks/pte_top_spare READ_GATE=u_read_gate
+	$(MAKE) clock-plan CLOCK_TOP=build/clocks/pte_top_spare \
+		CLOCK_PLAN_OUT=build/clocks/pte_top_spare/clock_plan_figures.rst \
+		CLOCK_RUN="base layers of make signoff on $(shell git rev-parse --short HEAD)"
+
+so-metal-clocks:
+	$(MAKE) clocks LEVEL=pte_top CLOCK_BUILD=$(METAL_TOP) CLOCK_OUT=build/clocks/pte_top_metal READ_GATE=u_read_gate
+	$(MAKE) clock-plan CLOCK_TOP=build/clocks/pte_top_metal \
+		CLOCK_PLAN_OUT=build/clocks/pte_top_metal/clock_plan_figures.rst \
+		CLOCK_RUN="metal ECO of make signoff on $(shell git rev-parse --short HEAD)"
+
+so-spare-lane-word:
+	LEVEL=pte_top DESIGN=$(SPARE_TOP)/final.def SPEF_SLOW=$(SPARE_TOP)/results/6_final.spef \
+		SPEF_FAST=$(SPARE_TOP)/results/6_final.spef \
+		openroad -exit -no_init -no_splash scripts/lane_word_pin_timing.tcl
+
+so-metal-lane-word:
+	LEVEL=pte_top DESIGN=$(METAL_TOP)/final.def SPEF_SLOW=$(METAL_TOP)/results/6_final.spef \
+		SPEF_FAST=$(METAL_TOP)/results/6_final.spef \
+		openroad -exit -no_init -no_splash scripts/lane_word_pin_timing.tcl
+
+# The metal ECO keeps the base layers' chains, so both read the base layers' stitching record.
+so-spare-scan:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_top RUN=pte_top_spare TOP_BUILD=$(abspath $(SPARE_TOP)) \
+		TOP_RECORD=$(abspath $(SPARE_TOP)/logs/3_3_place_gp.log)
+
+so-metal-scan:
+	$(MAKE) -f tools/scanshift.mk scanshift LEVEL=pte_top RUN=pte_top_metal TOP_BUILD=$(abspath $(METAL_TOP)) \
+		TOP_RECORD=$(abspath $(SPARE_TOP)/logs/3_3_place_gp.log)
+
+so-spare-flat:
+	FLAT_OUT=$(abspath build/flat_spare) FLAT_TOP_RESULTS=$(abspath $(SPARE_TOP)/results) FLAT_TOP_STAGE=routed \
+		openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+so-metal-flat:
+	FLAT_OUT=$(abspath build/flat_metal) FLAT_TOP_RESULTS=$(abspath $(METAL_TOP)/results) FLAT_TOP_STAGE=routed \
+		openroad -exit -no_init -no_splash scripts/flat_timing.tcl
+
+# Spare groups, their mix and their reach on the routed top: all free in the base layers, and
+# as placed after the metal ECO, which lists the spares that it uses.
+so-spare-spares:
+	$(PYTHON) scripts/check_spares.py --def $(SPARE_TOP)/final.def --unused
+
+so-metal-spares:
+	$(PYTHON) scripts/check_spares.py --def $(METAL_TOP)/final.def
+
+so-spare-triage:
+	$(PYTHON) scripts/timing_triage.py --signoff $(SPARE_SIGNOFF) --flat build/flat_spare
+
+so-metal-triage:
+	$(PYTHON) scripts/timing_triage.py --signoff $(METAL_SIGNOFF) --flat build/flat_metal
+
+# The change's own test on the routed netlist of the metal ECO.
+so-metal-test: $(METAL_SRC_DONE)
+	$(MAKE) -f tools/metal_test.mk metal-test TOP_NETLIST=$(abspath $(METAL_TOP)/results/6_final.v)
+
+so-spare-fourstate: $(ECO_SRC_DONE)
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_spare SOURCE=$(abspath $(ECO_SRC))
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_spare_netlist SOURCE=$(abspath $(ECO_SRC)) \
+		TOP_NETLIST=$(abspath $(SPARE_TOP)/results/6_final.v) LANE_NETLIST=$(abspath build/pte_lane/results/6_final.v)
+
+so-metal-fourstate: $(METAL_SRC_DONE)
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_metal SOURCE=$(abspath $(METAL_SRC))
+	$(MAKE) -f tools/fourstate.mk fourstate RUN=pte_top_metal_netlist SOURCE=$(abspath $(METAL_SRC)) \
+		TOP_NETLIST=$(abspath $(METAL_TOP)/results/6_final.v) LANE_NETLIST=$(abspath build/pte_lane/results/6_final.v)
+
+so-spare-latency: $(ECO_SRC_DONE)
+	OUT=build/latency_spare DESIGN=designs/pte_top_spare.json PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv \
+		SEEDS="$(ECO_SEEDS)" scripts/trigger_latency.sh
+
+so-metal-latency: $(METAL_SRC_DONE)
+	OUT=build/latency_metal DESIGN=$(METAL_DESIGN) PROBE=$(METAL_SRC)/tb/pte_latency_probe.sv \
+		SEEDS="$(ECO_SEEDS)" scripts/trigger_latency.sh
+
+so-spare-latency-gates: $(ECO_SRC_DONE)
+	OUT=build/latency_gates_spare TOP_NETLIST=$(SPARE_TOP)/results/6_final.v DESIGN=designs/pte_top_spare.json \
+		PROBE=$(ECO_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" scripts/latency_gates.sh
+
+so-metal-latency-gates: $(METAL_SRC_DONE)
+	OUT=build/latency_gates_metal TOP_NETLIST=$(METAL_TOP)/results/6_final.v DESIGN=$(METAL_DESIGN) \
+		PROBE=$(METAL_SRC)/tb/pte_latency_probe.sv SEEDS="$(ECO_SEEDS)" scripts/latency_gates.sh
+
+# Release 1.1's bars at TT.
+so-spare-standby: $(ECO_SRC_DONE)
+	OUT=build/standby_spare TOP_NETLIST=$(SPARE_TOP)/results/6_final.v TOP_SPEF=$(SPARE_TOP)/results/6_final.spef \
+		DESIGN=designs/pte_top_spare.json DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=35.0 ALL_LANES_MW=94.9 \
+		scripts/standby.sh
+
+so-metal-standby: $(METAL_SRC_DONE)
+	OUT=build/standby_metal TOP_NETLIST=$(METAL_TOP)/results/6_final.v TOP_SPEF=$(METAL_TOP)/results/6_final.spef \
+		DESIGN=$(METAL_DESIGN) DISABLED_REGFILE_MW=0.20 TWO_LANES_MW=35.0 ALL_LANES_MW=94.9 scripts/standby.sh
+
 # The sign-off figures of both levels into runs/signoff.csv, from the checks that make them.
 # A top's power counts each partition from the partition's sign-off report that the top's
 # configuration names (build/signoff/pte_lane or pte_lane_1200), so that sign-off runs first.
 RECORD_CHECKS := design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record
-record: record-lane record-top record-eco record-grade
+record: record-lane record-top record-eco record-grade record-spare record-metal
 
 record-lane:
 	$(SO) signoff/pte_lane.toml -j 8 --only $(RECORD_CHECKS) --record --out build/record/pte_lane
@@ -378,6 +533,12 @@ record-grade:
 		--out build/record/pte_lane_$(SPEED_GRADE)
 	$(SO) signoff/pte_top_$(SPEED_GRADE).toml -j 8 --only $(RECORD_CHECKS),clocks --record \
 		--out build/record/pte_top_$(SPEED_GRADE)
+
+record-spare:
+	$(SO) signoff/pte_top_spare.toml -j 8 --only $(RECORD_CHECKS),clocks --record --out build/record/pte_top_spare
+
+record-metal:
+	$(SO) signoff/pte_top_metal.toml -j 8 --only $(RECORD_CHECKS),clocks --record --out build/record/pte_top_metal
 
 # HAND-OFF VIEWS
 # Each view is copied from the build that sign-off judged. scripts/manifest.py stops before
@@ -403,17 +564,22 @@ VIEWS := \
 	pte_lane.func.sdc=constraints/pte_lane.func.sdc \
 	pte_lane.shift.sdc=constraints/pte_lane.shift.sdc
 
-views: views-base views-grade
+views: views-base views-grade views-metal
 
+GDS_REPORT ?= build/checks/gds_merge.txt
 views-base:
-	rm -rf $(HANDOFF) $(HANDOFF).partial build/checks/gds_merge.txt
+	rm -rf $(HANDOFF) $(HANDOFF).partial $(GDS_REPORT)
 	mkdir -p build/checks
 	$(KLAYOUT_PYTHON) scripts/check_gds_merge.py --top build/$(VIEWS_TOP)/final.gds \
 		--partition build/pte_lane/final.gds --block pte_lane --netlist build/$(VIEWS_TOP)/results/6_final.v \
 		--lef build/pte_lane/abstract/pte_lane.lef --empty fakeregfile_64x64 --empty fakeram_256x128 \
-		--report build/checks/gds_merge.txt
+		--report $(GDS_REPORT)
 	$(PYTHON) scripts/manifest.py --out $(HANDOFF) --level pte_top=$(VIEWS_TOP) --level pte_lane \
-		--gds-report build/checks/gds_merge.txt $(VIEWS)
+		--gds-report $(GDS_REPORT) $(VIEWS)
+
+# Release 1.3's package is release 1.1's with the metal ECO's top.
+views-metal:
+	$(MAKE) views-base VIEWS_TOP=pte_top_metal HANDOFF=build/handoff_1_3 GDS_REPORT=build/checks/gds_merge_1_3.txt
 
 # The 1.2 GHz grade's package holds the grade's top, release 1.0's partition with its SPEF from
 # the sign-off at 833 ps, and the grade's constraint files with the level files that they read
