@@ -238,6 +238,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     $feed_master]
   set leaf 0
   set group_index 0
+  set kept_macros {}
   foreach group $groups {
     lassign [centroid $group] centre_x centre_y
 
@@ -267,14 +268,44 @@ for {set lane 0} {$lane < 8} {incr lane} {
         place_buffer $block $rows $clone $tap_x [expr {$gate_y - 2 * $row_height}]
 
         # The copy drives one feed where the lane's gate also drives the partition pin, so it
-        # is about 20 ps faster, and one padding buffer brings it level.
-        set padded [add_buffer $block $rows core_clk_band${lane}_pad_at$nearest $clone_net \
-          $tap_x [expr {$gate_y - 3 * $row_height}]]
+        # is about 20 ps faster, and one padding buffer brings it level. CLOCK_COPY_PADS may
+        # give a lane's copies another count, as LANE:COUNT entries.
+        set padded $clone_net
+        set copy_pads 1
+        if {[info exists ::env(CLOCK_COPY_PADS)]} {
+          foreach entry $::env(CLOCK_COPY_PADS) {
+            lassign [split $entry :] pad_lane pad_count
+            if {$pad_lane == $lane} {
+              set copy_pads $pad_count
+            }
+          }
+        }
+        for {set pad 0} {$pad < $copy_pads} {incr pad} {
+          set suffix [expr {$pad == 0 ? "" : "_$pad"}]
+          set padded [add_buffer $block $rows core_clk_band${lane}_pad_at$nearest$suffix $padded \
+            $tap_x [expr {$gate_y - 3 * $row_height}]]
+        }
         dict set clones $lane $nearest [add_buffer $block $rows core_clk_band${lane}_feed_at$nearest $padded \
           $tap_x [expr {$gate_y - 4 * $row_height}] $feed_master]
         puts "trunk: lane $lane band gate copied at lane $nearest's tap"
       }
       set source [dict get $clones $lane $nearest]
+
+      # A memory's clock pin stays on the lane's own gate. Sign-off compares every macro input
+      # with the RTL, and a copied gate has no partner there.
+      set registers {}
+      foreach sink $group {
+        if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+          lappend kept_macros $sink
+        } else {
+          lappend registers $sink
+        }
+      }
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set group $registers
+      lassign [centroid $group] centre_x centre_y
     }
     set centre [add_buffer $block $rows core_clk_band${lane}_group$group_index $source $centre_x $centre_y \
       $band_master]
@@ -301,6 +332,18 @@ for {set lane 0} {$lane < 8} {incr lane} {
         move_load [lindex $sink 0] $leaf_net
       }
     }
+  }
+  if {[llength $kept_macros] > 0} {
+    lassign [centroid $kept_macros] centre_x centre_y
+    set centre [add_buffer $block $rows core_clk_band${lane}_group$group_index $feed $centre_x $centre_y \
+      $band_master]
+    incr group_index
+    set leaf_net [add_buffer $block $rows core_clk_band${lane}_leaf$leaf $centre $centre_x $centre_y $leaf_master]
+    incr leaf
+    foreach sink $kept_macros {
+      move_load [lindex $sink 0] $leaf_net
+    }
+    puts "trunk: lane $lane keeps [llength $kept_macros] memory clock pins on its own gate"
   }
   set feed_net [[[$block findInst core_clk_band${lane}_feed] findITerm Y] getNet]
   if {[llength [$feed_net getITerms]] == 1} {

@@ -24,3 +24,11 @@ export SPARE_CELLS = inv:INVx2_ASAP7_75t_R buf:BUFx2_ASAP7_75t_R nand2_a:NAND2x1
 # wires to a path without resizing anything on it.
 export SETUP_SLACK_MARGIN = 60
 export ROUTED_SETUP_MARGIN = 40
+
+# CLOCK TREE
+# The tree builder's trees are bounded to the block's 100 ps of skew, as in the 1.2 GHz grade,
+# which took the matcher region from 81.8 to 45.5 ps. Lane 0's band registers sit toward lane
+# 1's tap, where a copy of lane 0's gate with the usual padding buffer arrived 40 ps after the
+# other lanes' band registers (band skew 92.7 ps), so that copy takes none.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -repair_clock_nets -max_skew 100
+export CLOCK_COPY_PADS = 0:0
