@@ -46,6 +46,9 @@ class CellModel:
     def __init__(self, cell):
         pins = {pin.args[0]: pin for pin in cell.children("pin")}
         self.inputs = [name for name, pin in pins.items() if pin.attrs.get("direction") == "input"]
+        self.clocks = [name for name in self.inputs if pins[name].attrs.get("clock") == "true"]
+        self.clock_gate = "clock_gating_integrated_cell" in cell.attrs
+        self.follows = None
         self.outputs = {}
         self.state = None
         self.next_state = None
@@ -67,6 +70,10 @@ class CellModel:
                 self.outputs[name] = None
             else:
                 self.outputs[name] = python(liberty_cells.verilog(function, names))
+        if len(self.inputs) == 1 and len(self.outputs) == 1 and None not in self.outputs.values():
+            code = next(iter(self.outputs.values()))
+            result = eval(code, {}, {self.inputs[0]: 2}) & 3
+            self.follows = {2: "buffer", 1: "inverter"}.get(result)
 
 
 def python(expression):
@@ -122,7 +129,7 @@ class Simulation:
                 for pin, bits in cell["connections"].items():
                     if directions.get(pin) == "output":
                         for index, bit in enumerate(bits):
-                            key = f"{name}/{pin}[{index}]"
+                            key = f"{name}/{pin}[{index}]" if len(bits) > 1 else f"{name}/{pin}"
                             self.values[bit] = inputs(key)
                             self.driver[bit] = (name, pin if len(bits) == 1 else f"{pin}[{index}]")
                 continue
@@ -186,6 +193,73 @@ class Simulation:
         return eval(model.next_state, {}, local) & MASK
 
 
+# CLOCKS AND BLACK BOXES
+def input_pins(cell, model):
+    """Input pins of a cell, bit by bit, as (pin name, net)."""
+    directions = cell.get("port_directions", {})
+    pins = []
+    for pin, bits in cell["connections"].items():
+        if directions.get(pin, "input" if model is not None and pin in model.inputs else None) != "input":
+            continue
+        for index, bit in enumerate(bits):
+            pins.append((f"{pin}[{index}]" if len(bits) > 1 else pin, bit))
+    return pins
+
+
+def clock_enable(module, simulation, models, bit):
+    """Where the clock on bit passes: the product of the enables of the clock gates ahead of it,
+    through buffers and inverters."""
+    enable = MASK
+    seen = set()
+    while bit not in seen:
+        seen.add(bit)
+        driver = simulation.driver.get(bit)
+        if driver is None or driver[0] not in module["cells"]:
+            break
+        cell = module["cells"][driver[0]]
+        model = models.get(cell["type"])
+        if model is None:
+            break
+        if model.clock_gate and model.clocks:
+            gate = 0
+            for pin in model.inputs:
+                if pin not in model.clocks:
+                    gate |= simulation.value(cell["connections"].get(pin, ["x"])[0])
+            enable &= gate
+            bit = cell["connections"].get(model.clocks[0], ["x"])[0]
+        elif model.follows:
+            bit = cell["connections"].get(model.inputs[0], ["x"])[0]
+        else:
+            break
+    return enable
+
+
+def edge_nets(module, simulation, models):
+    """Nets that reach a clock pin through buffers and inverters, or an output port through
+    buffers alone."""
+    cells = module["cells"]
+    outputs = [bit for port in module["ports"].values() if port["direction"] == "output" for bit in port["bits"]]
+    clocks = [cell["connections"].get(pin, ["x"])[0] for cell in cells.values() if cell["type"] in models
+              for pin in models[cell["type"]].clocks]
+    nets = set()
+    for stack, passes in ((outputs, ("buffer",)), (clocks, ("buffer", "inverter"))):
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen or bit in ("0", "1", "x", "z"):
+                continue
+            seen.add(bit)
+            driver = simulation.driver.get(bit)
+            if driver is None or driver[0] not in cells:
+                continue
+            cell = cells[driver[0]]
+            model = models.get(cell["type"])
+            if model is not None and model.follows in passes:
+                stack.append(cell["connections"].get(model.inputs[0], ["x"])[0])
+        nets |= seen
+    return nets
+
+
 # VECTORS
 def register_word(name):
     match = re.match(r"^(.*?)(?:\[(\d+)\])?(\$_\w+)?$", name)
@@ -193,9 +267,10 @@ def register_word(name):
 
 
 class Vectors:
-    """Register states and inputs, word by word. A word takes uniform bits in some vectors and
-    all zeros, all ones or a small word-aligned value in others, so that address decodes of the
-    register map are met often enough to tell their signals apart."""
+    """Register states, input ports and black-box outputs, word by word. A word takes uniform
+    bits in some vectors and all zeros, all ones or a small word-aligned value in others, so
+    that address decodes of the register map and of the input buses are met often enough to
+    tell their signals apart."""
 
     def __init__(self, seed):
         self.rng = numpy.random.default_rng(seed)
@@ -210,8 +285,7 @@ class Vectors:
             self.words[word] = (modes, values)
         return self.words[word]
 
-    def state(self, name):
-        word, index = register_word(name)
+    def word_bit(self, word, index):
         uniform = self.rng.integers(0, 2, VECTORS)
         if index is None:
             return pack(uniform)
@@ -219,9 +293,14 @@ class Vectors:
         bits = numpy.select([modes == 0, modes == 1, modes == 2], [uniform, 0, 1], (values >> index) & 1)
         return pack(bits)
 
+    def state(self, name):
+        word, index = register_word(name)
+        return self.word_bit(("register", word), index)
+
     def input(self, key):
         if key not in self.bits:
-            self.bits[key] = pack(self.rng.integers(0, 2, VECTORS))
+            word, index = register_word(key)
+            self.bits[key] = self.word_bit(("input", word), index)
         return self.bits[key]
 
 
@@ -371,6 +450,53 @@ def main():
     if own != set(new.registers):
         fail(f"register names differ: {sorted(own - set(new.registers))[:5]} routed only, "
              f"{sorted(set(new.registers) - own)[:5]} changed only")
+
+    # Clock gates, latches and black boxes, paired by name. Their inputs must keep their values
+    # and every clock pin its enable, because the patch rewires register D pins only. A clock
+    # gate of one netlist alone is allowed, since clock tree synthesis restructures the gates,
+    # and its change shows at the clock pins that it feeds.
+    def compared(name, cell):
+        model = models.get(cell["type"])
+        if name.startswith(args.spare_prefix) or (model is not None and not model.sequential and not model.clocks):
+            return None
+        if model is None and "port_directions" not in cell:
+            fail(f"{name} ({cell['type']}) has no pin directions, so its inputs cannot be compared")
+        pins = input_pins(cell, model)
+        outputs = [pin for pin in cell["connections"] if cell.get("port_directions", {}).get(pin) == "output"
+                   or (model is not None and pin in model.outputs)]
+        return (model, pins) if pins and outputs else None
+
+    for name, cell in sorted(routed["cells"].items(), key=lambda item: (item[0] in old.registers, item[0])):
+        found = compared(name, cell)
+        if found is None:
+            continue
+        model, pins = found
+        partner = changed["cells"].get(name)
+        partner_found = None if partner is None else compared(name, partner)
+        if partner_found is None:
+            if model is None or not model.clock_gate:
+                fail(f"{name} ({cell['type']}) has no partner of its name in the changed netlist, "
+                     "so its inputs cannot be compared")
+            continue
+        new_pins = dict(partner_found[1])
+        clocks = model.clocks if model is not None else []
+        for pin, bit in pins:
+            new_bit = new_pins.get(pin, "x")
+            if pin in clocks:
+                same = clock_enable(routed, old, models, bit) == clock_enable(changed, new, models, new_bit)
+            elif model is None or model.state is None:
+                same = old.value(bit) == new.value(new_bit)
+            else:
+                continue
+            if not same:
+                fail(f"the change reaches {name}/{pin}, which the patch search does not handle")
+    for name, cell in sorted(changed["cells"].items()):
+        found = compared(name, cell)
+        if found is None or name in routed["cells"] or (found[0] is not None and found[0].clock_gate):
+            continue
+        fail(f"{name} ({cell['type']}) has no partner of its name in the routed netlist, "
+             "so its inputs cannot be compared")
+
     for name, port in routed["ports"].items():
         if port["direction"] == "output" and name not in args.inserted:
             for bit_old, bit_new in zip(port["bits"], changed["ports"][name]["bits"]):
@@ -384,17 +510,42 @@ def main():
     if not changed_registers:
         fail("no register changes")
 
-    # Routed nets by value, live ones only (spares and their tie nets aside)
+    # Routed nets by value, live ones only (spares and their tie nets aside). Of equal nets the
+    # patch taps one that no port drives and that is neither a clock net nor a buffered output,
+    # to keep input buffers, clock trees and output timing as they are, of those the earliest
+    # (fewest cell levels from the registers, so never a hold buffer behind its source), and
+    # then the one whose driver is placed nearest to the changed registers.
+    places = read_places(args.def_file)
+    points = [places[name][:2] for name in changed_registers if name in places]
+    if not points:
+        fail("the DEF places none of the changed registers")
+    centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    edges = edge_nets(routed, old, models)
+
+    def rank(bit, driver):
+        place = places.get(driver[0])
+        distance = abs(place[0] - centre[0]) + abs(place[1] - centre[1]) if place else float("inf")
+        return (driver[0] == "port" or bit in edges, old.depth.get(bit, 0), distance)
+
     known = {}
-    candidates = []
     for bit, value in old.values.items():
         driver = old.driver.get(bit)
         if driver is None or driver[0].startswith(args.spare_prefix) or ones(value) in (0, VECTORS):
             continue
-        if value not in known:
+        if value not in known or rank(bit, driver) < rank(*known[value]):
             known[value] = (bit, driver)
-            candidates.append((value, bit, False))
-            candidates.append((~value & MASK, bit, True))
+
+    def tap(value):
+        """The routed net for a value, and whether it is taken inverted."""
+        choices = [(known[item], item != value) for item in (value, ~value & MASK) if item in known]
+        return min(choices, key=lambda choice: (rank(*choice[0])[0], choice[1], rank(*choice[0])[1:]))
+
+    candidates = []
+    for value, (bit, _) in known.items():
+        if tap(value)[0][0] != bit and tap(~value & MASK)[0][0] != bit:
+            continue
+        candidates.append((value, bit, False))
+        candidates.append((~value & MASK, bit, True))
     drivers = {bit: driver for _, (bit, driver) in known.items()}
 
     # Per register, the smaller of a correction of its routed next state and the new logic
@@ -439,7 +590,7 @@ def main():
             gates, cut = cone
             for bit, value in cut.items():
                 check_value = new_check.value(bit)
-                partner = known[value][0] if value in known else known[~value & MASK][0]
+                partner = tap(value)[0][0]
                 routed_value = old_check.value(partner)
                 if check_value != routed_value and check_value != (~routed_value & MASK):
                     print(f"metal patch: {name} cut net {bit} fails on the second vectors")
@@ -494,7 +645,7 @@ def main():
         else:
             gates, cut = cone
             for bit, value in cut.items():
-                partner, inverted = (known[value], False) if value in known else (known[~value & MASK], True)
+                partner, inverted = tap(value)
                 inputs[partner[0]] = partner[1]
                 lines.append(f"  wire {verilog_name(f'c{bit}')} = {'~' if inverted else ''}{verilog_name(partner[0])};")
             for gate in gates:
@@ -546,7 +697,6 @@ def main():
     if wrong:
         fail(f"the mapped patch gives the wrong next state on a third set of vectors for {' '.join(wrong)}")
     print(f"metal patch: the mapped patch gives every changed register its new next state on a third set of vectors")
-    places = read_places(args.def_file)
     write_plan(args, mapped, inputs, targets, places)
 
 
@@ -862,27 +1012,30 @@ def write_plan(args, mapped, inputs, targets, places):
             for load in chunk:
                 rewired[load] = output
 
-    # Buffers on nets that the patch loads heavily: a routed net gains at most LOAD_LIMIT of
-    # the patch's pins and a new net drives at most FANOUT_LIMIT, the rest through spare buffers,
-    # each taking the nearest loads.
+    # Buffers on nets that the patch loads heavily: a routed net gains at most
+    # ROUTED_LOAD_LIMIT of the patch's pins and a new net drives at most FANOUT_LIMIT, the rest
+    # through spare buffers, each taking the nearest loads. Where the buffers themselves are
+    # too many for the net, they are buffered again.
     buffers = []
     for net, net_loads in list(loads.items()):
         limit = ROUTED_LOAD_LIMIT if net[0] == "pin" else FANOUT_LIMIT
-        if net[0] == "const" or len(net_loads) <= limit:
+        if net[0] == "const":
             continue
-        remaining = sorted(net_loads, key=lambda load: pin_point(load[0]) or (0, 0))
-        kept = []
-        while remaining:
-            chunk, remaining = remaining[:FANOUT_LIMIT], remaining[FANOUT_LIMIT:]
-            points = [pin_point(owner) for owner, _ in chunk if pin_point(owner)]
-            x = sum(p[0] for p in points) / len(points)
-            y = sum(p[1] for p in points) / len(points)
-            spare = take("buf", x, y)
-            output = ("net", f"eco_metal_net{len(net_of) + len(buffers)}")
-            buffers.append((spare, net, output, chunk))
-            kept.append((spare[0], "A"))
-            for load in chunk:
-                rewired[load] = output
+        kept = net_loads
+        while len(kept) > limit:
+            remaining = sorted(kept, key=lambda load: pin_point(load[0]) or (0, 0))
+            kept = []
+            while remaining:
+                chunk, remaining = remaining[:FANOUT_LIMIT], remaining[FANOUT_LIMIT:]
+                points = [pin_point(owner) for owner, _ in chunk if pin_point(owner)]
+                x = sum(p[0] for p in points) / len(points)
+                y = sum(p[1] for p in points) / len(points)
+                spare = take("buf", x, y)
+                output = ("net", f"eco_metal_net{len(net_of) + len(buffers)}")
+                buffers.append((spare, net, output, chunk))
+                kept.append((spare[0], "A"))
+                for load in chunk:
+                    rewired[load] = output
         loads[net] = kept
 
     # Plan
@@ -909,6 +1062,7 @@ def write_plan(args, mapped, inputs, targets, places):
     for cell_name, spare in where.items():
         print(f"metal patch: {gates[cell_name]['role']} {cell_name} on {spare[0]} at {spare[1]:.1f} {spare[2]:.1f}")
     for spare, net, output, chunk in buffers:
+        net = rewired.get((spare[0], "A"), net)
         print(f"metal patch: {spare[0]} buffers {net[1] if net[0] == 'net' else '/'.join(net[1])} "
               f"for {len(chunk)} loads")
     print(f"metal patch: {len(where) + len(buffers)} spares ({len(buffers)} buffers), {len(new_nets)} new nets, "

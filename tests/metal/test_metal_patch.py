@@ -180,3 +180,167 @@ def test_missing_library_fails(tmp_path, released):
 def test_no_register_change_fails(tmp_path, released):
     result, _, _ = run_patch(tmp_path, released, RELEASED)
     assert "no register changes" in failure(result)
+
+
+# CHANGES BEYOND REGISTER D PINS
+# A clock gate and a memory macro beside the released logic. The macro has a Liberty view
+# with no functions, as a hardened block has.
+GATED = """\
+module ICGx1_ASAP7_75t_R(input CLK, input ENA, input SE, output GCLK);
+endmodule
+
+module pte_sram(input CLK, input CE, input A0, input A1, output Q);
+endmodule
+
+module pte_top(input clk, input trig, input clear, input [1:0] mode,
+               output [7:0] count, output [1:0] slow, output data);
+  reg [7:0] count_q;
+  reg [1:0] slow_q;
+  wire gclk;
+  ICGx1_ASAP7_75t_R u_gate(.CLK(clk), .ENA(mode[0]), .SE(1'b0), .GCLK(gclk));
+  pte_sram u_ram(.CLK(clk), .CE(trig), .A0(mode[0]), .A1(mode[1] ^ trig), .Q(data));
+  always @(posedge clk) begin
+    if (clear) count_q <= 8'd0;
+    else if (trig) count_q <= count_q + 8'd1;
+  end
+  always @(posedge gclk) slow_q <= mode;
+  assign count = count_q;
+  assign slow = slow_q;
+endmodule
+"""
+
+MACRO_LIBERTY = """\
+library (pte_macro) {
+  cell (pte_sram) {
+    area : 10 ;
+    pin (CLK) { direction : input ; clock : true ; }
+    pin (CE) { direction : input ; }
+    pin (A0) { direction : input ; }
+    pin (A1) { direction : input ; }
+    pin (Q) { direction : output ; }
+  }
+}
+"""
+
+GATE_ENABLE = (".ENA(mode[0])", ".ENA(mode[0] | trig)")
+MACRO_INPUT = (".A1(mode[1] ^ trig)", ".A1(mode[1])")
+MACRO_RENAMED = ("pte_sram u_ram(", "pte_sram u_mem(")
+
+
+def blackbox(text):
+    return text.replace("module ICGx1_ASAP7_75t_R", "(* blackbox *) module ICGx1_ASAP7_75t_R").replace(
+        "module pte_sram", "(* blackbox *) module pte_sram")
+
+
+@pytest.fixture(scope="module")
+def gated(tmp_path_factory):
+    work = tmp_path_factory.mktemp("gated")
+    return netlists.synthesize(blackbox(GATED), work, "gated")
+
+
+@pytest.mark.parametrize("changes, expected", [
+    ([], None),
+    ([GATE_ENABLE], "the change reaches u_gate/ENA, which the patch search does not handle"),
+    ([MACRO_INPUT], "the change reaches u_ram/A1, which the patch search does not handle"),
+    ([MACRO_RENAMED], "u_ram (pte_sram) has no partner of its name in the changed netlist"),
+], ids=["count_only", "clock_gate_enable", "macro_input", "macro_renamed"])
+def test_change_outside_register_inputs_fails(tmp_path, gated, changes, expected):
+    library = tmp_path / "pte_macro.lib"
+    library.write_text(MACRO_LIBERTY)
+    rtl = blackbox(edit(GATED, SATURATE, *changes))
+    result, _, _ = run_patch(tmp_path, gated, rtl, libraries=netlists.LIBS + [library])
+    if expected is None:
+        assert result.returncode == 0, result.stdout + result.stderr
+        assert changed_registers(result.stdout) == set(COUNT)
+    else:
+        assert expected in failure(result)
+
+
+# INPUT WORDS
+# The new clear comes from a decode of a 32-bit input word, which uniform bits never meet.
+KEYED = """\
+module pte_top(input clk, input trig, input clear, input [31:0] key,
+               output [7:0] count, output armed);
+  reg [7:0] count_q;
+  reg armed_q;
+  always @(posedge clk) begin
+    if (clear) count_q <= 8'd0;
+    else if (trig) count_q <= count_q + 8'd1;
+    armed_q <= key == 32'h10;
+  end
+  assign count = count_q;
+  assign armed = armed_q;
+endmodule
+"""
+
+KEY_CLEARS = ("if (clear) count_q", "if (clear || key == 32'h10) count_q")
+
+
+def test_input_word_decode_is_met(tmp_path):
+    released = netlists.synthesize(KEYED, tmp_path, "keyed")
+    result, routed, changed = run_patch(tmp_path, released, edit(KEYED, KEY_CLEARS))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert changed_registers(result.stdout) == set(COUNT)
+    patched, _ = netlists.apply_plan(routed, (tmp_path / "plan.tcl").read_text())
+    (tmp_path / "proof").mkdir()
+    proved, log = netlists.equivalent(changed, patched, tmp_path / "proof", HELD)
+    assert proved, log
+
+
+# TAPPED NETS
+# The patch never taps the trig port's own net, ahead of its input buffer, or a net that drives
+# an output port, because equal nets inside the logic exist for each of them. The clear port
+# has no buffer, so its own net is the only one.
+@pytest.mark.parametrize("options", [[], ["--factor-limit", "0"]], ids=["default", "new_logic"])
+def test_patch_taps_inner_nets(tmp_path, released, options):
+    result, routed, _ = run_patch(tmp_path, released, edit(RELEASED, SATURATE), options=options)
+    assert result.returncode == 0, result.stdout + result.stderr
+    plan = (tmp_path / "plan.tcl").read_text()
+    outputs = {bit for port in routed.ports.values() if port["direction"] == "output" for bit in port["bits"]}
+    taps = re.findall(r" pin \{(.+?)\} \{(\S+)\}$", plan, re.M)
+    assert taps
+    for instance, pin in taps:
+        assert (instance, pin) != ("port", "trig"), plan
+        assert routed.driver(instance, pin) not in outputs, (instance, pin)
+
+
+# BUFFER TREES
+# Ten inverters of the patch read one routed net. The routed net may gain two of the patch's
+# pins at most, so the chunk buffers take a buffer of their own ahead of them.
+def load_plan(tmp_path, loads):
+    sys.path.insert(0, str(SCRIPT.parent))
+    import metal_patch
+
+    mapped = {"ports": {"n_5": {"direction": "input", "bits": [2]}}, "cells": {}}
+    targets = {}
+    places = {"u_source": (10.0, 10.0, "BUFx2_ASAP7_75t_R")}
+    for index in range(loads):
+        mapped["cells"][f"inverter{index}"] = {"type": "$_NOT_", "connections": {"A": [2], "Y": [10 + index]}}
+        mapped["ports"][f"n_d_r{index}"] = {"direction": "output", "bits": [10 + index]}
+        targets[f"r{index}"] = f"n_d_r{index}"
+        places[f"r{index}"] = (20.0 + 2.0 * index, 22.0, "SDFHx1_ASAP7_75t_R")
+    for group in range(loads):
+        for role in ("inv", "buf"):
+            places[f"spare_g{group}_{role}"] = (18.0 + 4.0 * group, 30.0, "BUFx2_ASAP7_75t_R")
+    args = type("Arguments", (), {"spare_prefix": "spare_", "plan": str(tmp_path / "plan.tcl")})
+    metal_patch.write_plan(args, mapped, {"5": ("u_source", "Y")}, targets, places)
+    return (tmp_path / "plan.tcl").read_text()
+
+
+def test_routed_net_keeps_load_limit(tmp_path):
+    plan = load_plan(tmp_path, 10)
+    connections = re.findall(r"^metal_connect \{(\S+)\} (\S+) (net|pin) (.+)$", plan, re.M)
+    assert sum(value == "{u_source} {Y}" for _, _, _, value in connections) <= 2, plan
+
+    # Every register's D is the routed net inverted, through buffers alone
+    driver = {value: spare for spare, pin, kind, value in connections if pin == "Y"}
+    inputs = {spare: value for spare, pin, kind, value in connections if pin == "A"}
+    registers = dict(re.findall(r"^metal_register \{(\S+)\} net (\S+)$", plan, re.M))
+    assert len(registers) == 10
+    for register, net in registers.items():
+        roles = []
+        while net != "{u_source} {Y}":
+            spare = driver[net]
+            roles.append(spare.split("_")[2])
+            net = inputs[spare]
+        assert roles.count("inv") == 1 and set(roles) <= {"inv", "buf"}, (register, roles)
