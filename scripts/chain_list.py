@@ -296,28 +296,34 @@ def trace(graph, bit, flops, visited, inner=None):
             return chain
 
 
-# Spare flops wait in the base layers for a metal-only fix, with their clock and scan pins tied
-# low, so they are on no chain on purpose. Those at the top level under the spare prefix are
-# left out of the chains and of the flop count that the shift bench compares with.
-SPARE_PREFIX = "spare_"
+# Spare flops wait in the base layers for a metal-only fix. A top-level spare flop is left out
+# of the chains and of the flop count that the shift bench compares with only while CLK, D, SE
+# and SI are all on its own group's tie-low net (spare_g<N>_lo), as then it has no function.
+# A metal fix that moves any of them makes it a design flop, which must be on a chain like any
+# other.
+SPARE_NAME = re.compile(r"spare_g(\d+)_")
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
 
 
-def is_spare(name):
-    return name.lstrip("\\").startswith(SPARE_PREFIX)
+def free_spares(module, graph):
+    spares = set()
+    for master, name, pins in module.instances:
+        match = SPARE_NAME.match(name.lstrip("\\"))
+        if not (SCAN_FLOP.match(master) and match):
+            continue
+        low = graph.find(f"spare_g{match.group(1)}_lo")
+        if all(graph.pins.get((name, pin)) == low for pin in SPARE_INPUTS):
+            spares.add(name)
+    return spares
 
 
-def scan_flops(module, top=False):
-    return {name for master, name, pins in module.instances
-            if SCAN_FLOP.match(master) and not (top and is_spare(name))}
+def scan_flops(module, spares=frozenset()):
+    return {name for master, name, pins in module.instances if SCAN_FLOP.match(master)} - spares
 
 
-def spare_flops(module):
-    return {name for master, name, pins in module.instances if SCAN_FLOP.match(master) and is_spare(name)}
-
-
-def child_count(modules, level, top=False):
+def child_count(modules, level, spares=frozenset()):
     module = modules[level]
-    count = len(scan_flops(module, top))
+    count = len(scan_flops(module, spares))
     for master, name, pins in module.instances:
         if master in modules:
             count += child_count(modules, master)
@@ -357,7 +363,8 @@ def main():
     # TRACE
     module = modules[args.top]
     graph = Graph(module, modules)
-    flops = scan_flops(module, top=True)
+    spares = free_spares(module, graph)
+    flops = scan_flops(module, spares)
     inner = {}
     for master, name, pins in module.instances:
         if master in modules and master not in inner:
@@ -376,7 +383,7 @@ def main():
     off_chain = sorted(flops - visited)
     for master, chains_of_child in inner.items():
         off_chain += [f"{master}/{name}" for name in chains_of_child.get("off_chain", [])]
-    total = child_count(modules, args.top, top=True)
+    total = child_count(modules, args.top, spares)
 
     # RECORD
     record = {}
@@ -416,7 +423,6 @@ def main():
         faults.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
     on_chains = sum(chain.length for chain in chains.values())
     table.append(f"scan flops {total}, on chains {on_chains}")
-    spares = spare_flops(module)
     if spares:
         table.append(f"spare flops left off the chains {len(spares)}")
 

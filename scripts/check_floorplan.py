@@ -8,10 +8,15 @@ import sys
 
 ROW_LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
-# Spare cells wait in the base layers for a metal-only fix. Their flops have clock and scan pins
-# tied low and are on no chain on purpose, and all of them are RVT and no part of the design's
-# function, so the chain and SLVT checks leave out every top-level instance under this prefix.
+# Spare cells wait in the base layers for a metal-only fix. The SLVT share leaves out every
+# top-level instance under the spare prefix, as the spares are all RVT and would only dilute it.
 SPARE_PREFIX = "spare_"
+
+# A spare flop is left off the chains only while CLK, D, SE and SI are all on its own group's
+# tie-low net (spare_g<N>_lo), as then it has no function. A metal fix that moves any of them
+# makes it a design flop, which must be on a chain like any other.
+SPARE_FLOP = re.compile(r"spare_g(\d+)_")
+SPARE_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 # READING
@@ -256,6 +261,10 @@ def check_chains(check, design, directions, settings):
             if comp != "PIN" and directions.get((components.get(comp, {}).get("master"), pin)) == "OUTPUT":
                 drivers[net] = comp
 
+    pins_of = {}
+    for (comp, pin), net in pin_nets.items():
+        pins_of.setdefault(comp, []).append((pin, net))
+
     clock_ports = settings["SCAN_CLOCK_PORTS"].split()
 
     def roots(net):
@@ -275,12 +284,18 @@ def check_chains(check, design, directions, settings):
             if (driver, "CLK") in pin_nets:
                 pending.append(pin_nets[(driver, "CLK")])
                 continue
-            for (comp, pin), pin_net in pin_nets.items():
-                if comp == driver and directions.get((master, pin)) == "INPUT":
+            for pin, pin_net in pins_of.get(driver, []):
+                if directions.get((master, pin)) == "INPUT":
                     pending.append(pin_net)
         return found
 
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not n.startswith(SPARE_PREFIX)}
+    spares = set()
+    for name, comp in components.items():
+        match = SPARE_FLOP.match(name)
+        if comp["master"].startswith("SDFH") and match and all(
+                pin_nets.get((name, pin)) == f"spare_g{match.group(1)}_lo" for pin in SPARE_FLOP_INPUTS):
+            spares.add(name)
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDFH")} - spares
     plain_flops = [n for n, c in components.items() if re.match(r"DFF[HL]Q", c["master"])]
     check.expect(not plain_flops, "scan flops", f"{len(scan_flops)} SDFH, {len(plain_flops)} plain DFF left")
 
@@ -331,7 +346,6 @@ def check_chains(check, design, directions, settings):
         chained.update(order)
     loose = scan_flops - chained
     check.expect(not loose, "chains complete", f"{len(loose)} scan flops on no chain {sorted(loose)[:3]}")
-    spares = [n for n, c in components.items() if c["master"].startswith("SDFH") and n.startswith(SPARE_PREFIX)]
     if spares:
         print(f"note  {len(spares)} spare flops left off the chains")
 

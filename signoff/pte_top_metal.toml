@@ -10,10 +10,11 @@ synth = "build/pte_top_metal/synth.v"
 def = "build/pte_top_metal/final.def"
 gds = "build/pte_top_metal/final.gds"
 
-# No cell is added, removed, moved or resized, and fill stays: only metal and vias change.
+# No cell is added, removed, moved or resized, fill stays and the clock tree keeps its cells,
+# places and sinks: only metal and vias change.
 [frozen]
 start = "build/pte_top_spare/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # TARGETS OF THE METAL ECO
 [[goal]]
