@@ -17,7 +17,7 @@ METAL_PATCH := eco/metal/match_status.patch
 .PHONY: eco-src eco-test record-eco signoff-eco-steps so-eco-build so-eco so-eco-clocks so-eco-lane-word \
 	so-eco-scan so-eco-flat so-eco-triage so-eco-fourstate so-eco-latency so-eco-latency-gates \
 	so-eco-standby so-eco-src
-.PHONY: metal-src metal-test metal-cases ci-metal views-metal record-spare record-metal so-metal-src \
+.PHONY: metal-src metal-test metal-cases ci-metal views-metal clock-plan-spare record-spare record-metal so-metal-src \
 	signoff-spare-timing-steps signoff-metal-timing-steps signoff-spare-simulation-steps \
 	signoff-metal-simulation-steps so-spare-build so-spare so-spare-clocks so-spare-lane-word so-spare-scan \
 	so-spare-flat so-spare-triage so-spare-spares so-spare-fourstate so-spare-latency so-spare-latency-gates \
@@ -418,8 +418,8 @@ so-spare: $(ECO_SRC_DONE)
 so-metal: $(METAL_SRC_DONE)
 	$(SO) signoff/pte_top_metal.toml -j $(SO_JOBS) --release --out $(METAL_SIGNOFF)
 
-# The base layers' tables go beside its figures; the clock plan's routed tables of release 1.3
-# are make clock-plan-spare's.
+# The base layers' tables go beside its figures; make clock-plan-spare writes them into the
+# clock plan of release 1.3 after a run.
 so-spare-clocks:
 	$(MAKE) clocks LEVEL=pte_top CLOCK_BUILD=$(SPARE_TOP) CLOCK_OUT=build/clocks/pte_top_spare READ_GATE=u_read_gate
 	$(MAKE) clock-plan CLOCK_TOP=build/clocks/pte_top_spare \
@@ -674,6 +674,10 @@ clock-plan:
 		--planned doc/clock_plan_planned.csv --limits signoff --top-limits $(CLOCK_TOP_LIMITS) \
 		--lane-limits $(CLOCK_LANE_LIMITS) --run "$(CLOCK_RUN)" \
 		--out $(CLOCK_PLAN_OUT)
+
+# The clock plan's routed tables of release 1.3's base layers, from so-spare-clocks' figures.
+clock-plan-spare:
+	$(MAKE) clock-plan CLOCK_TOP=build/clocks/pte_top_spare CLOCK_PLAN_OUT=doc/clock_plan_figures_1_3.rst
 
 # ECO
 # The released RTL stays as it is. Each patch in eco/ is applied, in name order, to a copy of

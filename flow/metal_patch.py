@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import liberty_cells  # noqa: E402
 
 VECTORS = 32768
+EXTRAS = []
 MASK = (1 << VECTORS) - 1
 
 
@@ -99,6 +100,7 @@ class Simulation:
         self.registers = {}
         self.undriven = 0
         self.depth = {}
+        self.pseudo = {}
         cells = module["cells"]
         ports = module["ports"]
         for name, port in ports.items():
@@ -108,6 +110,8 @@ class Simulation:
                 key = f"{name}[{index}]" if len(port["bits"]) > 1 else name
                 self.values[bit] = held.get(key, held.get(name, inputs(key)))
                 self.driver[bit] = ("port", key)
+                if key not in held and name not in held:
+                    self.pseudo[f"input:{key}"] = self.values[bit]
 
         pending = []
         for name, cell in cells.items():
@@ -117,6 +121,7 @@ class Simulation:
                 if model is not None and model.state is not None:
                     self.registers[name] = cell
                     state = states(name)
+                    self.pseudo[f"state:{name}"] = state
                     if inverts(model):
                         state = ~state & MASK
                     for pin, bits in cell["connections"].items():
@@ -131,6 +136,7 @@ class Simulation:
                         for index, bit in enumerate(bits):
                             key = f"{name}/{pin}[{index}]" if len(bits) > 1 else f"{name}/{pin}"
                             self.values[bit] = inputs(key)
+                            self.pseudo[f"input:{key}"] = self.values[bit]
                             self.driver[bit] = (name, pin if len(bits) == 1 else f"{pin}[{index}]")
                 continue
             pending.append(name)
@@ -182,6 +188,10 @@ class Simulation:
             done += 1
         if done != len(pending):
             fail(f"{len(pending) - done} cells lie on a combinational loop or read an undriven net")
+
+    def vector(self, index):
+        """The registers' states and the inputs of one vector."""
+        return {key: str((value >> index) & 1) for key, value in self.pseudo.items()}
 
     def value(self, bit):
         return self.values.get(bit, 0)
@@ -272,10 +282,19 @@ class Vectors:
     that address decodes of the register map and of the input buses are met often enough to
     tell their signals apart."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, extras=()):
         self.rng = numpy.random.default_rng(seed)
         self.words = {}
         self.bits = {}
+        self.extras = list(extras)
+
+    def with_extras(self, kind, name, value):
+        """The first vectors are the counterexamples of earlier proofs, where they name the bit."""
+        for index, extra in enumerate(self.extras):
+            bit = extra.get(f"{kind}:{name}")
+            if bit is not None:
+                value = (value & ~(1 << index)) | (int(bit) << index)
+        return value
 
     def word_modes(self, word):
         if word not in self.words:
@@ -295,12 +314,12 @@ class Vectors:
 
     def state(self, name):
         word, index = register_word(name)
-        return self.word_bit(("register", word), index)
+        return self.with_extras("state", name, self.word_bit(("register", word), index))
 
     def input(self, key):
         if key not in self.bits:
             word, index = register_word(key)
-            self.bits[key] = self.word_bit(("input", word), index)
+            self.bits[key] = self.with_extras("input", key, self.word_bit(("input", word), index))
         return self.bits[key]
 
 
@@ -354,7 +373,7 @@ def ones(value):
 
 
 def simulate(routed, changed, models, held, seed):
-    vectors = Vectors(seed)
+    vectors = Vectors(seed, EXTRAS)
     states = {}
 
     def state(name):
@@ -423,8 +442,17 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--rounds", type=int, default=8, help="proofs tried, each with the last counterexample")
+    parser.add_argument("--round", type=int, default=0, help=argparse.SUPPRESS)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    extras_file = os.path.join(args.work, "counterexamples.json")
+    if args.round == 0 and os.path.exists(extras_file):
+        os.remove(extras_file)
+    if os.path.exists(extras_file):
+        with open(extras_file) as handle:
+            EXTRAS.extend(json.load(handle))
+    print(f"metal patch: round {args.round + 1}, {len(EXTRAS)} counterexamples among the vectors")
 
     routed = read_netlist(args.routed, args.lib, args.work, "routed")
     changed = read_netlist(args.changed, args.lib, args.work, "changed")
@@ -569,6 +597,7 @@ def main():
         output = verilog_name(f"d_{name}")
         targets[name] = output
 
+        mismatch = None
         found = correction(old.value(old_bit), target, candidates, args.factor_limit)
         if found is not None:
             kill_factors, set_factors = found
@@ -578,6 +607,7 @@ def main():
                 check |= product_value(set_factors, old_check)
             if check != new_check.value(new_bit):
                 print(f"metal patch: {name} correction fails on the second vectors")
+                mismatch = lowest_bit(check ^ new_check.value(new_bit))
                 found = None
         cone = None
         # The cut can fail where a correction still fits, so its reason is logged without a FAIL line
@@ -590,17 +620,21 @@ def main():
             gates, cut = cone
             for bit, value in cut.items():
                 check_value = new_check.value(bit)
-                partner = tap(value)[0][0]
-                routed_value = old_check.value(partner)
-                if check_value != routed_value and check_value != (~routed_value & MASK):
+                (partner, _), inverted = tap(value)
+                expected = (~old_check.value(partner) & MASK) if inverted else old_check.value(partner)
+                if check_value != expected:
                     print(f"metal patch: {name} cut net {bit} fails on the second vectors")
+                    mismatch = lowest_bit(check_value ^ expected)
                     cone = None
                     break
         correction_size = None if found is None else max(len(found[0]) - 1, 0) + max(len(found[1]) - 1, 0) + 2
         cone_size = None if cone is None else len(cone[0])
         print(f"metal patch: {name}: correction {correction_size} gates, new logic {cone_size} gates")
         if correction_size is None and cone_size is None:
-            fail(f"{name}: neither a correction nor the new logic fits")
+            if mismatch is None:
+                fail(f"{name}: neither a correction nor the new logic fits")
+            restart(args, extras_file, old_check.vector(mismatch),
+                    f"{name}: the second vectors disagree with the first")
 
         if correction_size is not None and (cone_size is None or correction_size <= cone_size):
             # The routed next state passes one AO22, (O & B) | (C & D), added after mapping, so
@@ -697,7 +731,206 @@ def main():
     if wrong:
         fail(f"the mapped patch gives the wrong next state on a third set of vectors for {' '.join(wrong)}")
     print(f"metal patch: the mapped patch gives every changed register its new next state on a third set of vectors")
+
+    # Proof: the routed netlist with the patch against the changed netlist, register by
+    # register, from the registers' states, the inputs and the black boxes' outputs. A failed
+    # proof's counterexample joins the vectors, and the search runs again.
+    counterexample = prove(args, routed, changed, old_final, new_final, models, held, mapped, inputs, targets,
+                           new_d_bits)
+    if counterexample is not None:
+        restart(args, extras_file, counterexample, "the proof fails on a counterexample")
+    print("metal patch: the patch is proved equal to the changed netlist at every changed register")
     write_plan(args, mapped, inputs, targets, places)
+
+
+def lowest_bit(value):
+    return (value & -value).bit_length() - 1
+
+
+def restart(args, extras_file, counterexample, reason):
+    """Runs the search again with the counterexample among the vectors, or fails after the
+    last round."""
+    if args.round + 1 >= args.rounds:
+        fail(f"{reason}, and the patch still fails its proof after {args.rounds} rounds")
+    EXTRAS.append(counterexample)
+    with open(extras_file, "w") as handle:
+        json.dump(EXTRAS, handle)
+    print(f"metal patch: {reason} of {len(counterexample)} bits, which joins the vectors")
+    sys.stdout.flush()
+    os.execv(sys.executable, [sys.executable] + [arg for arg in sys.argv if not arg.startswith("--round=")]
+             + [f"--round={args.round + 1}"])
+
+
+# PROOF
+GATE_TEXT = {
+    "$_NOT_": "~{A}",
+    "$_BUF_": "{A}",
+    "$_NAND_": "~({A} & {B})",
+    "$_NOR_": "~({A} | {B})",
+    "$_AOI3_": "~(({A} & {B}) | {C})",
+    "$_OAI3_": "~(({A} | {B}) & {C})",
+    "AO22": "({A} & {B}) | ({C} & {D})",
+}
+
+
+def signal_name(kind, name):
+    return f"{kind}_" + re.sub(r"\W", "_", name)
+
+
+def flop_output_text(libraries, cell_type, pin):
+    for library in libraries:
+        found = liberty_cells.read_cells(library, {cell_type})
+        if cell_type in found:
+            cell = found[cell_type]
+            ff = cell.children("ff")[0]
+            names = set(ff.args)
+            pins = {item.args[0]: item for item in cell.children("pin")}
+            return liberty_cells.verilog(pins[pin].attrs["function"], names), tuple(ff.args)
+    fail(f"no Liberty function for {cell_type}/{pin}")
+
+
+class Cone:
+    """Verilog of the logic behind some nets of one netlist, down to registers, inputs and black
+    boxes, whose values become the module's inputs."""
+
+    def __init__(self, args, module, simulation, models, held, prefix):
+        self.args = args
+        self.module = module
+        self.simulation = simulation
+        self.models = models
+        self.held = held
+        self.prefix = prefix
+        self.lines = []
+        self.inputs = {}
+        self.done = set()
+
+    def net(self, bit):
+        if bit in ("0", "x", "z"):
+            return "1'b0"
+        if bit == "1":
+            return "1'b1"
+        self.add(bit)
+        return f"{self.prefix}{bit}"
+
+    def add(self, root):
+        stack = [root]
+        while stack:
+            bit = stack.pop()
+            if bit in self.done:
+                continue
+            self.done.add(bit)
+            wire = f"{self.prefix}{bit}"
+            driver = self.simulation.driver.get(bit)
+            if driver is None:
+                self.lines.append((wire, "1'b0"))
+                continue
+            if driver[0] == "port":
+                key = driver[1]
+                base = key.split("[")[0]
+                if key in self.held or base in self.held:
+                    value = self.held.get(key, self.held.get(base))
+                    self.lines.append((wire, f"1'b{1 if value else 0}"))
+                else:
+                    name = signal_name("p", key)
+                    self.inputs[name] = f"input:{key}"
+                    self.lines.append((wire, name))
+                continue
+            cell = self.module["cells"][driver[0]]
+            model = self.models.get(cell["type"])
+            if model is not None and model.state is not None:
+                name = signal_name("s", driver[0])
+                self.inputs[name] = f"state:{driver[0]}"
+                text, (state, inverse) = flop_output_text(self.args.lib, cell["type"], driver[1])
+                state_text = f"~{name}" if inverts(model) else name
+                text = re.sub(rf"\b{re.escape(inverse)}\b", f"(~({state_text}))", text)
+                text = re.sub(rf"\b{re.escape(state)}\b", f"({state_text})", text)
+                self.lines.append((wire, text))
+                continue
+            if model is None or model.sequential:
+                key = f"{driver[0]}/{driver[1]}"
+                name = signal_name("m", key)
+                self.inputs[name] = f"input:{key}"
+                self.lines.append((wire, name))
+                continue
+            text = cell_function(self.args.lib, cell["type"], driver[1])
+            pins = {}
+            for pin in model.inputs:
+                pins[pin] = cell["connections"].get(pin, ["x"])[0]
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda match: self.literal(pins[match.group(1)]) if match.group(1) in pins
+                                else match.group(1), text)
+            self.lines.append((wire, expression))
+            stack.extend(bit for bit in pins.values() if bit not in ("0", "1", "x", "z"))
+
+    def literal(self, bit):
+        if bit in ("0", "x", "z"):
+            return "1'b0"
+        if bit == "1":
+            return "1'b1"
+        return f"{self.prefix}{bit}"
+
+
+def prove(args, routed, changed, old_sim, new_sim, models, held, mapped, inputs, targets, new_d_bits):
+    order = sorted(targets)
+    routed_cone = Cone(args, routed, old_sim, models, held, "r")
+    patch_lines = []
+    port_of = {}
+    for bit in inputs:
+        for port_bit in mapped["ports"][verilog_name(bit)]["bits"]:
+            port_of[port_bit] = routed_cone.net(bit)
+
+    def patch_net(bit):
+        if bit in port_of:
+            return port_of[bit]
+        if bit in ("0", "x", "z"):
+            return "1'b0"
+        if bit == "1":
+            return "1'b1"
+        return f"q{bit}"
+
+    for name, cell in mapped["cells"].items():
+        pins = {pin: patch_net(bits[0]) for pin, bits in cell["connections"].items() if pin != "Y"}
+        patch_lines.append((patch_net(cell['connections']['Y'][0]), GATE_TEXT[cell['type']].format(**pins)))
+    gold_outputs = [patch_net(mapped["ports"][targets[name]]["bits"][0]) for name in order]
+
+    changed_cone = Cone(args, changed, new_sim, models, held, "c")
+    gate_outputs = [changed_cone.net(new_d_bits[name]) for name in order]
+
+    ports = sorted(set(routed_cone.inputs) | set(changed_cone.inputs))
+    texts = []
+    for module, cone, lines, outputs in (("routed", routed_cone, patch_lines, gold_outputs),
+                                         ("changed", changed_cone, [], gate_outputs)):
+        body = [f"module {module}({', '.join(ports + [f'o{index}' for index in range(len(order))])});"]
+        body += [f"  input {port};" for port in ports]
+        body += [f"  output o{index};" for index in range(len(order))]
+        assigns = cone.lines + lines
+        body += [f"  wire {wire};" for wire, _ in assigns]
+        body += [f"  assign {wire} = {expression};" for wire, expression in assigns]
+        body += [f"  assign o{index} = {output};" for index, output in enumerate(outputs)]
+        body.append("endmodule")
+        texts.append("\n".join(body))
+    proof_file = os.path.join(args.work, "proof.v")
+    with open(proof_file, "w") as handle:
+        handle.write("\n".join(texts) + "\n")
+    script = (f"read_verilog {proof_file}; miter -equiv -flatten -make_assert routed changed miter; "
+              f"hierarchy -top miter; sat -verify -prove-asserts -show-inputs miter")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
+    log = os.path.join(args.work, "proof.log")
+    with open(log, "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode == 0 and "SUCCESS!" in result.stdout:
+        return None
+    if "FAIL!" not in result.stdout:
+        fail(f"the proof did not run, see {log}")
+    names = {f"in_{port}": routed_cone.inputs.get(port) or changed_cone.inputs.get(port) for port in ports}
+    counterexample = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^\s*\\(in_\S+)\s+\S+\s+\S+\s+([01])\s*$", line)
+        if match and match.group(1) in names:
+            counterexample[names[match.group(1)]] = match.group(2)
+    if not counterexample:
+        fail(f"the proof failed without a readable counterexample, see {log}")
+    return counterexample
 
 
 GATE_FUNCTIONS = {

@@ -344,3 +344,31 @@ def test_routed_net_keeps_load_limit(tmp_path):
             roles.append(spare.split("_")[2])
             net = inputs[spare]
         assert roles.count("inv") == 1 and set(roles) <= {"inv", "buf"}, (register, roles)
+
+
+# PROOF
+# The count stops at 255, and also at 0xA5 while the key is 0x10. The second rule is met by
+# none of the random vectors, so the first patch misses it and fails its proof, and the proof's
+# counterexample makes the next round's patch right.
+KEY_RARE = ("else if (trig) count_q",
+            "else if (trig && count_q != 8'd255 && !(key == 32'h10 && count_q == 8'hA5)) count_q")
+
+
+def test_proof_counterexample_mends_patch(tmp_path):
+    released = netlists.synthesize(KEYED, tmp_path, "keyed")
+    result, routed, changed = run_patch(tmp_path, released, edit(KEYED, KEY_RARE))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "which joins the vectors" in result.stdout, result.stdout
+    assert "the patch is proved equal" in result.stdout, result.stdout
+    patched, _ = netlists.apply_plan(routed, (tmp_path / "plan.tcl").read_text())
+    (tmp_path / "proof").mkdir()
+    proved, log = netlists.equivalent(changed, patched, tmp_path / "proof", HELD)
+    assert proved, log
+
+
+def test_proof_rounds_run_out(tmp_path):
+    released = netlists.synthesize(KEYED, tmp_path, "keyed")
+    result, _, _ = run_patch(tmp_path, released, edit(KEYED, KEY_RARE), options=["--rounds", "1"])
+    assert result.returncode != 0
+    assert result.stdout.count("metal patch: FAIL") == 1, result.stdout
+    assert "still fails its proof after 1 rounds" in result.stdout, result.stdout
