@@ -15,7 +15,13 @@ from the review of the 1.2 GHz grade's limits before they were fixed, and H1 to 
 review of the grade's changes by a reviewer who had only the requirements, the specification
 and those changes, and who worked the trigger outputs, hold at FF under the grade's skews, every
 gate enable, scan shift and the re-derived crossing limits through them (see the
-specification, section Speed grades).
+specification, section Speed grades). Findings M1 to M6 come from the review of release 1.3's
+plan, spare cells and a metal-only change, and P1 to P8 from the review of its work by a
+reviewer who had the requirements, the specification's new sections, the change's patch, the
+spare and patch scripts and the two configurations, and who worked the clear in a trigger
+cycle, reset in mid-count, scan shift with spares in place, hold at FF on rerouted nets and the
+frozen table against a fix that touches a clock net through them (see the specification,
+section Spare cells and metal-only changes).
 
 The plan was fixed for each finding before the RTL. The table gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
@@ -489,3 +495,113 @@ named by their ``+test`` name. The status column gives the result of the runs na
      - Sign-off hold in shift mode at FF and the scan shift through every chain, at both
        grades
      - passed (run ``release_1_2``)
+   * - M1
+     - Every patch in ``eco/`` is applied by the step that copies release 1.1's RTL, which copies
+       no reference model. The change's patch would fail there with its model hunks, or give
+       release 1.1's ECO, the 1.2 GHz grade and the base layers the new count, failing their
+       equivalence and leaving the metal ECO nothing to change.
+     - serious
+     - The change is one patch in ``eco/metal/``, applied by ``make metal-src`` to its own copy
+       (release 1.1's copy plus the model, ``build/metal/src``).
+     - ``make ci-eco`` and ``make ci-grade`` in CI; equivalence of ``pte_top_spare`` to release
+       1.1's RTL and of ``pte_top_metal`` to the changed RTL
+     - passed (runs ``spare_1_3``, ``metal_1_3``)
+   * - M2
+     - Release 1.3 and the 1.2 GHz grade would count differently behind one ``ID``, and the
+       interface would still say that the count wraps.
+     - serious
+     - ``ID`` reads 0x5054_4502 in release 1.3. The interface gives both behaviours by release.
+     - The change's own test reads ``ID``; the locked bench fails on the changed RTL on ``ID``
+     - passed (``make ci-metal``)
+   * - M3
+     - With the trigger winning, a clearing write in a trigger cycle was lost, so under a
+       self-looping row nearly every clear was lost once the count had stopped.
+     - serious
+     - In the cycle of a clearing write the count becomes 1 with a trigger and 0 without, and
+       ``triggered`` is 1 with a trigger.
+     - ``make metal-test``: clear in a trigger cycle at counts 0, 200 and 255, on the changed
+       RTL, on the routed ECO netlist, and failing on release 1.1 and on the clear-lost fault
+     - passed (``make ci-metal``, run ``metal_1_3``)
+   * - M4
+     - The locked limits hold no insertion, skew, gated share, SLVT, enable or latency target,
+       and an ECO route moves neighbours and clock trunks.
+     - minor
+     - Both configurations set release 1.1's ECO goals, and ``make signoff`` runs every own
+       script on both routed tops.
+     - Sign-off goals and the own steps of ``make signoff`` for both configurations
+     - passed (runs ``spare_1_3``, ``metal_1_3``)
+   * - M5
+     - The library has no mux cell, so a group with a 2:1 mux could not be built.
+     - minor
+     - Each group holds an AO22, which with the group's inverter is the mux.
+     - ``scripts/check_spares.py`` on the routed base layers
+     - passed (run ``spare_1_3``)
+   * - M6
+     - An unchained scan flop, or a plain flop, fails the chain and floorplan checks.
+     - minor
+     - Spare flops are SDFHx1 under the ``spare_`` prefix, which those checks leave out with the
+       reason beside the rule (see P3).
+     - Scan shift and floorplan checks on ``pte_top_spare``; each seen to fail on an
+       unprefixed unchained flop
+     - passed (run ``spare_1_3``)
+   * - P1
+     - The patch search compared register next states and outputs only. A change of a clock
+       gate's enable or of a memory's input, or a rare decode of an input word, passed unseen
+       and the search wrote a patch that missed it. Only sign-off's equivalence would catch it.
+     - minor
+     - The search compares every clock gate enable and macro and partition input pin and fails
+       where they differ, and weights input words like register words. A decode of an
+       arbitrary 16-bit constant is still rarely met; sign-off's equivalence stands behind it.
+     - ``tests/metal`` (clock gate enable, macro input, renamed macro, input word decode)
+     - passed (``make ci-metal-scripts``)
+   * - P2
+     - The specification's setup margin argument did not hold: an AO22x1 at the slow corner takes
+       about 110 ps at 14 fF, more than the 40 ps kept on the routed base layers.
+     - minor
+     - The specification gives the slack that a fix needs from the library's figures and the
+       slack that the base layers kept, endpoint by endpoint.
+     - Sign-off setup slack of both configurations
+     - fixed
+   * - P3
+     - A spare flop put to use (clock and data connected) still passed the chain list and the
+       floorplan check, which left spares out by name.
+     - minor
+     - A spare flop is left out only while CLK, D, SE and SI sit on its group's tie net.
+     - ``tests/spares`` (five ways of use); scan shift on a netlist with a clocked spare flop
+     - passed (``make ci-spares``)
+   * - P4
+     - The metal ECO's frozen table did not hold the clock tree, so a fix that moved a clock sink
+       would pass it.
+     - minor
+     - ``clock_tree`` is in the table.
+     - Sign-off frozen check of ``pte_top_metal``
+     - passed (run ``metal_1_3``)
+   * - P5
+     - The specification's group count did not add up (808 cells are 73 groups of 11, not 72).
+     - minor
+     - Corrected: 72 groups from the placement and 2 added for reach.
+     - Specification, section Spare cells and metal-only changes
+     - fixed
+   * - P6
+     - The interface said ``triggered`` stays 1 for a clear in a trigger cycle; at count 0 it
+       goes from 0 to 1.
+     - minor
+     - Worded as the value after the write.
+     - The change's own test at count 0
+     - passed (``make ci-metal``)
+   * - P7
+     - The reference model has no clear step, and no generated case reaches 255 triggers, so the
+       new rules rest on the change's own test alone.
+     - minor
+     - None in release 1.3: the model's count stops at 255, and the clear and saturation are
+       checked by the change's own test on RTL and on the routed netlist.
+     - ``make metal-test``
+     - open
+   * - P8
+     - A routed net gained three spare buffers where the specification allows two, and the patch
+       tapped the net that drives the ``trig_out`` port.
+     - minor
+     - A second buffer level keeps every routed net to two patch loads, and the search taps no
+       port, clock or buffered output net where an equal net exists.
+     - ``tests/metal`` (ten loads on one net, taps of inner nets)
+     - passed (``make ci-metal-scripts``)

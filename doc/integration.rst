@@ -613,6 +613,54 @@ above: the GDS merge, clock insertion and skew, clock arrival at the port regist
 - The 1.2 GHz grade's top clocks 70 registers early or late on purpose (useful skew, the
   Sloop-PTE clock plan, 1.2 GHz grade). Flat timing across the hierarchy includes them.
 
+Release 1.3: spare cells and the metal-only change
+--------------------------------------------------
+
+Release 1.3 is the 1.125 GHz grade with spare cells in the top's base layers and the trigger
+count change of the Sloop-PTE interface, section Trigger status by release, made in metal and
+vias only. Its outline, ports, pins, pin order, supply pins and layers are release 1.1's, so
+it drops into the same place on the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.1
+     - release 1.3
+   * - hand-off package (``make views``)
+     - ``build/handoff``
+     - ``build/handoff_1_3``
+   * - top views: ``pte_top.gds``, ``pte_top.v``, ``pte_top.spef``
+     - the ECO's top (``build/pte_top_eco``), sign-off ``pte_top_eco``
+     - the metal ECO on the base layers (``build/pte_top_metal``), sign-off ``pte_top_metal``
+   * - partition views and constraints
+     - release 1.0's partition, ``pte_top.*.sdc``, ``pte_lane.*.sdc``
+     - the same files, byte for byte
+   * - ``ID`` and trigger count
+     - 0x5054_4501, count wraps, a clear leaves the count
+     - 0x5054_4502, count stops at 255 and is cleared with ``triggered``
+
+The base layers (``pte_top_spare``) are a layout of their own, not release 1.1's with spares
+added, so the top's GDS of release 1.3 differs from release 1.1's in every layer. Against the
+base layers, release 1.3 differs in metal and vias only, and those are the masks that a later
+metal fix costs.
+
+Spare cells are found by name. Every spare is a top-level instance ``spare_g<N>_<role>``, where
+``N`` numbers the group (0 to 73) and ``role`` is one of ``inv``, ``buf``, ``nand2_a``,
+``nand2_b``, ``nor2_a``, ``nor2_b``, ``aoi21``, ``oai21``, ``ao22``, ``sdfh`` and ``tielo``. A
+free spare has every input on its group's tie net ``spare_g<N>_lo`` and its output open.
+``python3 scripts/check_spares.py --def DEF`` lists the groups, their places and the spares in
+use, and ``doc/images/pte_top_metal.png`` marks the groups (yellow) and the spares that release
+1.3 uses (white). The groups lie in the band and the channels, where the top's registers are.
+
+- A later metal-only fix must lie in the top. The partitions hold no spares.
+- A fix that needs a register has the ``sdfh`` of a group. Its clock must be taken from a leaf
+  of the ``core_clk`` tree in metal, and it joins no chain, so the fix's own scan coverage is
+  lost.
+- Gate-level simulation and equivalence at chip level must take the spare cells in the top's
+  netlist as they are. Free spares have constant inputs and drive nothing.
+
 Known limitations
 -----------------
 

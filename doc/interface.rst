@@ -480,8 +480,8 @@ rule and gave the block a new ``ID``, so that software can tell the two rules ap
      - ``triggered`` is cleared and the count is kept
      - ``triggered`` and the count are cleared
    * - write of 1 to bit 16 with a trigger in its cycle
-     - the trigger wins: ``triggered`` stays 1 and the count goes up by one
-     - ``triggered`` stays 1 and the count becomes 1
+     - the trigger wins: ``triggered`` is 1 and the count goes up by one
+     - ``triggered`` is 1 and the count is 1
    * - ``core_rst_n``
      - ``triggered`` and the count are cleared
      - ``triggered`` and the count are cleared
@@ -684,8 +684,8 @@ Contention
    * - ``run`` cleared while a table access waits
      - cannot happen, since the slave serves one access at a time
    * - write of 1 to ``MATCH_STATUS`` bit 16 and a trigger in the same cycle
-     - ``triggered`` stays 1. The count becomes 1 in release 1.3 and goes up by one in earlier
-       releases (see Trigger status by release).
+     - ``triggered`` is 1 after it, also where it was 0. The count is 1 in release 1.3 and goes up
+       by one in earlier releases (see Trigger status by release).
    * - configuration write and a running pattern compare
      - the write applies from the next delivered symbol (see Lane registers)
    * - ``LANE_ENABLE`` change and traffic

@@ -1,6 +1,45 @@
 Sloop-PTE release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 gives the 1.125 GHz block spare cells in its top's base layers and uses them once,
+for a change of the trigger count, as a metal-only ECO. The 1.2 GHz grade and releases 1.0 and
+1.1 keep their function and ``ID`` and are rebuilt and signed off again by the same ``make
+signoff``.
+
+- Function. The ``MATCH_STATUS`` trigger count stops at 255 in place of wrapping. A write of 1
+  to bit 16 clears the count together with ``triggered``, and a trigger in the cycle of that
+  write counts as the first of the new count (count 1, ``triggered`` 1 after it). ``ID`` reads
+  0x5054_4502, so that software can tell the two count rules apart. The Sloop-PTE interface,
+  section Trigger status by release, gives both behaviours by release.
+- Sources. The change is one patch, ``eco/metal/match_status.patch`` (RTL, reference model,
+  benches and the change's own test), kept out of ``eco/`` and applied by ``make metal-src`` to
+  a copy of release 1.1's copy with the model (``build/metal/src``). ``make eco-src`` and every
+  build from it keep release 1.1's function.
+- Base layers. ``pte_top_spare`` is the top built anew at 888 ps from release 1.1's function on
+  release 1.0's partition, with 74 groups of 11 spare cells (814, 2.07% of the top's own
+  cells) spread with the density of the registers, every register within 40 um of a complete
+  group (``make -f flow/flow.mk final LEVEL=pte_top GRADE=spare``, settings in
+  ``flow/pte_top/grade_spare.mk``). The specification, section Spare cells and metal-only
+  changes, derives the count, mix and spacing.
+- Metal ECO. ``pte_top_metal`` rewires spare cells on the base layers' routed database
+  (``make -f flow/metal.mk``): no cell is added, removed, moved or resized, and only metal and
+  via shapes change. ``scripts/metal_layers.py`` lists the changed shapes per layer.
+- Sign-off. ``signoff/pte_top_spare.toml`` freezes release 1.1's ports, pins, pin order and
+  outline, and ``signoff/pte_top_metal.toml`` freezes the base layers, ports, pins, pin order
+  and outline against ``pte_top_spare``. Both include the locked ``pte_top.limits.toml`` and set
+  release 1.1's ECO goals.
+- Own checks. ``scripts/check_spares.py`` counts the groups and their mix and fails a register
+  with no complete group within 40 um. The chain and floorplan checks leave a spare flop out
+  only while its inputs sit on its group's tie net, and the clock checks leave spares out by
+  their prefix. ``make signoff`` runs every own script on both tops, and the change's own
+  test on the ECO's routed netlist.
+- Hand-off. ``make views`` writes release 1.3's package to ``build/handoff_1_3``, beside
+  release 1.1's and the 1.2 GHz grade's. A later metal-only fix must lie in the top, since the
+  partition has no spares.
+
 Release 1.2
 -----------
 

@@ -1191,3 +1191,147 @@ plan, 1.2 GHz grade, the clock tables).
    * - power on the workload, top, TT
      - 101.2 mW
      - 105.7 mW
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3's top keeps spare cells in its base layers, so that a logic fix after tape-out
+costs metal and via masks only. The base layers (``pte_top_spare``) implement release 1.1's
+function at 888 ps on release 1.0's partition layout, with the outline, ports, pins and pin
+order of release 1.1's top. The partition holds no spares, so a metal-only fix must lie in the
+top. Release 1.3 uses the spares once, for the trigger count change in the Sloop-PTE interface,
+section Trigger status by release, as a metal-only ECO (``pte_top_metal``).
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same eleven RVT cells, named ``spare_g<N>_<role>``. RVT keeps the
+leakage of cells that do nothing low, and every cell of a group is free to change its Vt class
+in a later full mask set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - use in a fix
+   * - ``inv``
+     - INVx2
+     - polarity, and the select inverter of a mux
+   * - ``buf``
+     - BUFx2
+     - drive, or splitting a net that a fix loads
+   * - ``nand2_a``, ``nand2_b``
+     - NAND2x1
+     - two-input logic (two per group, since most fixes are gates of two inputs)
+   * - ``nor2_a``, ``nor2_b``
+     - NOR2x1
+     - two-input logic
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - and-or terms, and a NOR2 or NAND2 with one input held low
+   * - ``ao22``
+     - AO22x1
+     - a 2:1 mux with the inverter (the library has no mux cell), and a correction of a
+       register's next state in one gate
+   * - ``sdfh``
+     - SDFHx1
+     - a spare register (the library's only scan flop)
+   * - ``tielo``
+     - TIELOx1
+     - holds every input of the group low
+
+Each input of a group is tied to its ``tielo`` cell's net, ``spare_g<N>_lo``, and every output
+is open. The spare flop's clock pin is on that net too, so it is no clock sink, joins no chain
+and gets no tree. The chain list and the floorplan check leave a spare flop out only while its
+CLK, D, SE and SI are all on its group's ``spare_g<N>_lo``, so a spare flop that a fix puts to
+use counts as a design flop and must join a chain. The clock trunk script and the clock report
+leave cells named ``spare_`` at the top level out by that name. Each rule has its reason beside
+it. Every gate of a group is marked don't-touch, so that repair leaves it
+alone. The spare flop is not, because the tree builder stops on a don't-touch flop.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The share is about 2% of the top's own cells, the cells of the top that are not fill, decap,
+tap or macros. Release 1.1's routed top holds about 40,400, so 2% is 808 cells, or 73 groups
+of 11. The placement below starts from 72 groups and adds groups for reach, which gave 74
+groups and 814 cells. Groups are placed with the density of the registers:
+
+- after global placement, and after the chains are stitched, 72 sites are found by k-means over
+  the registers' places, and each site moves to the register nearest to it, which lies in the
+  standard cell area and never on a macro;
+- sites are added at the register farthest from any site until every register lies within
+  32 um of one (two were added in the release run);
+- a group's cells stand in two columns of six rows around the site, 2.7 um wide, so that a
+  group also fits the channels beside the memories, and a group whose site lies in the
+  matcher's fence joins the fence.
+
+The reach is 40 um (Manhattan, cell centre to the nearest cell of each required role). The
+32 um for the site leaves 8 um for the group's own size and for legalization.
+
+A spare 40 um away adds about 80 um of wire to the net that it breaks into, or 14 fF at the
+flow's 0.17 fF/um. At the slow corner an AO22x1 takes about 110 ps into that load (101 ps at
+11.5 fF and 175 ps at 23 fF in the kit's tables), so a fix of one gate needs about 120 ps of
+setup slack on its path, and one of four spare levels about 400 ps. Nothing on the path can be
+resized in metal. The base layers are therefore repaired to 60 ps of setup margin in placement
+and after the tree, and to 40 ps on the routed database (``flow/pte_top/grade_spare.mk``).
+That left +55.6 ps on the worst path at sign-off (func, SS), and 208 of the 10,553 endpoints
+in functional mode below 120 ps (none in shift mode). A fix whose new logic lands on one of
+those 208 endpoints must find its slack elsewhere, such as a correction taken from an earlier
+net, or needs a full mask set.
+
+Cell counts
+~~~~~~~~~~~
+
+Spares count apart from the design's cells. The requirements' cell estimate is compared with
+the counts without them, and the limits' cell ceiling holds with them in.
+
+.. list-table:: Base layers (``pte_top_spare``), placed cells without fill, decap and tap cells
+   :header-rows: 1
+
+   * - item
+     - without spares
+     - spares
+     - with spares
+   * - top
+     - 39,341
+     - 814 (74 groups)
+     - 40,155
+   * - eight partitions
+     - 113,288
+     - none
+     - 113,288
+   * - block
+     - 152,629
+     - 814
+     - 153,443
+
+The top's own cells are 18,631 named by synthesis and 20,710 added by layout (clock tree,
+hold and repair buffers). The spares are 2.07% of the top's own cells and 0.53% of the
+block's.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``flow/metal.mk`` runs the ECO on the routed database of the base layers. It synthesizes the
+changed RTL with the base layers' script, for sign-off's equivalence check and for the search
+of the changed logic. ``flow/metal_patch.py`` then pairs the registers of both netlists by name
+and simulates both on the same random register states and inputs, with address words weighted
+to the register map. Registers whose next state differs are the changed logic. For each, it
+takes the smaller of two forms:
+
+- a correction of the routed next state O, (O & B) | (C & D) in one AO22, with B, C and D
+  products of routed nets found by their values, the latest of them (by cell levels) on its
+  own pin;
+- the new netlist's logic, cut wherever a net carries the values of a routed net.
+
+The patch is mapped onto the spares' functions, checked on a second and a third set of random
+vectors, and each gate takes the nearest free spare. A patch net with more than four loads, or
+a routed net that gains more than two, is split by a copy of its driver or by a spare buffer.
+``flow/metal_eco.tcl`` then rewires the spares on the routed database and routes the touched
+nets again. It adds, removes, moves and resizes no cell and keeps the fill, and sign-off's
+frozen check holds ``base_layers``, ports, pins, pin order and outline against the base
+layers' DEF. The router also moves some wires of nets that were not touched, so more nets
+change than the patch touches. The run record Release 1.3, metal-only ECO, lists the spares
+used and the shapes changed on each layer.
