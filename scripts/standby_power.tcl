@@ -124,10 +124,14 @@ foreach clock [all_clocks] {
 # The top's core_clk cells are told apart by the regional gate that they hang on: a lane's gate
 # (its band), the matcher gate, or none (the trunk with the gates themselves, and the ungated
 # flops). The search follows the clock from each gate's output down to the registers.
+# A copy of a lane's gate at another lane's tap clocks part of that lane's band too.
 set region [dict create]
 set gates [list u_match_gate.u_icg matcher]
 foreach lane $lanes {
   lappend gates u_lane_gate$lane.u_icg band$lane
+  foreach copy [get_cells -quiet core_clk_band${lane}_gate_at*] {
+    lappend gates [get_full_name $copy] band$lane
+  }
 }
 foreach {gate name} $gates {
   set output [get_pins -quiet $gate/GCLK]
