@@ -75,3 +75,33 @@ pte_top_eco,setup_slack_ns,0.014257
 pte_top_eco,synth_cells,18321
 pte_top_eco,timed_endpoints,21382
 pte_top_eco,wire_length_um,388929
+pte_top_metal,bench_lane_rate_mbps,8100.4
+pte_top_metal,cell_area_um2,4806.82
+pte_top_metal,core_area_um2,69402
+pte_top_metal,die_area_um2,71033.8
+pte_top_metal,die_aspect_ratio,5.91133
+pte_top_metal,excepted_endpoints,316
+pte_top_metal,exceptions,22
+pte_top_metal,hold_slack_ns,0.01308
+pte_top_metal,max_delays_ns,4.888
+pte_top_metal,period_ns,0.888
+pte_top_metal,power_mw,101.111
+pte_top_metal,setup_slack_ns,0.051775
+pte_top_metal,synth_cells,18343
+pte_top_metal,timed_endpoints,21382
+pte_top_metal,wire_length_um,396397
+pte_top_spare,bench_lane_rate_mbps,8100.4
+pte_top_spare,cell_area_um2,4806.82
+pte_top_spare,core_area_um2,69402
+pte_top_spare,die_area_um2,71033.8
+pte_top_spare,die_aspect_ratio,5.91133
+pte_top_spare,excepted_endpoints,316
+pte_top_spare,exceptions,22
+pte_top_spare,hold_slack_ns,0.018017
+pte_top_spare,max_delays_ns,4.888
+pte_top_spare,period_ns,0.888
+pte_top_spare,power_mw,101.109
+pte_top_spare,setup_slack_ns,0.055561
+pte_top_spare,synth_cells,18321
+pte_top_spare,timed_endpoints,21382
+pte_top_spare,wire_length_um,394860
