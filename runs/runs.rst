@@ -312,3 +312,33 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,867 / 2,577 um2 grade
      - 64284b5
+   * - release 1.3 base layers, build 5 (``release_1_3_base``)
+     - pte_top_spare
+     - sign-off; clock report failed band and matcher skew and shift insertion
+     - +20.3 (flow), +1.9 (sign-off)
+     - 0
+     - +11.7
+     - 0
+     - 0
+     -
+     - f9874db and changes after it
+   * - release 1.3 base layers, build 7 (``spare_1_3``)
+     - pte_top_spare
+     - sign-off, every own script of make signoff
+     - +55.6 (sign-off), +70.0 flat
+     - 0
+     - +18.0, +15.1 flat
+     - 0
+     - 0
+     - 4,807 um2
+     - 42e97b3
+   * - release 1.3 metal ECO (``metal_1_3``)
+     - pte_top_metal
+     - sign-off, every own script of make signoff, the change's own test on the routed netlist
+     - +51.8 (sign-off), +39.0 flat
+     - 0
+     - +13.1, +15.1 flat
+     - 0
+     - 0
+     - 4,807 um2, no cell changed
+     - 42e97b3

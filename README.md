@@ -8,7 +8,52 @@ built in ASAP7 as eight hardened `pte_lane` partitions under one `pte_top`, with
 register files and one 256x128 RAM, in two speed grades of the same function, outline, pins and
 pin order: `core_clk` at 1.125 GHz (888 ps) and at 1.2 GHz (833 ps).
 
-![Routed top level, 1.2 GHz grade](doc/images/pte_top_1200.png)
+![Routed top of release 1.3 with its spare groups](doc/images/pte_top_metal.png)
+
+The picture shows the routed top of release 1.3 with a yellow box round each of its 74 spare
+groups and a white dot on each of the 37 spares that the metal-only ECO uses (drawn by
+`make -f flow/metal.mk metal-image`).
+
+**Release 1.3: spare cells and a metal-only fix of the trigger count (open).** Release 1.3
+gives the 1.125 GHz block spare cells in its top's base layers (`pte_top_spare`) and uses them
+for the `MATCH_STATUS` count change as a metal-only ECO (`pte_top_metal`); see the Sloop-PTE
+release notes, section Release 1.3, and the specification, section Spare cells and metal-only
+changes. Both tops were built from commit 42e97b3 and signed off in runs `spare_1_3` and
+`metal_1_3` (run records Release 1.3: base layers with spare cells, and Release 1.3:
+metal-only ECO), with every own script on each routed top. The release run, one `make signoff`
+of all seven configurations on a clean clone of the release commit, and `make views` of release
+1.3's package have not been run yet, so release 1.3 is not released. Release 1.2 (commit
+64284b5, run `release_1_2`) stays the signed-off release of both grades below.
+
+## Targets and results, release 1.3
+
+Figures are at SS for setup and insertion and at FF for hold unless stated. They come from runs
+`spare_1_3` (base layers) and `metal_1_3` (metal ECO) on the builds of commit 42e97b3: the
+sign-off reports of `pte_top_spare` and `pte_top_metal` and the own scripts of `make signoff`
+on each routed top. The partition is release 1.0's (release 1.1's figures below).
+
+| target | limit | base layers (`pte_top_spare`) | metal ECO (`pte_top_metal`) | check |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS at the release bars, 31 checks | PASS, 30 checks (a whole run with `--record`, not at the release bars) | `signoff` |
+| setup / hold slack, func and shift | 0 or more; aim at release 1.1's +14.3 ps | +55.6 / +18.0 ps | +51.8 / +13.1 ps | sign-off slack and goals |
+| flat setup / hold across the hierarchy | 0 or more | +70.0 / +15.1 ps | +39.0 / +15.1 ps | `scripts/flat_timing.tcl` |
+| `core_clk` insertion, func / shift | 600 ps or less | 528.0 / 579.1 ps | 528.0 / 579.1 ps | `scripts/clock_report.tcl` |
+| `core_clk` skew, block / band / partition, no useful skew | 100 / 80 / 80 ps | 73.4 / 73.4 / 13.9 ps (matcher 43.4) | 73.5 / 73.5 / 13.9 ps (matcher 43.4) | `scripts/clock_report.tcl` |
+| `lane_clk` insertion / skew | 350 / 80 ps | 239.7 / 16.7 ps | 239.7 / 16.7 ps | `scripts/clock_report.tcl` |
+| `core_clk` flops behind a gate; gate enables at SS and FF | 85% or more; met | 96.5%; 20 gates +364.2 / +24.7 ps, read gates +434.3 / +24.7 ps | 96.5%; the same within 0.1 ps | `scripts/clock_report.tcl` |
+| SLVT share, top | 25% or less | 4.9% | 4.9% | `scripts/clock_report.tcl` |
+| static IR drop, partition / top | 1.0% / 2.0% | 0.21% / 1.00% | 0.21% / 1.00% | sign-off ir |
+| trigger latency, two seeds, RTL and routed netlists | 16 plus the offset or less | at most 15 plus the offset | at most 15 plus the offset | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
+| disabled 64x64 / lanes 0 and 1 / all eight, TT | 0.20 / 35.0 / 94.9 mW | 0.129 / 33.7 / 93.8 mW | not yet measured (the step runs after the others) | `scripts/standby.sh` |
+| spares | about 2% of the top's own cells; every register within 40 um of a complete group | 74 groups of 11, 814 cells, 2.07% of 39,341; worst register 29.8 um | 37 in use; 63 free complete groups, worst register 37.3 um from one | `scripts/check_spares.py` |
+| metal ECO | no cell added, removed, moved or resized; function and `ID` of release 1.3 | | 0 / 0 / 0 / 0; 134 nets rerouted, M1 to M7 changed (13 masks); equivalence to the changed RTL; own test on the routed netlist PASS | sign-off frozen, equiv and rtl; `scripts/metal_layers.py`; `make metal-test` |
+| equivalence, scan shift, four-state | pass | equal to release 1.1's RTL; 27 chains, 74 spare flops off the chains; pass | equal to the changed RTL; 27 chains; pass | sign-off equiv and rtl, `tools/scanshift.mk`, `tools/fourstate.mk` |
+| mutants, top | 85% and 70% | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | sign-off mutants |
+| power on the workload, TT | none set | 101.1 mW | 101.1 mW | sign-off power |
+
+Cell counts leave the spares out where the requirements' estimate is compared: the base layers
+hold 152,629 placed cells without fill, decap and tap cells (39,341 at the top), and 153,443
+with the 814 spares.
 
 **Release 1.2, commit 64284b5: both grades signed off at the release bars.** Release 1.2
 adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
@@ -108,20 +153,20 @@ are estimates. Nothing stands open in `tb/pending`.
 | `doc/` | specification, interface, design review and integration notes |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbenches of the top and of the partition (`tb/lane/`), four-state and scan benches; `tb/pending` lists open items |
-| `eco/` | the release 1.1 ECO's RTL and test patch, which `make eco-src` applies to a copy in `build/eco/src` |
+| `eco/` | the release 1.1 ECO's RTL and test patch, which `make eco-src` applies to a copy in `build/eco/src`, and release 1.3's change in `eco/metal/`, which `make metal-src` applies to a copy of that copy in `build/metal/src` |
 | `constraints/` | SDC of each level in the `func` and `shift` modes, with the `core_clk` period as a parameter, and the 1.2 GHz grade's files that set it |
-| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings; the ECO stage (`eco.mk`, `eco.tcl`) |
+| `flow/` | floorplan, grid, scan, placement, clock tree and routing scripts and settings; the ECO stage (`eco.mk`, `eco.tcl`); the spare groups (`pte_top/spares.tcl`, `spare_sites.py`) and the metal-only ECO stage (`metal.mk`, `metal_patch.py`, `metal_eco.tcl`) |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configurations of both levels, of the ECO and of the 1.2 GHz grade, and the specification's limits |
-| `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing, GDS merge; the hand-off manifest |
+| `signoff/` | sign-off configurations of both levels, of the ECO, of the 1.2 GHz grade and of release 1.3's base layers and metal ECO, and the specification's limits |
+| `scripts/` | own checks: floorplan and scan targets, clock report, lane_word pin timing, GDS merge, spare groups (`check_spares.py`), masks of a metal ECO (`metal_layers.py`); the hand-off manifest |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off, and OpenROAD-flow-scripts
-with the ASAP7 platform, OpenROAD, Verilator and Python 3.11 with pytest. The tools that run
-synthesis, place and route, simulation and equivalence, with their versions, are listed in
-`tools/README.rst`.
+with the ASAP7 platform, OpenROAD, Yosys, KLayout's Python module, Verilator and Python 3.11
+with pytest and NumPy. The tools that run synthesis, place and route, simulation and
+equivalence, with their versions, are listed in `tools/README.rst`.
 
 ## Use
 
@@ -135,13 +180,17 @@ make clock-plan              # the clock plan's routed tables, from both levels'
 make latency                 # trigger latency probe
 make latency-gates           # the probe on both routed netlists
 make standby                 # routed top's power with two lanes enabled against eight
-make record                  # the sign-off figures of both levels, the ECO and the 1.2 GHz grade into runs/signoff.csv
+make record                  # the sign-off figures of both levels, the ECO, the 1.2 GHz grade and release 1.3's tops into runs/signoff.csv
 make -f flow/eco.mk          # the ECO on release 1.0's routed top, in build/pte_top_eco
 make eco-test                # the ECO's own test on its RTL, release 1.0's and a fault
 make cases                   # regenerate the bench cases from the reference model
 make -f flow/flow.mk final LEVEL=pte_top GRADE=1200   # the 1.2 GHz grade's top, in build/pte_top_1200
-make signoff                 # both levels, the ECO's top and the 1.2 GHz grade's top from this checkout to GDS, sign-off and own scripts
-make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest of each grade, in build/handoff and build/handoff_1200
+make -f flow/flow.mk final LEVEL=pte_top GRADE=spare  # release 1.3's base layers with spare cells, in build/pte_top_spare
+make -f flow/metal.mk        # release 1.3's metal-only ECO on them, in build/pte_top_metal
+make metal-test              # release 1.3's own test on its RTL, release 1.1's and two faults (TOP_NETLIST=... adds a netlist)
+python3 scripts/check_spares.py --def build/pte_top_metal/final.def   # spare groups, their reach and the spares in use
+make signoff                 # both levels, the ECO's top, the 1.2 GHz grade's top and release 1.3's two tops from this checkout to GDS, sign-off and own scripts
+make views                   # hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and manifest of release 1.1, the 1.2 GHz grade and release 1.3, in build/handoff, build/handoff_1200 and build/handoff_1_3
 make views VIEWS_TOP=pte_top # the same with Release 1.0's top in place of the ECO's
 ```
 
@@ -151,5 +200,7 @@ runs sign-off's lock, design, bench, coverage and mutants checks at both levels,
 takes the partition through placement,
 proves the placed netlist equal to the RTL, holds the placement to the floorplan and scan targets,
 runs sign-off's early checks at both levels, runs the ECO's own test and the locked bench on
-the ECO's RTL, and runs the 1.2 GHz grade's lock and design checks at both levels. It ends with a line `N passed, N failed`. Each
+the ECO's RTL, runs the 1.2 GHz grade's lock and design checks at both levels, tests the spare
+check and the metal ECO's scripts on generated netlists and DEFs, and runs release 1.3's own
+test on its RTL, release 1.1's and two faults. It ends with a line `N passed, N failed`. Each
 level is judged by its own testbench alone, as a release judges it.
