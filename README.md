@@ -25,6 +25,22 @@ of all seven configurations on a clean clone of the release commit, and `make vi
 1.3's package have not been run yet, so release 1.3 is not released. Release 1.2 (commit
 64284b5, run `release_1_2`) stays the signed-off release of both grades below.
 
+**Release 1.2, commit 64284b5: both grades signed off at the release bars.** Release 1.2
+adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
+function with a top built anew at 833 ps on release 1.0's partition (see the specification,
+section Speed grades, and the Sloop-PTE release notes). On a clean clone of 64284b5 beside the
+working checkout, `make signoff` (run `release_1_2`, run record Release 1.2, 171 minutes)
+rebuilt release 1.0, the 1.1 ECO and the grade. All five configurations, `pte_lane`,
+`pte_top`, `pte_top_eco`, `pte_lane_1200` and `pte_top_1200`, gave SIGNOFF PASS at the release
+bars with the locked limits compared, and every own script passed on each top: 38 of 38 steps.
+`make views` then built both hand-off packages from that run (VIEWS PASS, 14 files for the
+1.125 GHz grade and 18 for the 1.2 GHz grade, tree clean at 64284b5). Release 1.1 (commit
+19db514, the 1.125 GHz grade) and release 1.0 (f74c4b6) stay as released; their layouts were
+rebuilt by the same run. The 1.2 GHz grade holds 153,701 placed cells without fill, decap and
+tap cells (14,161 in each partition, 40,413 at the top, against 39,236 at release 1.1's top by
+the same count), against the 192,000 of the first plan, because the partition came out at half
+its planned size.
+
 ## Targets and results, release 1.3
 
 Figures are at SS for setup and insertion and at FF for hold unless stated. They come from runs
@@ -54,22 +70,6 @@ on each routed top. The partition is release 1.0's (release 1.1's figures below)
 Cell counts leave the spares out where the requirements' estimate is compared: the base layers
 hold 152,629 placed cells without fill, decap and tap cells (39,341 at the top), and 153,443
 with the 814 spares.
-
-**Release 1.2, commit 64284b5: both grades signed off at the release bars.** Release 1.2
-adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
-function with a top built anew at 833 ps on release 1.0's partition (see the specification,
-section Speed grades, and the Sloop-PTE release notes). On a clean clone of 64284b5 beside the
-working checkout, `make signoff` (run `release_1_2`, run record Release 1.2, 171 minutes)
-rebuilt release 1.0, the 1.1 ECO and the grade. All five configurations, `pte_lane`,
-`pte_top`, `pte_top_eco`, `pte_lane_1200` and `pte_top_1200`, gave SIGNOFF PASS at the release
-bars with the locked limits compared, and every own script passed on each top: 38 of 38 steps.
-`make views` then built both hand-off packages from that run (VIEWS PASS, 14 files for the
-1.125 GHz grade and 18 for the 1.2 GHz grade, tree clean at 64284b5). Release 1.1 (commit
-19db514, the 1.125 GHz grade) and release 1.0 (f74c4b6) stay as released; their layouts were
-rebuilt by the same run. The 1.2 GHz grade holds 153,701 placed cells without fill, decap and
-tap cells (14,161 in each partition, 40,413 at the top, against 39,236 at release 1.1's top by
-the same count), against the 192,000 of the first plan, because the partition came out at half
-its planned size.
 
 ## Targets and results, 1.2 GHz grade
 
