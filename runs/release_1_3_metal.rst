@@ -169,6 +169,7 @@ other endpoint lost more than a few ps.
    flat: func SS setup +39.0 ps, hold +19.1 ps; FF hold +15.1 ps
    metal-test: PASS, seeds 1 2 on the patched RTL, release 1.1 and both faults and the netlist
    ir: 1.00%; power 101.1 mW at TT on the workload; mutants 27 of 30 and 17 of 20
+   STANDBY PASS: each disabled lane's 64x64 0.129 mW, lanes 0 and 1 33.7 mW, all eight 93.8 mW
    views-metal: VIEWS PASS, 14 files in build/handoff_1_3; the GDS merge places pte_lane 8 times
 
 The metal ECO's sign-off was one whole run with ``--record``, which wrote its figures to

@@ -60,7 +60,7 @@ on each routed top. The partition is release 1.0's (release 1.1's figures below)
 | SLVT share, top | 25% or less | 4.9% | 4.9% | `scripts/clock_report.tcl` |
 | static IR drop, partition / top | 1.0% / 2.0% | 0.21% / 1.00% | 0.21% / 1.00% | sign-off ir |
 | trigger latency, two seeds, RTL and routed netlists | 16 plus the offset or less | at most 15 plus the offset | at most 15 plus the offset | `scripts/trigger_latency.sh`, `scripts/latency_gates.sh` |
-| disabled 64x64 / lanes 0 and 1 / all eight, TT | 0.20 / 35.0 / 94.9 mW | 0.129 / 33.7 / 93.8 mW | not yet measured (the step runs after the others) | `scripts/standby.sh` |
+| disabled 64x64 / lanes 0 and 1 / all eight, TT | 0.20 / 35.0 / 94.9 mW | 0.129 / 33.7 / 93.8 mW | 0.129 / 33.7 / 93.8 mW | `scripts/standby.sh` |
 | spares | about 2% of the top's own cells; every register within 40 um of a complete group | 74 groups of 11, 814 cells, 2.07% of 39,341; worst register 29.8 um | 37 in use; 63 free complete groups, worst register 37.3 um from one | `scripts/check_spares.py` |
 | metal ECO | no cell added, removed, moved or resized; function and `ID` of release 1.3 | | 0 / 0 / 0 / 0; 134 nets rerouted, M1 to M7 changed (13 masks); equivalence to the changed RTL; own test on the routed netlist PASS | sign-off frozen, equiv and rtl; `scripts/metal_layers.py`; `make metal-test` |
 | equivalence, scan shift, four-state | pass | equal to release 1.1's RTL; 27 chains, 74 spare flops off the chains; pass | equal to the changed RTL; 27 chains; pass | sign-off equiv and rtl, `tools/scanshift.mk`, `tools/fourstate.mk` |
