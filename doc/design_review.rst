@@ -550,9 +550,12 @@ named by their ``+test`` name. The status column gives the result of the runs na
        and the search wrote a patch that missed it. Only sign-off's equivalence would catch it.
      - minor
      - The search compares every clock gate enable and macro and partition input pin and fails
-       where they differ, and weights input words like register words. A decode of an
-       arbitrary 16-bit constant is still rarely met; sign-off's equivalence stands behind it.
-     - ``tests/metal`` (clock gate enable, macro input, renamed macro, input word decode)
+       where they differ, and weights input words like register words. It then proves its
+       patch against the changed netlist, and a failed proof's counterexample joins the
+       vectors for another round. A change that no vector reaches at all is still not found,
+       and sign-off's equivalence stands behind that.
+     - ``tests/metal`` (clock gate enable, macro input, renamed macro, input word decode, a
+       rule met by no vector mended by the proof)
      - passed (``make ci-metal-scripts``)
    * - P2
      - The specification's setup margin argument did not hold: an AO22x1 at the slow corner takes
