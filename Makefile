@@ -24,6 +24,7 @@ METAL_PATCH := eco/metal/match_status.patch
 	so-spare-standby so-metal-build so-metal so-metal-clocks so-metal-lane-word so-metal-scan so-metal-flat \
 	so-metal-triage so-metal-spares so-metal-test so-metal-fourstate so-metal-latency so-metal-latency-gates \
 	so-metal-standby
+.PHONY: signoff-base-chain signoff-eco-chain
 .PHONY: signoff-first-steps signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
 	signoff-simulation-steps signoff-grade-simulation-steps
 .PHONY: record-grade signoff-grade-steps so-grade-build so-grade-lane so-grade so-grade-clocks \
@@ -135,16 +136,21 @@ SIGNOFF_STEPS := so-build-lane so-build-top so-lane so-top so-clocks-lane so-clo
 # partition's clock figures that each top's report reads and the patched RTL. The partition's
 # sign-off at 888 ps runs before the chains too: the sign-off of release 1.0's top and of the
 # ECO's both read its report for their levels check and for the partition's power, and a
-# sign-off run empties its folder when it starts. Five chains then run side by side: each top's
-# sign-off with the checks that read its reports, and the simulations, which read only the
-# builds, in two chains. The machine has 15 cores, so a sign-off run takes 4 of them and the
-# flat timing's four sessions two threads each.
+# sign-off run empties its folder when it starts. Seven chains then run side by side: three of
+# top sign-offs, each with the checks that read its reports (release 1.0's top and then release
+# 1.3's base layers; the ECO's top and then release 1.3's metal ECO; the grade), and the
+# simulations, which read only the builds, in four. The machine has 15 cores and 48 GiB, so a
+# sign-off run takes 4 cores and the flat timing's four sessions two threads each. No more than
+# three top sign-offs run at once: each holds about 5.5 GB in its main process and more in its
+# workers, and with all five side by side, and the simulations and flat timing beside them,
+# memory ran out and one of them was killed (run record Release 1.3: make signoff with all
+# seven configurations, section Memory).
 SIGNOFF_FIRST := so-build-lane so-build-top so-eco-build so-grade-build so-spare-build so-metal-build \
 	so-clocks-lane so-eco-src so-metal-src so-lane
 SIMULATIONS := %-fourstate %-latency %-latency-gates %-standby %-test
-SIGNOFF_CHAINS := signoff-timing-steps signoff-eco-timing-steps signoff-grade-timing-steps \
-	signoff-spare-timing-steps signoff-metal-timing-steps signoff-simulation-steps \
-	signoff-grade-simulation-steps signoff-spare-simulation-steps signoff-metal-simulation-steps
+SIGNOFF_CHAINS := signoff-base-chain signoff-eco-chain signoff-grade-timing-steps \
+	signoff-simulation-steps signoff-grade-simulation-steps signoff-spare-simulation-steps \
+	signoff-metal-simulation-steps
 comma := ,
 space := $(subst ,, )
 
@@ -190,6 +196,13 @@ signoff-spare-simulation-steps:
 
 signoff-metal-simulation-steps:
 	@echo $(filter $(SIMULATIONS),$(SIGNOFF_METAL_STEPS))
+
+# The chains that make signoff runs side by side, each a list of the lists above in order.
+signoff-base-chain:
+	@$(MAKE) -s signoff-timing-steps signoff-spare-timing-steps | tr '\n' ' '
+
+signoff-eco-chain:
+	@$(MAKE) -s signoff-eco-timing-steps signoff-metal-timing-steps | tr '\n' ' '
 
 so-build-lane:
 	$(MAKE) -f flow/flow.mk final abstract LEVEL=pte_lane
