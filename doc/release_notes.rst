@@ -39,6 +39,14 @@ signoff``.
 - Hand-off. ``make views`` writes release 1.3's package to ``build/handoff_1_3``, beside
   release 1.1's and the 1.2 GHz grade's. A later metal-only fix must lie in the top, since the
   partition has no spares.
+- Status. ``make signoff`` on a clean clone of a468670 (run ``release_1_3``) gave SIGNOFF PASS
+  at the release bars for ``pte_lane``, ``pte_top``, ``pte_top_eco``, ``pte_lane_1200``,
+  ``pte_top_spare`` and ``pte_top_metal``, with every own script passing on each top. The
+  sign-off of ``pte_top_1200`` in that run was killed when the machine's memory ran out. Run
+  again alone in the same clone on the same builds, it gave SIGNOFF PASS at the release bars, so
+  all seven configurations pass on a468670, but not in one run. Release 1.3 is released once one
+  ``make signoff`` run passes all seven configurations; ``make signoff`` now runs no more than
+  three top sign-offs at once.
 
 Release 1.2
 -----------

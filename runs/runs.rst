@@ -342,3 +342,16 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,807 um2, no cell changed
      - 42e97b3
+   * - make signoff with all seven configurations on a clean clone (``release_1_3``)
+     - all seven configurations
+     - sign-off at the release bars: SIGNOFF PASS for six, ``pte_top_1200`` killed when memory
+       ran out (run again alone, see the run record); every own script on each top; 62 of 64
+       steps; make views and make record
+     - +55.6 base layers, +51.8 metal ECO, +14.3 ECO top, +14.0 release 1.0 top, +161.3
+       partition (sign-off)
+     - 0
+     - +18.0 base layers, +13.1 metal ECO, +19.2 ECO, +19.0 / +17.9 release 1.0
+     - 0
+     - 0
+     - 4,807 um2 base layers and metal ECO
+     - a468670

@@ -14,16 +14,24 @@ The picture shows the routed top of release 1.3 with a yellow box round each of 
 groups and a white dot on each of the 37 spares that the metal-only ECO uses (drawn by
 `make -f flow/metal.mk metal-image`).
 
-**Release 1.3: spare cells and a metal-only fix of the trigger count (open).** Release 1.3
-gives the 1.125 GHz block spare cells in its top's base layers (`pte_top_spare`) and uses them
-for the `MATCH_STATUS` count change as a metal-only ECO (`pte_top_metal`); see the Sloop-PTE
-release notes, section Release 1.3, and the specification, section Spare cells and metal-only
-changes. Both tops were built from commit 42e97b3 and signed off in runs `spare_1_3` and
-`metal_1_3` (run records Release 1.3: base layers with spare cells, and Release 1.3:
-metal-only ECO), with every own script on each routed top. The release run, one `make signoff`
-of all seven configurations on a clean clone of the release commit, and `make views` of release
-1.3's package have not been run yet, so release 1.3 is not released. Release 1.2 (commit
-64284b5, run `release_1_2`) stays the signed-off release of both grades below.
+**Release 1.3: spare cells and a metal-only fix of the trigger count (release run incomplete).**
+Release 1.3 gives the 1.125 GHz block spare cells in its top's base layers (`pte_top_spare`) and
+uses them for the `MATCH_STATUS` count change as a metal-only ECO (`pte_top_metal`); see the
+Sloop-PTE release notes, section Release 1.3, and the specification, section Spare cells and
+metal-only changes. `make signoff` on a clean clone of a468670 (run `release_1_3`, run record
+Release 1.3: make signoff with all seven configurations, 242 minutes) rebuilt all seven
+configurations and passed 62 of 64 steps: `pte_lane`, `pte_top`, `pte_top_eco`, `pte_lane_1200`,
+`pte_top_spare` and `pte_top_metal` gave SIGNOFF PASS at the release bars with the locked limits
+compared, and every own script passed on each top. The sign-off of `pte_top_1200` was killed
+when the machine's memory ran out, with five top sign-offs side by side, and the grade's triage
+then had no report. Run again alone in the same clone on the same builds, the grade's sign-off
+gave SIGNOFF PASS at the release bars (31 checks, setup +8.3 ps) and its triage passed, so all
+seven configurations pass on a468670, but not in one run. `make views` on that run gave VIEWS
+PASS for release 1.3's package (14 files in `build/handoff_1_3`), release 1.1's (14) and the
+grade's (18). Release 1.3 is not released until one `make signoff` run passes all seven
+configurations; `make signoff` now runs no more than three top sign-offs at once (59afa8f), and
+that has not yet been run. Release 1.2 (commit 64284b5, run `release_1_2`) stays the signed-off
+release of both grades below.
 
 **Release 1.2, commit 64284b5: both grades signed off at the release bars.** Release 1.2
 adds the 1.2 GHz grade (configurations `pte_lane_1200` and `pte_top_1200`): release 1.1's
@@ -43,14 +51,16 @@ its planned size.
 
 ## Targets and results, release 1.3
 
-Figures are at SS for setup and insertion and at FF for hold unless stated. They come from runs
-`spare_1_3` (base layers) and `metal_1_3` (metal ECO) on the builds of commit 42e97b3: the
-sign-off reports of `pte_top_spare` and `pte_top_metal` and the own scripts of `make signoff`
-on each routed top. The partition is release 1.0's (release 1.1's figures below).
+Figures are at SS for setup and insertion and at FF for hold unless stated. They come from run
+`release_1_3` (`make signoff` on a clean clone of a468670, run record Release 1.3: make signoff
+with all seven configurations): the sign-off reports of `pte_top_spare` and `pte_top_metal` at
+the release bars and the own scripts of `make signoff` on each routed top. The layouts equal
+those of the development runs `spare_1_3` and `metal_1_3` byte for byte. The partition is
+release 1.0's (release 1.1's figures below).
 
 | target | limit | base layers (`pte_top_spare`) | metal ECO (`pte_top_metal`) | check |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS at the release bars, 31 checks | PASS, 30 checks (a whole run with `--record`, not at the release bars) | `signoff` |
+| sign-off | SIGNOFF PASS | PASS at the release bars, 31 checks | PASS at the release bars, 31 checks | `signoff` |
 | setup / hold slack, func and shift | 0 or more; aim at release 1.1's +14.3 ps | +55.6 / +18.0 ps | +51.8 / +13.1 ps | sign-off slack and goals |
 | flat setup / hold across the hierarchy | 0 or more | +70.0 / +15.1 ps | +39.0 / +15.1 ps | `scripts/flat_timing.tcl` |
 | `core_clk` insertion, func / shift | 600 ps or less | 528.0 / 579.1 ps | 528.0 / 579.1 ps | `scripts/clock_report.tcl` |
@@ -74,8 +84,10 @@ with the 814 spares.
 ## Targets and results, 1.2 GHz grade
 
 Figures are at the slow corner (SS) for setup and insertion and at the fast corner (FF) for hold,
-unless stated. All come from run `release_1_2` on 64284b5: the sign-off reports of
-`pte_top_1200` and `pte_lane_1200` and the own scripts' reports of the grade's top.
+unless stated. They come from run `release_1_3` on a468670: the sign-off reports of
+`pte_lane_1200` and of `pte_top_1200` (the latter from its sign-off run again alone in the same
+clone after the run, see above) and the own scripts' reports of the grade's top. Every figure
+equals that of run `release_1_2` on 64284b5, whose layouts the run rebuilt byte for byte.
 
 | target | limit | result | check |
 |---|---|---|---|
