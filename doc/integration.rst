@@ -219,9 +219,10 @@ low. What each clears and its minimum length are in the Sloop-PTE interface, sec
 - At power-up all resets are asserted together and released in any order once the clocks have
   run for the minimum lengths. After ``core_rst_n`` every lane is disabled and stays in reset
   until software sets its enable.
-- An AHB-Lite access in flight when ``core_rst_n`` asserts ends with ERROR, and an access
-  while the core is in reset gets ERROR. The first access after ``core_rst_n`` rises can still
-  get ERROR. While ``hresetn`` is low ``ahb_hreadyout`` is 1 and transfers are ignored.
+- The Sloop-PTE interface, section Resets, gives how an AHB-Lite access in flight ends when
+  ``core_rst_n`` asserts. An access while the core is in reset gets ERROR, and the first access
+  after ``core_rst_n`` rises can still get ERROR. While ``hresetn`` is low ``ahb_hreadyout`` is 1
+  and transfers are ignored.
 - ``lane_rst_n`` belongs to one channel and may follow that channel's reset in the front end.
   A rate change does not need it, because a lane with a nonzero error limit drops lock on code
   errors and realigns.
@@ -458,8 +459,9 @@ Timebase
 - ``trig_state`` and ``trig_time`` change with ``trig_out`` and hold until the next trigger,
   so the timebase may sample them in the pulse's cycle or later.
 - The time from the lane pins to the elastic buffer read is not in ``trig_time``. A symbol is
-  read more than 2 and at most 4 core cycles after the ``lane_clk`` edge that captured its
-  word, and one cycle later if it is the word's second symbol.
+  read from the elastic buffer six ``lane_clk`` cycles and then more than 4 and at most 6 core
+  cycles after the ``lane_clk`` edge that captured its word at the pins, and one core cycle
+  later if it is the word's second symbol.
 
 Power and IR
 ------------
@@ -665,12 +667,8 @@ Known limitations
 -----------------
 
 The Sloop-PTE specification, section Known limitations, lists the design's own. For the chip
-they mean this:
-
-- The deskew memory may be written and read at the same address on one edge when it holds 64
-  records. A memory that replaces the kit's regfile must then return the old word.
-- Training-set triggers in DisplayPort need programmed offsets, and markers must recur at
-  least every 103 symbols. Both concern the software that sets up a trigger.
+they mean that training-set triggers in DisplayPort need programmed offsets and that markers
+must recur at least every 103 symbols. Both concern the software that sets up a trigger.
 
 The views add these:
 

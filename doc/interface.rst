@@ -14,7 +14,7 @@ Conventions
 - ``lane_word[0]`` is the earliest bit of a 20-bit word. Bits 0 to 9 of an aligned word form symbol 0,
   bits 10 to 19 symbol 1, and symbol 0 is the earlier symbol.
 - Register addresses are byte addresses. Every register is 32 bits wide, and fields not listed read 0
-  and ignore writes.
+  and ignore writes. Fields without a stated reset value reset to 0.
 - All cycle counts in this note are core cycles (``core_clk``: 0.888 ns in the 1.125 GHz grade,
   0.833 ns in the 1.2 GHz grade) unless another clock is named. Both grades have the same ports,
   registers and behaviour in core cycles. Release 1.3, which exists in the 1.125 GHz grade only,
@@ -197,10 +197,16 @@ Lane word alignment and decoding
 
 - While unlocked, the aligner searches a 39-bit window (the previous 19 bits and the current word) at
   each of 20 bit offsets for the 7-bit comma ``0011111`` or ``1100000`` in bits ``abcdeif``. That is
-  present in K28.1, K28.5 and K28.7. The first offset found (lowest offset first) is locked.
+  present in K28.1, K28.5 and K28.7. Window bit 0 is its earliest bit (bit 1 of the previous word), and
+  the offset is the window bit at which the comma starts. The first offset found (lowest offset first)
+  is locked. The window of the first word captured after a datapath reset is searched only at offset
+  19, where a comma lies wholly in that word, so the reset value never completes a comma.
 - While locked, each code error adds 1 to an error counter, and 64 symbols in a row without a code error
-  clear it. When the counter reaches ``LANE_CTRL.err_limit`` the lock is dropped and the search starts
-  again with the next word. An ``err_limit`` of 0 never drops lock.
+  clear it. The counter takes a word's two symbols in order, symbol 0 first. It saturates at 255, and
+  one word can add 2.
+- When the counter reaches ``LANE_CTRL.err_limit`` the lock is dropped. The word that reached the limit
+  is still written, the three words behind it are discarded, and the search starts again with the word
+  after them, whose window holds the last 19 bits of the third. An ``err_limit`` of 0 never drops lock.
 - Two decoders handle symbol 0 and symbol 1 of a word. The running disparity is carried from symbol 0 to
   symbol 1 and from symbol 1 to the next word's symbol 0. A code that is not in the 8b/10b table is a
   code error. A valid code of the wrong disparity is a disparity error, and the running disparity is then
@@ -211,8 +217,6 @@ Lane word alignment and decoding
 - A code error decodes as byte 00 with K clear. It is not descrambled and never counts as a training
   or marker symbol. The running disparity after it follows each sub-block's count of ones.
 - The valid K codes are K28.0 to K28.7, K23.7, K27.7, K29.7 and K30.7.
-- When lock drops, the word that reached the limit is still written, and the three words behind it in
-  the aligner are discarded. The error counter saturates at 255, and one word can add 2.
 
 Elastic buffer and SKP removal
 ------------------------------
@@ -290,7 +294,9 @@ Pattern compare
 mask (1 compares the bit). In each cycle that a symbol is delivered, slot ``p`` hits when the eight most
 recent symbols, the newest as symbol 7, equal the value in every masked bit. ``PATTERN_ENABLE`` bit
 ``p`` must be 1. Slots at or above ``NUM_PATTERNS`` never hit and their registers read 0. The history
-starts empty after reset, and a slot cannot hit before eight symbols have arrived.
+starts empty after reset, and a slot cannot hit before eight symbols have arrived. A lock drop and the
+next lock clear none of the pattern history, the DisplayPort gap count or a pending ``skp_removed``.
+These count delivered symbols only.
 
 Record
 ------
@@ -380,10 +386,11 @@ Reached through the top at ``0x1000 + 0x400*N + 4*cfg_addr`` for lane N.
      - [8:0] value, [24:16] mask, for symbol s (0 oldest) of slot p
 
 ``LANE_STATUS`` reads 0 in its lock, offset and error counter fields from the end of a datapath
-reset until the aligner first locks.
+reset until the aligner first locks. After a lock drop the error counter reads 0 and the offset keeps
+the dropped lock's value until the next lock.
 
-``LANE_CTRL`` is used in both of the lane's clock domains. Each takes its own copy only while its
-datapath is in reset, so a write while the lane runs applies at its next reset or enable. A write to a pattern
+``LANE_CTRL`` is used in both of the lane's clock domains. A write at any time reaches both together,
+at the lane's next datapath reset or enable. A write to a pattern
 register while the lane runs takes effect from the next delivered symbol, and may also apply to up to
 two symbols delivered just before it. A slot changed one symbol register at a time may hit on a mix of
 old and new symbols in between. To
@@ -414,7 +421,7 @@ Top registers
    * - 0x000C
      - ``DESKEW_CTRL``
      - RW
-     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1, reads 0), [23:8] ``timeout`` in core cycles (reset 256; 0 counts every lane as timed out; keep it below 1000, see Trigger latency)
+     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1 realigns every group, reads 0), [23:8] ``timeout`` in core cycles (reset 256; 0 counts every lane as timed out)
    * - 0x0010
      - ``DESKEW_STATUS``
      - RO / W1C
@@ -489,7 +496,7 @@ rule and gave the block a new ``ID``, so that software can tell the two rules ap
 State table
 -----------
 
-256 rows of 128 bits, one per state, in ``pte_ram256x128``.
+256 rows of 128 bits, one per state, in ``pte_ram256x128``. No reset clears the rows.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +521,8 @@ State table
      - event number (see Events)
    * - 46:45
      - ``combine``
-     - 0 any masked lane, 1 every masked lane, 2 no masked lane, 3 always
+     - 0 any masked lane, 1 every masked lane, 2 no masked lane, 3 always. With an empty ``lane_mask``,
+       combine 1 and 2 always hold and combine 0 never does.
    * - 47
      - ``trigger``
      - a match transition pulses ``trig_out``
@@ -540,6 +548,7 @@ state.
   and when it reaches ``limit`` the matcher enters ``next_expire``.
 - ``count_matches`` = 1: if the condition holds the count goes up by one, and on reaching ``limit``
   the matcher enters ``next_match``. A cycle without a match enters ``next_expire`` when ``limit`` is not 0.
+  With ``limit`` 0 the 16-bit count wraps, and the matcher enters ``next_match`` on the 65536th match.
 - A transition to the same state restarts its count.
 - A match transition from a row with ``trigger`` set pulses ``trig_out``, sets ``trig_state`` to the
   state entered and ``trig_time`` as below.
@@ -599,12 +608,12 @@ Deskew
 - Each lane's records go to its own ``pte_rf64x64``. A group's column is read when every present member
   has a record waiting. The column holds one record from each present member.
 - Alignment (``auto`` = 1) starts when a lane becomes present, on ``realign``, on a ``DESKEW_GROUP``
-  write (every group), on an overflow, and when markers disagree. Every alignment first flushes all
-  members' memories. Each member then drops records up to its next marker, and the group's column
-  starts when every present member holds a marker at the head. A member that holds its marker with more
-  than 57 records behind it drops that marker and seeks the next. When the column starts,
-  ``DESKEW_OFFSET`` of each lane is the group's largest buffered level less the lane's own (at most 48
-  for skew within the specification, saturating at 63).
+  write that changes any lane's group (every group), on an overflow, and when markers disagree. Every
+  alignment first flushes all members' memories. Each member then drops records up to its next marker,
+  and the group's column starts when every present member holds a marker at the head. A member whose
+  memory holds more than 50 records while its marker waits at the head drops that marker and seeks the
+  next. When the column starts, ``DESKEW_OFFSET`` of each lane is the group's largest buffered level
+  less the lane's own (at most 48 for skew within the specification, saturating at 63).
 - While aligned, a marker in one member's record of a column must be matched by markers in every
   member's record of that column. Otherwise the group realigns.
 - With ``auto`` = 0 each lane drops ``DESKEW_OFFSET`` records counted from the alignment's flush, and
@@ -624,12 +633,16 @@ cycles, so below one symbol per core cycle it exceeds the lane's ``DESKEW_OFFSET
 column after an alignment is read in the cycle that the last member's marker reaches the head of its
 memory, so it gets no extra wait. The completing record is the youngest record among the masked lanes
 that have one in the column. With none (combine rule 2 or 3 on an empty column), the offset is 0 and the
-time is that of a record read without waiting.
+time is that of a record read without waiting. A column that waits for a member which then leaves
+(disabled, in reset, unlocked or timed out) is read when the member leaves, and its trigger comes that
+much later. ``trig_time`` is unaffected.
 
 ``trig_time`` is the completing record's EB read cycle plus 16, rebuilt from its 10-bit ``time``, so the
 timebase's constant is exact whatever the offset. The rebuild is exact while the record is under 1024
-cycles old at the trigger, which holds while ``DESKEW_CTRL.timeout`` is below 1000. A ``TIME_CTRL.clear``
-within 1024 cycles before a trigger can give a wrapped ``trig_time``.
+cycles old at the trigger. That holds while the lanes of a group carry the same symbols, SKP sets
+included, within 48 symbols of skew, since a record then waits at most the group's skew (about 340
+cycles at 81 MHz). A ``TIME_CTRL.clear`` within 1024 cycles before a trigger can give a wrapped
+``trig_time``.
 
 Resets
 ------
@@ -647,8 +660,9 @@ that it clears are held open. On release, the clocks run before the reset ends.
      - minimum length
    * - ``core_rst_n``
      - the whole core_clk domain, every lane's datapath and configuration, and the AHB-Lite response
-       logic. An access in flight ends with a two-cycle ERROR response, and an access during reset gets
-       ERROR.
+       logic. An access whose response completes on the first two ``hclk`` edges after ``core_rst_n``
+       falls can end OKAY with the data that the core returned. Every later one ends with a two-cycle
+       ERROR response, and an access during reset gets ERROR.
      - 16 cycles of the slowest running ``lane_clk`` (198 ns at 81 MHz)
    * - ``lane_rst_n``\ N
      - lane N's datapath in both domains and its band registers in the top. Configuration is kept.

@@ -131,8 +131,11 @@ Notes on the units:
 - The training detector exists for DisplayPort TPS1, which carries neither commas nor markers.
   An unlocked lane would otherwise never show the first training state. ``rec_train`` goes to
   the matcher as event 25 without passing the deskew memory.
-- ``LANE_CTRL`` is used in the ``lane_clk`` domain without a synchronizer, which is safe
-  because it may only be written while the lane is disabled.
+- ``LANE_CTRL`` reaches the ``lane_clk`` domain without a synchronizer. The ``core_clk`` side
+  takes its copy while its datapath is in reset, and the ``lane_clk`` side copies that copy while
+  its own datapath is in reset. The core side leaves reset first, and the lane side then takes at
+  least three more copies of the steady value before it leaves reset, so both domains run one
+  setting (see the Sloop-PTE interface, section Lane registers).
 
 Top
 ---
@@ -256,11 +259,7 @@ Trigger and timestamp
   one, as for a condition met by absence, ``trig_time`` is what a record read without deskew
   wait in that column would give.
 
-The rebuild is exact while the completing record is less than 1024 cycles old at the trigger
-register. A record waits at most until its own memory fills (63 records, about 440 cycles at
-the slowest rate) or until the timeout drops the member it waits for. ``trig_time`` is
-therefore exact for a ``DESKEW_CTRL.timeout`` below 1000 cycles, and software must keep it
-there.
+The Sloop-PTE interface, section Trigger latency, gives when the rebuild is exact.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -272,9 +271,13 @@ AHB-Lite slave
 - Address, write data and direction are held in ``hclk`` registers while the request is
   outstanding. Only the core reset clears them, not ``hresetn``, so an access that the core has
   started sees stable values.
-- ``core_rst_n`` reaches the ``hclk`` domain with asynchronous assertion. It ends an
-  outstanding access with ERROR and drops the request, and an access while the core is in reset
-  gets ERROR.
+- ``core_rst_n`` reaches the ``hclk`` domain with asynchronous assertion, and the slave acts on
+  it from the second ``hclk`` edge after the fall. It then ends an outstanding access with ERROR
+  and drops the request, and an access while the core is in reset gets ERROR.
+- The core reset clears the acknowledge but keeps its read data and response. The slave's
+  acknowledge synchronizer can still show the acknowledge on the first ``hclk`` edge after the
+  fall, and the slave then takes them, so a read met by the reset ends ERROR or OKAY with the
+  register's value (see the Sloop-PTE interface, section Resets).
 - After its own reset the core acts only on a request that it has first seen low. The slave
   starts no access until the previous acknowledge has fallen.
 
@@ -379,7 +382,7 @@ What each reset does alone:
 - ``core_rst_n`` clears the whole ``core_clk`` domain, every lane's configuration and, through
   each partition, every lane's ``lane_clk`` domain. Because it clears ``LANE_ENABLE``, every
   lane stays in reset after it ends until software enables it. In ``hclk`` it ends an outstanding
-  access with ERROR.
+  access (see AHB-Lite slave).
 - ``hresetn`` clears the AHB-Lite slave only. The core finishes an access that it has started.
 
 Minimum lengths:
@@ -688,9 +691,10 @@ workload run. The cycles left over cover
 the crossing jitter between aligned lanes, derived here:
 
 - A word's write moves the Gray write pointer. The first synchronizer flop samples it within
-  one core cycle, the second flop one cycle later, and the read register takes the symbol one
-  cycle after that. A first stage that goes metastable and settles to the old value adds one
-  more cycle. The crossing thus takes more than 2 and at most 4 core cycles after the write.
+  one core cycle, and the second flop, the pointer compare, the head register and the read
+  register each take one more. A first stage that goes metastable and settles to the old value
+  adds one more cycle. The crossing thus takes more than 4 and at most 6 core cycles after the
+  write.
 - The lane clocks of a link have the same rate but independent phase, and each lane's
   synchronizer settles on its own. The crossings of two aligned lanes therefore differ by less
   than 2 cycles, a cycle or two in whole edges.
