@@ -1,24 +1,24 @@
 {
   "top": "pte_lane",
   "files": [
-    "rtl/pte_pkg.sv",
-    "rtl/pte_clock_gate.sv",
-    "rtl/pte_reset_sync.sv",
-    "rtl/pte_sync.sv",
-    "rtl/pte_lane.sv",
-    "rtl/pte_lane_align.sv",
-    "rtl/pte_lane_decode.sv",
-    "rtl/pte_lane_descramble.sv",
-    "rtl/pte_lane_ebuf_read.sv",
-    "rtl/pte_lane_ebuf_write.sv",
-    "rtl/pte_lane_ordered_set.sv",
-    "rtl/pte_lane_pattern.sv",
-    "rtl/pte_lane_record.sv",
-    "rtl/pte_lane_regs.sv",
-    "rtl/pte_lane_reset.sv",
-    "rtl/pte_lane_status.sv",
-    "rtl/pte_lane_symbol.sv",
-    "rtl/pte_lane_train.sv"
+    "build/release_1_4/src/rtl/pte_pkg.sv",
+    "build/release_1_4/src/rtl/pte_clock_gate.sv",
+    "build/release_1_4/src/rtl/pte_reset_sync.sv",
+    "build/release_1_4/src/rtl/pte_sync.sv",
+    "build/release_1_4/src/rtl/pte_lane.sv",
+    "build/release_1_4/src/rtl/pte_lane_align.sv",
+    "build/release_1_4/src/rtl/pte_lane_decode.sv",
+    "build/release_1_4/src/rtl/pte_lane_descramble.sv",
+    "build/release_1_4/src/rtl/pte_lane_ebuf_read.sv",
+    "build/release_1_4/src/rtl/pte_lane_ebuf_write.sv",
+    "build/release_1_4/src/rtl/pte_lane_ordered_set.sv",
+    "build/release_1_4/src/rtl/pte_lane_pattern.sv",
+    "build/release_1_4/src/rtl/pte_lane_record.sv",
+    "build/release_1_4/src/rtl/pte_lane_regs.sv",
+    "build/release_1_4/src/rtl/pte_lane_reset.sv",
+    "build/release_1_4/src/rtl/pte_lane_status.sv",
+    "build/release_1_4/src/rtl/pte_lane_symbol.sv",
+    "build/release_1_4/src/rtl/pte_lane_train.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,7 +48,7 @@
   "bench": {
     "top": "pte_lane_tb",
     "files": [
-      "tb/lane/pte_lane_tb.sv"
+      "build/release_1_4/src/tb/lane/pte_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/pte_model",
+  "model": "build/release_1_4/src/model/pte_model",
   "macros": [],
   "platform": "asap7",
   "flow": {

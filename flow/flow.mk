@@ -1,8 +1,9 @@
 LEVEL ?= pte_lane
-# GRADE names a variant of the level: a speed grade (1200 for core_clk at 833 ps) or release
-# 1.3's base layers with spare cells (spare). Its build folder, constraints and sign-off
-# configuration carry the name, its settings come from flow/LEVEL/grade_GRADE.mk after the
-# level's own, and its layout steps take tools.mk's settings for grades.
+# GRADE names a variant of the level: a speed grade (1200 for core_clk at 833 ps), release
+# 1.3's base layers with spare cells (spare) or a top of release 1.4 (1_4, 1200_1_4). Its build
+# folder and sign-off configuration carry the name, its settings come from
+# flow/LEVEL/grade_GRADE.mk after the level's own, and its layout steps take tools.mk's settings
+# for grades. Its constraints carry the name too, unless its settings name others.
 GRADE ?=
 export GRADE
 THREADS ?= 8
@@ -20,7 +21,8 @@ include $(CONFIG)
 B := $(ROOT)/build/$(NAME)
 RESULTS := $(B)/results
 LANE_ABSTRACT := $(ROOT)/build/pte_lane/abstract
-SDC_FUNC := $(ROOT)/constraints/$(NAME).func.sdc
+CONSTRAINTS ?= $(NAME)
+SDC_FUNC := $(ROOT)/constraints/$(CONSTRAINTS).func.sdc
 PYTHON ?= python3
 
 # LIBRARIES
@@ -52,10 +54,12 @@ SLOW_LIBS := $(call corner_libs,SS) $(call LANE_VIEW_$(LEVEL),slow)
 FAST_LIBS := $(call corner_libs,FF) $(call LANE_VIEW_$(LEVEL),fast)
 TYPICAL_LIBS := $(call corner_libs,TT) $(call LANE_VIEW_$(LEVEL),typical)
 
-# The patched copy of the RTL is made by the project's make eco-src.
+# The patched copy of the RTL is made by the project's make eco-src, or by the target that
+# the settings name.
+RTL_SOURCE ?= eco-src
 ifneq ($(RTL_DIR),$(ROOT)/rtl)
-$(RTL_DIR)/pte_top.sv: $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/eco/*.patch)
-	$(MAKE) -C $(ROOT) eco-src
+$(RTL_DIR)/pte_top.sv: $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/eco/*.patch $(ROOT)/eco/*/*.patch)
+	$(MAKE) -C $(ROOT) $(RTL_SOURCE)
 
 $(B)/keys/synth.key: $(RTL_DIR)/pte_top.sv
 endif
@@ -150,7 +154,7 @@ $(RESULTS)/3_place.odb: $(B)/keys/place.key
 
 # The placed design fails on a query of the SDC that matches nothing, an endpoint without a
 # timing check, a macro out of place and a supply pin off its net.
-SDC_MODES := $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(wildcard $(ROOT)/constraints/$(NAME).*.sdc))
+SDC_MODES := $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(wildcard $(ROOT)/constraints/$(CONSTRAINTS).*.sdc))
 # A grade's constraints read the level's own from their folder, so these count among its inputs
 # and go beside the flow's copy of the grade's file.
 SDC_BASE := $(if $(GRADE),$(wildcard $(ROOT)/constraints/$(LEVEL).*.sdc))

@@ -49,8 +49,8 @@ reason = "lock state and error count, held in lane_clk while the status request 
 
 [[crossing]]
 scheme = "static"
-from = ["u_regs.proto", "u_regs.err_limit"]
-reason = "LANE_CTRL is written only while the lane is disabled, and lane_clk takes it while its datapath is in reset"
+from = ["proto_core", "err_limit_core"]
+reason = "core_clk copy of LANE_CTRL, steady from the core datapath's release, which comes at least four lane_clk edges before lane_clk takes its own copy for the last time"
 
 # SCAN
 [[inserted]]

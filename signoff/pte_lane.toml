@@ -1,6 +1,7 @@
 include = ["signoff/pte_lane.limits.toml", "signoff/pte_lane.common.toml"]
 design = "designs/pte_lane.json"
 
+# The partition of release 1.4, from the RTL copy with the repairs.
 [files]
 synth = "build/pte_lane/synth.v"
 def = "build/pte_lane/final.def"

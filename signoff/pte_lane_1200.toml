@@ -1,7 +1,7 @@
 include = ["signoff/pte_lane_1200.limits.toml", "signoff/pte_lane.common.toml"]
 design = "designs/pte_lane_1200.json"
 
-# The 1.2 GHz grade signs off release 1.0's partition layout at core_clk 833 ps.
+# The 1.2 GHz grade signs off the partition's layout at core_clk 833 ps.
 [files]
 synth = "build/pte_lane/synth.v"
 def = "build/pte_lane/final.def"

@@ -59,7 +59,7 @@ reason = "four-phase acknowledge back into hclk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.ack_rdata", "u_ahb_bridge.ack_error"]
-reason = "read data and response held in core_clk while the acknowledge is high"
+reason = "read data and response held in core_clk from the access's end until the next access, through a core reset as well, so they are steady while hclk can see the acknowledge high"
 
 [[crossing]]
 scheme = "reset"

@@ -14,6 +14,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # SYNTHESIS
+# Release 1.4's RTL is the copy with the repairs that make fix-src writes.
+RTL_DIR = $(PTE_ROOT)/build/release_1_4/src/rtl
+RTL_SOURCE = fix-src
 export VERILOG_FILES = $(sort $(wildcard $(PTE_ROOT)/rtl/*.sv))
 export SDC_FILE = $(PTE_ROOT)/constraints/pte_lane.func.sdc
 
