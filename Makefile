@@ -28,7 +28,8 @@ FIX_GRADE_SRC_DONE := build/release_1_4_1200/src.done
 	so-fourstate so-latency so-latency-gates so-standby so-defects so-grade-lane so-grade \
 	so-grade-clocks so-grade-lane-word so-grade-scan so-grade-flat so-grade-triage so-grade-fourstate \
 	so-grade-latency so-grade-latency-gates so-grade-standby so-grade-defects
-.PHONY: record record-lane record-top record-grade views-base views-grade clock-plan-1-4 clock-plan-grade
+.PHONY: record record-lane record-top record-grade views-base views-grade clock-plan-1-4 clock-plan-grade \
+	image-1-4
 
 help:
 	@echo "make ci                 the landing checks (what CI runs)"
@@ -570,6 +571,12 @@ fix-cases: $(FIX_SRC_DONE) $(FIX_GRADE_SRC_DONE)
 defects-test: $(FIX_SRC_DONE) $(FIX_GRADE_SRC_DONE)
 	$(MAKE) -f tools/defects_lane_test.mk defects-lane-test
 	$(MAKE) -f tools/defects_top_test.mk defects-top-test
+
+# The README's picture: release 1.4's routed top with a box round each spare group.
+image-1-4:
+	$(MAKE) -f flow/flow.mk image LEVEL=pte_top GRADE=1_4
+	$(KLAYOUT_PYTHON) scripts/mark_spares.py --image doc/images/pte_top_1_4.png --def $(TOP)/final.def \
+		--content-width 1440 --out doc/images/pte_top_1_4.png
 
 # LAYOUT
 synth floorplan place abstract:

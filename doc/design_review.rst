@@ -90,7 +90,8 @@ named by their ``+test`` name. The status column gives the result of the runs na
        ``hresetn`` alone in mid-access can hand the core a mix of reset and real address bits.
      - serious
      - ``core_rst_n`` reaches ``hclk`` with asynchronous assertion and ends the access with
-       ERROR. The core acts only on a request first seen low after its reset. The holding
+       ERROR, unless its response completes on the first two ``hclk`` edges after the fall. The
+       core acts only on a request first seen low after its reset. The holding
        registers are cleared by the core reset only, not by ``hresetn``, and no access starts until
        the last acknowledge has fallen.
      - ``core_reset``, ``ahb_reset``
@@ -203,9 +204,12 @@ named by their ``+test`` name. The status column gives the result of the runs na
        the middle of a transfer and stays live, and can leave it half reset.
      - serious
      - Two more flops of the receiving domain follow the reset synchronizer wherever the
-       receiving logic stays live. They are counted in the minimum reset length.
-     - ``core_reset``, ``random_reset``
-     - passed (``core_reset``, ``random_reset``)
+       receiving logic stays live. They are counted in the minimum reset length. The core side
+       keeps its read data and response through the reset, because the slave can still take
+       them from the acknowledge on the first two ``hclk`` edges after the fall (release 1.4).
+     - ``core_reset``, ``random_reset``; ``ahb_core_reset`` of ``make defects-test``
+     - passed (``core_reset``, ``random_reset``); ``ahb_core_reset`` passes on release 1.4's RTL
+       and fails on release 1.3's (reads ending OKAY with 0)
    * - S3
      - ``core_rst_n`` clears ``LANE_ENABLE``, the lane gates close at once, and the lane logic
        never sees an edge while in reset. The same happens on a cleared enable.

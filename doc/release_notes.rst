@@ -1,6 +1,94 @@
 Sloop-PTE release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 mends six defects of the lane partition, the deskew controller, the trigger and the
+AHB-Lite bridge, in both speed grades. Every layout is built anew from the repaired RTL: the
+partition, the 1.125 GHz top with spare cell groups and the 1.2 GHz grade's top. The 1.125 GHz
+block keeps release 1.3's function and ``ID`` (0x5054_4502), and the 1.2 GHz grade keeps
+release 1.1's (0x5054_4501), apart from the repairs.
+
+- Repairs. After a datapath reset the aligner searches the first word captured only at window
+  offset 19, so the reset value below it never completes a comma. The ``lane_clk`` copy of
+  ``LANE_CTRL`` is taken from the ``core_clk`` copy, so a write reaches both domains at the same
+  reset or enable. The core reset keeps the AHB-Lite read data and response, so a read met by
+  ``core_rst_n`` ends ERROR or OKAY with the register's value. A held deskew marker is dropped
+  with more than 50 records in its memory (57 before), so markers 103 symbols apart pair
+  correctly at up to 48 symbols of skew. ``DESKEW_CTRL.timeout`` 0 holds every lane timed out.
+  A condition met without a masked record gives the ``trig_time`` of a record read without
+  waiting (age 8, 7 before).
+- Sources. The repairs, with the reference model's comma search, are
+  ``eco/release_1_4/defects.patch``. Each repair's own test is in ``tests_lane.patch`` and
+  ``tests_top.patch`` beside it. ``make fix-src`` applies them to a copy of release 1.3's copy
+  (``build/release_1_4/src``) and to a copy of release 1.1's with the model
+  (``build/release_1_4_1200/src``). Both copies' models still give every committed case.
+- Tests. ``make defects-test`` runs the six tests (``false_comma``, ``ctrl_release``,
+  ``ahb_core_reset``, ``marker_pairing``, ``timeout_zero``, ``no_wait_time``) on the repaired
+  RTL of both grades, where they pass, and on release 1.3's RTL, where each fails on its own
+  rule. ``make signoff`` runs them on the routed netlists of both grades.
+- Layout. The partition (``pte_lane``) keeps its flow and outline (68 x 63.45 um) and is signed
+  off at 888 ps and at 833 ps (``pte_lane_1200``). ``pte_top_1_4`` is the 1.125 GHz top built
+  with release 1.3's base-layer settings and spare groups (``make -f flow/flow.mk final
+  LEVEL=pte_top GRADE=1_4``). ``pte_top_1200_1_4`` is the grade's top with the grade's
+  settings, synthesis at high effort, trees bounded to 60 ps of skew and placement repair to
+  60 ps (``GRADE=1200_1_4``); the run record Release 1.4 gives the grade's closure.
+- Sign-off. ``signoff/pte_top_1_4.toml`` and ``signoff/pte_top_1200_1_4.toml`` include the
+  locked limits of their grade and set release 1.1's goals. The grade's ``[frozen]`` table holds
+  its ports, pins, pin order and outline to those of ``pte_top_1_4``. ``make signoff`` builds and
+  signs off release 1.4 alone, and ``make views`` writes its packages to ``build/handoff`` and
+  ``build/handoff_1200``.
+
+Every earlier release has all six defects, in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - 1.0
+     - 1.1
+     - 1.2 (1.2 GHz)
+     - 1.3
+   * - lock on a comma completed by the reset value after a datapath reset
+     - yes
+     - yes
+     - yes
+     - yes
+   * - ``LANE_CTRL`` written while a lane leaves reset reaches one domain only
+     - yes
+     - yes
+     - yes
+     - yes
+   * - a read met by ``core_rst_n`` can end OKAY with the data 0
+     - yes
+     - yes
+     - yes
+     - yes
+   * - markers 103 symbols apart at 46 to 48 symbols of skew paired a period apart
+     - yes
+     - yes
+     - yes
+     - yes
+   * - ``DESKEW_CTRL.timeout`` 0 leaves lanes present after each record
+     - yes
+     - yes
+     - yes
+     - yes
+   * - ``trig_time`` of a condition met without a masked record one cycle late
+     - yes
+     - yes
+     - yes
+     - yes
+
+Releases 1.0 (f74c4b6), 1.1 (19db514), 1.2 (64284b5) and 1.3 (a468670) stay buildable as
+released at their own commits. Their configurations (``pte_top``, ``pte_top_eco``,
+``pte_top_1200``, ``pte_top_spare``, ``pte_top_metal``) and the stages that only they need, the
+release 1.1 ECO (``flow/eco.mk``, ``flow/eco.tcl``) and the metal-only ECO (``flow/metal.mk``,
+``flow/metal_eco.tcl``, ``flow/metal_patch.py``, ``scripts/metal_layers.py``), stay in the tree
+outside ``make signoff`` and CI. They run in ``make signoff`` at 819e1e8.
+
+
 Release 1.3
 -----------
 
