@@ -22,9 +22,8 @@ Hand-off views
 
 ``make views`` collects the views from the build that ``make signoff`` made and writes them
 with a manifest to ``build/handoff``. None of them is kept in the repository. The top's views
-come from the ECO's database (``build/pte_top_eco``) and its own sign-off run, and the
-partition's from Release 1.0, which the ECO keeps. ``make views VIEWS_TOP=pte_top`` builds
-the package of Release 1.0's top instead.
+come from release 1.4's 1.125 GHz top (``build/pte_top_1_4``) and its own sign-off run, and the
+partition's from release 1.4's partition.
 
 .. list-table::
    :header-rows: 1
@@ -563,9 +562,9 @@ Layers
 Speed grades
 ------------
 
-Both grades implement release 1.1's function (the released RTL with the deskew read clock
-gate) on release 1.0's partition layout, with the same outline, pins, pin order, supply pins
-and layers. They differ in the ``core_clk`` period and in everything that follows from it. The
+In release 1.4 the 1.125 GHz grade implements release 1.3's function and the 1.2 GHz grade
+release 1.1's, both with release 1.4's repairs, on release 1.4's partition layout, with the same
+outline, pins, pin order, supply pins and layers. They differ in the ``core_clk`` period and in everything that follows from it. The
 ``lane_clk``, ``hclk`` and ``scan_clk`` periods and budgets are the same in both.
 
 .. list-table::
@@ -582,10 +581,10 @@ and layers. They differ in the ``core_clk`` period and in everything that follow
      - ``build/handoff``
      - ``build/handoff_1200``
    * - top views: ``pte_top.gds``, ``pte_top.v``, ``pte_top.spef``
-     - the ECO's top of release 1.1 (``build/pte_top_eco``), sign-off ``pte_top_eco``
-     - the grade's own top (``build/pte_top_1200``), sign-off ``pte_top_1200``
+     - release 1.4's 1.125 GHz top (``build/pte_top_1_4``), sign-off ``pte_top_1_4``
+     - the grade's own top (``build/pte_top_1200_1_4``), sign-off ``pte_top_1200_1_4``
    * - partition views: ``pte_lane.gds``, ``.lef``, ``.v`` and the three ``.lib``
-     - release 1.0's partition
+     - release 1.4's partition
      - the same files, byte for byte
    * - ``pte_lane.spef``
      - from sign-off ``pte_lane``
@@ -662,6 +661,23 @@ use, and ``doc/images/pte_top_metal.png`` marks the groups (yellow) and the spar
   lost.
 - Gate-level simulation and equivalence at chip level must take the spare cells in the top's
   netlist as they are. Free spares have constant inputs and drive nothing.
+
+Release 1.4
+-----------
+
+Release 1.4 mends six defects in both grades (Sloop-PTE release notes, section Release 1.4).
+Its partition and both tops are new layouts, so every view differs from release 1.3's and from
+the 1.2 GHz grade of release 1.2. The 1.125 GHz top's ports, pins, pin order and outline equal
+those of release 1.3's base layers (sign-off's frozen check against ``pte_top_spare`` rebuilt
+at a468670, 0 changes), and the 1.2 GHz grade's sign-off holds its own to the 1.125 GHz top's,
+so either drops into release 1.3's place on the chip. ``ID`` reads 0x5054_4502 in the 1.125 GHz
+grade and 0x5054_4501 in the 1.2 GHz grade, as in releases 1.3 and 1.2, so software cannot tell
+release 1.4 from them by ``ID``.
+
+The 1.125 GHz top holds 76 spare groups (``spare_g0`` to ``spare_g75``), all free, named and
+tied as in release 1.3, and ``doc/images/pte_top_1_4.png`` marks them. The 1.2 GHz grade's top
+holds none. Figures elsewhere in these notes come from release 1.2's layouts unless a table
+names release 1.4; release 1.4's own stand in its run record (Release 1.4).
 
 Known limitations
 -----------------

@@ -17,9 +17,10 @@ Conventions
   and ignore writes. Fields without a stated reset value reset to 0.
 - All cycle counts in this note are core cycles (``core_clk``: 0.888 ns in the 1.125 GHz grade,
   0.833 ns in the 1.2 GHz grade) unless another clock is named. Both grades have the same ports,
-  registers and behaviour in core cycles. Release 1.3, which exists in the 1.125 GHz grade only,
-  differs from earlier releases in ``ID`` and in the ``MATCH_STATUS`` trigger count alone (see Trigger status
-  by release).
+  registers and behaviour in core cycles, but for the ``MATCH_STATUS`` trigger count and ``ID``:
+  the 1.125 GHz grade of releases 1.3 and 1.4 has the count rule of release 1.3 (see Trigger status by
+  release). This note describes release 1.4, whose repairs the Sloop-PTE release notes list with
+  the earlier releases that lack them.
 
 Top-level ports
 ---------------
@@ -476,7 +477,7 @@ rule and gave the block a new ``ID``, so that software can tell the two rules ap
 
    * - case
      - releases 1.0 to 1.2 and the 1.2 GHz grade
-     - release 1.3
+     - releases 1.3 and 1.4, 1.125 GHz
    * - ``ID``
      - ``5054_4501``
      - ``5054_4502``
