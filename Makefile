@@ -487,7 +487,7 @@ clock-plan-grade:
 	$(MAKE) clock-plan CLOCK_TOP=$(GRADE_CLOCKS) CLOCK_LANE=$(GRADE_LANE_CLOCKS) \
 		CLOCK_TOP_LIMITS=signoff/pte_top_$(SPEED_GRADE).limits.toml \
 		CLOCK_LANE_LIMITS=signoff/pte_lane_$(SPEED_GRADE).limits.toml \
-		CLOCK_PLAN_OUT=doc/clock_plan_figures_$(SPEED_GRADE).rst
+		CLOCK_PLAN_OUT=doc/clock_plan_figures_$(SPEED_GRADE)_1_4.rst
 
 # ECO
 # The released RTL stays as it is. Each patch in eco/ is applied, in name order, to a copy of
