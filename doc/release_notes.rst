@@ -30,8 +30,9 @@ release 1.1's (0x5054_4501), apart from the repairs.
   rule. ``make signoff`` runs them on the routed netlists of both grades.
 - Layout. The partition (``pte_lane``) keeps its flow and outline (68 x 63.45 um) and is signed
   off at 888 ps and at 833 ps (``pte_lane_1200``). ``pte_top_1_4`` is the 1.125 GHz top built
-  with release 1.3's base-layer settings and spare groups (``make -f flow/flow.mk final
-  LEVEL=pte_top GRADE=1_4``). ``pte_top_1200_1_4`` is the grade's top with the grade's
+  with release 1.3's base-layer settings and spare groups (76 groups, ``make -f flow/flow.mk
+  final LEVEL=pte_top GRADE=1_4``), two padding buffers on each copied band gate and trees
+  bounded to 60 ps of skew (Sloop-PTE clock plan, release 1.4). ``pte_top_1200_1_4`` is the grade's top with the grade's
   settings, synthesis at high effort, trees bounded to 60 ps of skew and placement repair to
   60 ps (``GRADE=1200_1_4``); the run record Release 1.4 gives the grade's closure.
 - Sign-off. ``signoff/pte_top_1_4.toml`` and ``signoff/pte_top_1200_1_4.toml`` include the
@@ -39,6 +40,12 @@ release 1.1's (0x5054_4501), apart from the repairs.
   its ports, pins, pin order and outline to those of ``pte_top_1_4``. ``make signoff`` builds and
   signs off release 1.4 alone, and ``make views`` writes its packages to ``build/handoff`` and
   ``build/handoff_1200``.
+- Status. Release 1.4 is commit 926a32a. ``make signoff`` on a clean clone of it (run
+  ``release_1_4``) passed all 31 steps in 100 minutes, with SIGNOFF PASS at the release bars for
+  ``pte_lane``, ``pte_lane_1200``, ``pte_top_1_4`` and ``pte_top_1200_1_4`` and every own script
+  passing on each top, and ``make views`` built both packages (run record Release 1.4: six
+  repairs, laid out once). ``ID`` does not tell release 1.4 from release 1.3 or from the 1.2 GHz
+  grade of release 1.2.
 
 Every earlier release has all six defects, in both grades:
 
@@ -132,9 +139,8 @@ signoff``.
   ``pte_top_spare`` and ``pte_top_metal``, with every own script passing on each top. The
   sign-off of ``pte_top_1200`` in that run was killed when the machine's memory ran out. Run
   again alone in the same clone on the same builds, it gave SIGNOFF PASS at the release bars, so
-  all seven configurations pass on a468670, but not in one run. Release 1.3 is released once one
-  ``make signoff`` run passes all seven configurations; ``make signoff`` now runs no more than
-  three top sign-offs at once.
+  all seven configurations pass on a468670, but not in one run. ``make signoff`` at 819e1e8 runs
+  no more than three top sign-offs at once; that run was not made, and release 1.4 followed.
 
 Release 1.2
 -----------

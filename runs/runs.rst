@@ -355,3 +355,105 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,807 um2 base layers and metal ECO
      - a468670
+   * - release 1.4 partition (development build)
+     - pte_lane, pte_lane_1200
+     - sign-off with ``--record`` at 888 and 833 ps
+     - +149.1, +116.1 at 833 ps (sign-off)
+     - 0
+     - +18.1
+     - 0 (placer 0.099)
+     - 0
+     - 2,566 um2, 11,023 cells after synthesis
+     - c4437d8
+   * - release 1.4 1.125 GHz top, first build (``r14_t1``)
+     - pte_top_1_4
+     - routed; clock report FAIL (band and block skew 111.5 ps)
+     - +43.8 (flow)
+     - 0
+     - +16.4 (flow)
+     - 0
+     - 0
+     -
+     - c4437d8
+   * - release 1.4 1.125 GHz top, padded copies and 60 ps tree bound (``r14_t3``)
+     - pte_top_1_4
+     - sign-off with ``--record``, clock report, standby, latency, flat timing
+     - +32.1 (sign-off), +44.6 flat
+     - 0
+     - +7.9, +15.1 flat
+     - 0
+     - 0
+     - 4,949 um2
+     - 3f82cd8
+   * - release 1.4 grade top with release 1.2's settings (``r14_g1``)
+     - pte_top_1200_1_4
+     - routed
+     - -37.1 (flow)
+     - -318.3
+     - +15.3 (flow)
+     - 0
+     - 0
+     -
+     - c4437d8 before its grade settings
+   * - release 1.4 grade top, placement repair to 60 ps (``r14_g2``)
+     - pte_top_1200_1_4
+     - global route, stopped
+     - -111.2 (flow, global route)
+     - -8,286.8
+     -
+     - 2
+     -
+     -
+     - as above
+   * - release 1.4 grade top, and synthesis at high effort (``r14_g3``)
+     - pte_top_1200_1_4
+     - routed
+     - -10.2 (flow)
+     - -25.7
+     - +15.6 (flow)
+     - 0
+     - 0
+     -
+     - as above
+   * - release 1.4 grade top, synthesis at highest effort (``r14_g4``)
+     - pte_top_1200_1_4
+     - routed
+     - -30.3 (flow)
+     - -125.6
+     - +20.4 (flow)
+     - 0
+     - 0
+     -
+     - as above
+   * - release 1.4 grade top, high effort, 80 ps tree bound (``r14_g5``)
+     - pte_top_1200_1_4
+     - routed, sign-off slack
+     - +9.3 (flow), -2.4 (sign-off)
+     - 0
+     - +14.0 (sign-off)
+     - 0
+     - 0
+     -
+     - as above
+   * - release 1.4 grade top, high effort, 60 ps tree bound (``r14_g6``)
+     - pte_top_1200_1_4
+     - sign-off with ``--record``, clock report, flat timing
+     - +16.1 (flow), +14.9 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 0
+     - 0
+     -
+     - c4437d8
+   * - make signoff of release 1.4 on a clean clone (``release_1_4``)
+     - pte_lane, pte_lane_1200, pte_top_1_4, pte_top_1200_1_4
+     - sign-off at the release bars: SIGNOFF PASS for all four; every own script on each top;
+       31 of 31 steps in 100 minutes; make views
+     - +32.1 1.125 GHz top, +14.9 grade top, +149.1 / +116.1 partition (sign-off); +44.6 and
+       +16.2 flat
+     - 0
+     - +7.9 and +11.3 tops, +18.1 partition; +15.1 and +14.9 flat
+     - 0
+     - 0
+     - 4,949 um2 1.125 GHz top, 4,751 um2 grade top
+     - 926a32a
