@@ -460,7 +460,8 @@ Timebase
 - The time from the lane pins to the elastic buffer read is not in ``trig_time``. A symbol is
   read from the elastic buffer six ``lane_clk`` cycles and then more than 4 and at most 6 core
   cycles after the ``lane_clk`` edge that captured its word at the pins, and one core cycle
-  later if it is the word's second symbol.
+  later if it is the word's second symbol and its first symbol was delivered (not a removed
+  SKP).
 
 Power and IR
 ------------

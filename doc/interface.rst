@@ -422,7 +422,7 @@ Top registers
    * - 0x000C
      - ``DESKEW_CTRL``
      - RW
-     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1 realigns every group, reads 0), [23:8] ``timeout`` in core cycles (reset 256; 0 counts every lane as timed out)
+     - [0] ``auto`` (1 aligns on markers), [1] ``realign`` (write 1 realigns every group, reads 0), [23:8] ``timeout`` in core cycles (reset 256; 0 counts every lane as timed out; keep it below 640, see Trigger latency)
    * - 0x0010
      - ``DESKEW_STATUS``
      - RO / W1C
@@ -636,14 +636,15 @@ memory, so it gets no extra wait. The completing record is the youngest record a
 that have one in the column. With none (combine rule 2 or 3 on an empty column), the offset is 0 and the
 time is that of a record read without waiting. A column that waits for a member which then leaves
 (disabled, in reset, unlocked or timed out) is read when the member leaves, and its trigger comes that
-much later. ``trig_time`` is unaffected.
+much later. ``trig_time`` is unaffected while ``timeout`` is below 640, because a member whose
+``lane_clk`` stops holds such a record for up to the timeout plus the group's skew.
 
 ``trig_time`` is the completing record's EB read cycle plus 16, rebuilt from its 10-bit ``time``, so the
 timebase's constant is exact whatever the offset. The rebuild is exact while the record is under 1024
 cycles old at the trigger. That holds while the lanes of a group carry the same symbols, SKP sets
-included, within 48 symbols of skew, since a record then waits at most the group's skew (about 340
-cycles at 81 MHz). A ``TIME_CTRL.clear`` within 1024 cycles before a trigger can give a wrapped
-``trig_time``.
+included, within 48 symbols of skew, since a record whose members keep delivering then waits at most
+the group's skew (about 335 core cycles at 81 MHz with 0.5% down-spread, 357 in the 1.2 GHz grade). A
+``TIME_CTRL.clear`` within 1024 cycles before a trigger can give a wrapped ``trig_time``.
 
 Resets
 ------
@@ -699,8 +700,8 @@ Contention
    * - ``run`` cleared while a table access waits
      - cannot happen, since the slave serves one access at a time
    * - write of 1 to ``MATCH_STATUS`` bit 16 and a trigger in the same cycle
-     - ``triggered`` is 1 after it, also where it was 0. The count is 1 in release 1.3 and goes up
-       by one in earlier releases (see Trigger status by release).
+     - ``triggered`` is 1 after it, also where it was 0. The count is 1 with release 1.3's count
+       rule and goes up by one with the earlier rule (see Trigger status by release).
    * - configuration write and a running pattern compare
      - the write applies from the next delivered symbol (see Lane registers)
    * - ``LANE_ENABLE`` change and traffic
