@@ -92,7 +92,7 @@ set_false_path -hold -from [get_clocks lane_clk] -to [get_clocks core_clk]
 # CORE_CLK TO LANE_CLK
 # The reset request (lane disabled, core or lane reset) and the status request enter lane_clk
 # through synchronizers, and lane_clk copies LANE_CTRL from the core_clk copy, which is steady
-# from the core datapath's release, four lane_clk edges before the last copy. One core cycle
-# bounds them all.
+# from the core datapath's release. lane_clk takes at least three copies of the steady value
+# after that release. One core cycle bounds them all.
 set_max_delay -ignore_clock_latency $core_clk_period -from [get_clocks core_clk] -to [get_clocks lane_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk]

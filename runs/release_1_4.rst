@@ -36,8 +36,9 @@ RTL of both grades and on release 1.3's RTL, where each must fail on its own rul
   changed two committed cases (``skew_sweep`` and the partition's ``dp_traffic``); with offset
   19 allowed the reference model gives every committed case.
 - ``LANE_CTRL``. The ``lane_clk`` side copies the ``core_clk`` side's copy (``err_limit`` gains a
-  ``core_clk`` copy of 8 flops). The core side leaves reset when the lane side's acknowledge
-  falls, and the lane side four ``lane_clk`` edges later, so its last copies see a steady value.
+  ``core_clk`` copy of 8 flops). The core side leaves reset three or four core cycles after the
+  lane side's acknowledge falls, and the lane side then takes at least three copies of the
+  steady value before its own release.
   The crossing's waiver names the core copies and gives that reason.
 - AHB-Lite read data. ``ack_rdata`` and ``ack_error`` leave the core reset alone, so the slave,
   which can still see the old acknowledge on the first two ``hclk`` edges after the fall, takes

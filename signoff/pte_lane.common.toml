@@ -50,7 +50,7 @@ reason = "lock state and error count, held in lane_clk while the status request 
 [[crossing]]
 scheme = "static"
 from = ["proto_core", "err_limit_core"]
-reason = "core_clk copy of LANE_CTRL, steady from the core datapath's release, which comes at least four lane_clk edges before lane_clk takes its own copy for the last time"
+reason = "core_clk copy of LANE_CTRL, steady from the core datapath's release, after which lane_clk takes at least three copies of the steady value"
 
 # SCAN
 [[inserted]]

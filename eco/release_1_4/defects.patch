@@ -64,7 +64,7 @@
 -
 +  // LANE_CTRL applies from the next reset or enable. The core side takes its copy while its
 +  // datapath is in reset, and the lane side copies the core side's copy, which is steady from
-+  // the core side's release, four lane_clk edges before the lane side's own release.
++  // the core side's release. The lane side takes at least three copies of it after that.
    always_ff @(posedge core_clk) begin
      if (core_reset) begin
        proto_core <= proto;
