@@ -246,6 +246,36 @@ The manifest names 926a32a with a clean tree. The clock plan tables of release 1
 from this run's clock figures. ``make record`` was not run after it, since each sign-off's
 record check had compared the run with the committed rows.
 
+Sign-off after the comment and waiver text changes
+--------------------------------------------------
+
+e38e69e changed the ``LANE_CTRL`` crossing's waiver text, the partition's CORE_CLK TO LANE_CLK
+comment in its functional constraints and the repair's RTL comment, which are inputs of the
+builds and of sign-off. ``make signoff`` was run again, as above, on a clean clone of e38e69e
+(run ``release_1_4_text``, 19:58 to 21:29, 91 minutes), beside a local CI run, and passed 31 of
+31 steps with the same four verdicts and the same figures as run ``release_1_4`` at the
+precision recorded above (setup / hold +149.1 / +18.1, +116.1 / +18.1, +32.1 / +7.9 and +14.9 /
++11.3 ps; 101.1 and 105.5 mW; grade standby 0.129 / 35.9 / 99.8 mW). Each configuration's record
+check against the committed rows passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS pte_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pte_lane_1200: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pte_top_1_4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pte_top_1200_1_4: 31 passed; not applicable: antenna, rebuilt, faults
+   31 passed, 0 failed
+
+The layout steps of b43cdb5 (``so-fix-src``, ``so-build-lane``, ``so-build-top``,
+``so-grade-build``) were run in a third clone for comparison. Of the 83 netlists, DEFs, SDCs and
+GDS files in the partition's and both tops' build folders, 73 are equal byte for byte. The
+partition's synthesis SDC differs only in the changed comment, and the nine GDS files (final,
+merged and routed of each level) hold the same records apart from the library and structure
+dates, by a one-off record comparison that reported a difference between the two tops' GDS.
+``make views`` after the run gave VIEWS PASS for ``build/handoff`` (14 files) and
+``build/handoff_1200`` (18 files), GDS MERGE PASS, with a manifest naming e38e69e with a clean
+tree.
+
 What stays open
 ---------------
 

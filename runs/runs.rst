@@ -457,3 +457,14 @@ the flow's reports are marked (flow) and those from the sign-off command (sign-o
      - 0
      - 4,949 um2 1.125 GHz top, 4,751 um2 grade top
      - 926a32a
+   * - make signoff after the comment and waiver text changes, on a clean clone (``release_1_4_text``)
+     - pte_lane, pte_lane_1200, pte_top_1_4, pte_top_1200_1_4
+     - sign-off at the release bars: SIGNOFF PASS for all four; 31 of 31 steps in 91 minutes; make
+       views; layouts equal to b43cdb5's apart from GDS dates
+     - as ``release_1_4``
+     - 0
+     - as ``release_1_4``
+     - 0
+     - 0
+     - as ``release_1_4``
+     - e38e69e

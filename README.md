@@ -31,7 +31,10 @@ checkout, `make signoff` (run `release_1_4`, run record Release 1.4: six repairs
 compared, and every own script passed on each top, the repair tests on the routed netlists
 included: 31 of 31 steps. The routed DEFs equal those of the development builds byte for byte.
 `make views` on that run gave VIEWS PASS for `build/handoff` (14 files) and `build/handoff_1200`
-(18 files), with the GDS merge check passing on both. Sign-off counts 13,935 placed cells in the
+(18 files), with the GDS merge check passing on both. After the `LANE_CTRL` crossing's waiver
+text and two comments changed (e38e69e), `make signoff` on a clean clone (run
+`release_1_4_text`) gave the same verdicts and figures, with layouts equal apart from GDS dates.
+Sign-off counts 13,935 placed cells in the
 partition, 41,597 at the 1.125 GHz top (with the 836 spares) and 38,652 at the 1.2 GHz top,
 against the 192,000 of the first plan, because the partition came out at half its planned size.
 
